@@ -1,0 +1,327 @@
+Chinaberry-ACQ specification
+============================
+
+Chinaberry-ACQ is the acquisition engine of a high-sensitivity GPS L1 receiver.
+A capture memory beside it replays stored samples (2,048 a millisecond, 2-bit I
+and Q) on the west link, about 80 times faster than real time, so that one
+engine searches satellites in turn. For each search the engine wipes off the
+carrier, correlates two samples a cycle in 128 lanes (one code phase a lane),
+rotates each lane's 1 ms sums into eight Doppler bins 50 Hz apart, and
+accumulates them into two sets of alternating coherent windows held in SRAM.
+When a window ends, its sums are squared into the set's noncoherent sums. After
+the last window the set with the stronger peak wins, because only one set can
+straddle the 20 ms data-bit edges, and its four strongest cells leave on the
+north link.
+
+What is seen at the ports, the packet formats and the arithmetic are in the
+interface document (``interface.rst``). This document describes how the block is
+built, and is what you need to change or integrate it.
+
+The block is closed flat as one level, ``chinaberry_acq``, on sky130hd at
+81.84 MHz (12.218 ns).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Stream port
+     - ``acq_stream_port``
+     - West link registers, the 8-word queue, the packet parser, the
+       configuration registers, the search's sample, millisecond and window
+       counters, and the discard and wait counters.
+   * - Carrier wipe-off
+     - ``acq_wipeoff``
+     - 32-bit carrier NCO stepped twice a cycle, 3-bit phase table, two wiped
+       samples a cycle.
+   * - Code replica
+     - ``acq_code_replica``
+     - G1 and G2 registers with the PRN's phase-select taps, and the code NCO
+       (10-bit chip, 32-bit fraction). Seeks the start chip at two chips a
+       cycle, preloads 128 code bits, then gives two code bits with each sample
+       pair.
+   * - Correlator array
+     - ``acq_corr_array``, ``acq_corr_lane``
+     - L lanes in groups of eight. Each group registers the sample pair, code
+       bits and valid bit from the group before it, so the array is a systolic
+       pipeline of one cycle a group. Each lane keeps 16-bit I and Q sums.
+   * - Lane drain
+     - inside ``acq_corr_array``
+     - At the last sample pair of a millisecond each lane writes its final sums
+       into its shadow register and restarts from zero. When every group has
+       done so, the shadow registers shift as a 32-bit chain that hands one lane
+       to the rotator every two cycles.
+   * - Rotator
+     - ``acq_rotator``
+     - Eight 16-bit bin phase accumulators, a 64-entry phasor table and four
+       complex multipliers. Forms bins 0 to 3 of a lane in one request and bins
+       4 to 7 in the next, and offers them to the scheduler through a two-entry
+       skid buffer.
+   * - Bank scheduler
+     - ``acq_bank_sched``
+     - Grants each cycle's operation slot of the four coherent banks, steps the
+       sweep and dump addresses, enforces the ordering rules, and issues the
+       dump's operations on the two noncoherent banks.
+   * - Bank slices
+     - ``acq_bank_slice``
+     - One beside each macro's read pins: registers the read data, adds
+       (coherent, saturating) or replaces (clear), and registers the write.
+       The noncoherent slices add the dump's power into one half of the word.
+   * - Dump unit
+     - ``acq_dump``
+     - Sequences the dumps in window order, squares each coherent cell, keeps
+       the four strongest cells of each set's last window, and sends the result
+       packets on the north link.
+   * - Wrappers
+     - ``acq_sram_512x32``, ``acq_clock_gate``, ``acq_reset_sync``
+     - The SRAM macro, the kit's ``sdlclkp`` clock gate with its test enable on
+       ``scan_en``, and a two-flop reset synchronizer with a ``test_mode``
+       bypass.
+
+Data flow
+---------
+
+Words enter the queue from the west link registers and are parsed at its
+output, so a configuration that must wait stays at the head and holds the link
+back. A sample word is split into four pairs. Each pair passes the wipe-off and
+collects its two new code bits, and then enters group 0 of the array, followed
+one cycle later in each further group. A pair carries the millisecond's tags:
+the set, whether the millisecond is the first or last of its window, and
+whether it is the last of the search.
+
+The last pair of a millisecond is issued only when the drain chain is free,
+which is rule 3 below. The front end has no other back-pressure, so the
+wipe-off, the code replica and the array are plain valid pipelines.
+
+The drain hands the rotator one lane every two cycles. The rotator's requests
+each cover one half-lane in all four coherent banks at once:
+
+* half 0: bins 0 to 3 at address {set, lane, 0} of banks 0 to 3
+* half 1: bins 4 to 7 at address {set, lane, 1} of banks 0 to 3
+
+A drain of L = 128 lanes therefore takes 256 cycles of every 1,024, and the
+remaining 768 slots of each bank serve the dump.
+
+Memories
+--------
+
+Six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros sit behind
+``acq_sram_512x32``. Port 0 is used only for writes and port 1 only for reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Contents
+     - Bank
+     - Address
+     - Word
+   * - ``u_coh0`` to ``u_coh3``
+     - coherent sums of both sets
+     - bin[1:0]
+     - {set, lane[6:0], bin[2]}
+     - {Q[15:0], I[15:0]}
+   * - ``u_nc0``, ``u_nc1``
+     - noncoherent sums
+     - bin[0]
+     - {lane[6:0], bin[2:1]}
+     - {set 1 [15:0], set 0 [15:0]}, written by byte mask
+
+The macros register their inputs on the rising edge and give read data after
+the falling edge, so every operation is a fixed four-cycle pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Coherent operation
+   * - G
+     - the scheduler registers the grant, kind and address; the rotator registers the addend
+   * - G + 1
+     - port 1 captures the read address
+   * - G + 2
+     - the slice registers the read data
+   * - G + 3
+     - the slice registers the saturated sum (accumulate) or zero (clear)
+   * - G + 4
+     - port 0 captures the write
+
+The dump's operation on a noncoherent bank is granted at G + 3 of its coherent
+clear. The dump unit registers the coherent read data at G + 3, the two squares
+at G + 4 and the shifted, limited power at G + 5, which the noncoherent slice
+adds at G + 6 and writes at G + 7. Every operation on one bank takes exactly one
+slot, and all slots have the same latency, so two operations never contend for
+a macro port.
+
+Memory schedule
+---------------
+
+The scheduler decides in one cycle, from registered requests, and registers the
+operations it grants. The unit testbench replays the reference model's trace at
+the scheduler's ports and compares every output in every cycle, so any change
+to the scheduler must keep this behaviour exactly.
+
+.. list-table:: Scheduler inputs (each from a register)
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``acc_req``
+     - the rotator's skid buffer holds a request
+   * - ``acc_set``, ``acc_lane``, ``acc_half``
+     - its address fields
+   * - ``acc_win_first``, ``acc_win_last``, ``acc_search_last``
+     - its millisecond is the first or last of its window, or the last of the search
+   * - ``dump_start``, ``dump_set``, ``dump_first``, ``dump_peak``
+     - a pulse that starts the dump of a window of ``dump_set``; ``dump_first``
+       for the set's first window (replace, don't add); ``dump_peak`` for the
+       set's last window (track peaks)
+   * - ``search_start``, ``search_abort``
+     - pulses from the stream port
+
+.. list-table:: Scheduler outputs
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``acc_take``
+     - combinational: the request is granted in this cycle
+   * - ``coh_valid[b]``, ``coh_acc[b]``, ``coh_addr[b]``
+     - registered at G: operation on coherent bank b, accumulate (1) or clear (0)
+   * - ``dump_valid``, ``dump_cell``, ``dump_set_out``, ``dump_peak_out``
+     - registered at G: the dump operation and its cell index
+   * - ``nc_valid[h]``, ``nc_addr[h]``, ``nc_set``, ``nc_first``
+     - registered at G + 3 of the dump operation: operation on noncoherent bank h
+   * - ``landed``, ``landed_set``, ``landed_search_last``
+     - a pulse at G + 4 of a window's last accumulate (lane L - 1, half 1,
+       ``acc_win_last``): the window's sums are all written
+   * - ``dump_done``
+     - a pulse at G + 8 of the dump's last operation: its last noncoherent write has landed
+
+The rules, evaluated every cycle:
+
+1. ``search_abort`` ends any sweep and dump, clears ``dirty`` and ``lost``,
+   and suppresses the ``landed`` and ``dump_done`` pulses of operations granted
+   before it. Operations already granted still complete in the memories.
+2. A sweep starts eight cycles after ``search_start``. It clears address 0 to
+   511 of all four coherent banks, one address a cycle, granted every cycle.
+3. ``dirty[s]`` is set by ``landed`` for set s and cleared by ``dump_done``
+   for set s.
+4. An accumulate request is blocked while a sweep is pending or running, and
+   when ``acc_win_first`` is set and ``dirty[acc_set]`` is set.
+5. ``acc_take`` = ``acc_req`` and not blocked. Every accumulate goes to all four
+   banks at once, or to none.
+6. A running dump is granted its next cell in each cycle without
+   ``acc_take``. Cell c goes to bank c[1:0] at address {set, c[9:3], c[2]}.
+   After cell 8L - 1 the dump ends.
+
+The timing of these rules is exact, because the unit testbench compares it:
+
+* An operation decided in cycle g is registered at edge G = g + 1. Its
+  noncoherent operation shows in cycle g + 4, ``landed`` in cycle g + 5 and
+  ``dump_done`` in cycle g + 9.
+* After ``search_start`` in cycle t, the first sweep clear is decided in cycle
+  t + 8. Accumulates are blocked from cycle t until the cycle after address 511
+  is granted.
+* A dump runs from the cycle of its ``dump_start``, so cell 0 can be granted in
+  that cycle. The dump unit never starts a dump while one runs.
+* Within a cycle the sweep comes first, then the accumulate, then the dump.
+* ``dirty`` changes at the edge that ends the cycle in which ``landed`` or
+  ``dump_done`` is seen, so a blocked accumulate is taken in the cycle after
+  ``dump_done``.
+* In the cycle of ``search_abort`` nothing is granted and ``acc_take`` is 0.
+  ``landed`` and ``dump_done`` pulses due after that cycle are suppressed, and
+  one already showing in that cycle stays. The noncoherent operations of dump
+  cells granted before the abort still show.
+* The drain sends lane 0 first, and half 0 before half 1.
+
+The dump unit starts a dump after each ``landed`` pulse, one dump at a time in
+window order, and the window count gives ``dump_first`` (w < 2) and
+``dump_peak`` (w ≥ N - 2). The ordering rules that follow from these are:
+
+* the dump of a window starts only after the last write of its final drain has
+  landed (rule 3 and the ``landed`` pulse);
+* the first drain of a set's next window waits until the dump of that set's
+  previous window has landed every write (rule 4);
+* a lane group writes its shadow registers only when the chain is free, and the
+  stream port otherwise holds the millisecond's last pair (the correlator waits);
+* dumps run one at a time, in window order;
+* after a configuration the sweep clears both sets of every coherent bank
+  before the first drain, and each set's first window replaces the noncoherent
+  half instead of adding, so power-on contents are never read.
+
+Revision B1 adds one rule on the scheduler's loop. A three-bit count ``lost``
+holds the number of consecutive cycles in which a running dump was not granted,
+for any reason. It clears on a dump grant, when no dump runs, and on abort.
+When it reaches four, the dump is granted in the next cycle and the accumulate
+request is refused in all four banks, so the rotator holds. The dump
+requests one bank at a time, so one count serves every bank.
+
+With 10 ms windows none of these rules ever waits. With 1 ms windows each dump
+needs 1,024 slots while a millisecond leaves 768, so the correlator waits at
+millisecond boundaries.
+
+Internal interfaces
+-------------------
+
+The front end (stream port, wipe-off, code replica, array) and the back end
+(rotator, scheduler, slices, dump) meet at these signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - stream port
+     - all
+     - ``search_start`` (the last configuration word is taken; configuration
+       registers load in the same edge), ``search_abort`` (a configuration
+       header is taken while a search takes samples), ``cfg_*``
+   * - stream port
+     - wipe-off, code replica
+     - ``pair_valid``, ``pair_data[7:0]`` (sample 2p in bits 3:0),
+       ``pair_last`` (last pair of a millisecond), ``pair_set``,
+       ``pair_win_first``, ``pair_win_last``, ``pair_search_last``
+   * - code replica
+     - stream port
+     - ``code_ready``: the seek and preload are done and pairs may be issued
+   * - array
+     - stream port
+     - ``chain_free``: a pair with ``pair_last`` may be issued
+   * - array
+     - rotator
+     - ``drain_valid``, ``drain_take``, ``drain_i``, ``drain_q``,
+       ``drain_lane``, and the millisecond's tags
+   * - stream port
+     - dump
+     - ``stat_discards``, ``stat_ms``, ``stat_windows``, ``stat_waits``,
+       ``cfg_header_taken``
+   * - dump
+     - stream port
+     - ``res_busy`` (a result packet waits or is being sent), ``search_end``
+       (the last word of a normal result packet is taken)
+
+Clocks, resets and test
+-----------------------
+
+``acq_clk`` is the only functional clock. Datapath registers have no reset.
+Control registers reset asynchronously and are released through
+``acq_reset_sync``, whose ``test_mode`` input passes ``rst_n`` straight through
+so that scan can control the reset.
+
+Each lane group's clock gate is enabled by the valid bit travelling with its
+samples, and the drain chain has gates of its own, enabled by its shift. The
+gates are the kit's ``sdlclkp`` behind ``acq_clock_gate``, with the test enable
+on ``scan_en``.
+
+Scan flops replace every register after the floorplan, and 16 chains are
+stitched by location after the first global placement. The shift clock is
+``scan_clk`` at 20 MHz on the ``acq_clk`` port, so every chain is in one clock
+domain and needs no lock-up latch. Mode ``func`` holds ``scan_en`` and
+``test_mode`` at 0, mode ``shift`` holds both at 1, and the two clocks never run
+together.
