@@ -1,0 +1,78 @@
+{
+  "top": "chinaberry_acq",
+  "files": [
+    "rtl/acq_reset_sync.sv",
+    "rtl/acq_clock_gate.sv",
+    "rtl/acq_sram_512x32.sv",
+    "rtl/acq_stream_port.sv",
+    "rtl/acq_wipeoff.sv",
+    "rtl/acq_code_replica.sv",
+    "rtl/acq_corr_lane.sv",
+    "rtl/acq_corr_array.sv",
+    "rtl/acq_rotator.sv",
+    "rtl/acq_bank_sched.sv",
+    "rtl/acq_bank_slice.sv",
+    "rtl/acq_dump.sv",
+    "rtl/chinaberry_acq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "acq_clk",
+      "period_ns": 12.218,
+      "target_ns": 12.218
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "chinaberry_acq_tb",
+    "files": [
+      "tb/chinaberry_acq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reset_before",
+      "+test=reset_after",
+      "+test=abort",
+      "+test=config_first",
+      "+test=stream_stop",
+      "+test=short_windows",
+      "+test=saturate",
+      "+test=headers",
+      "+test=doppler",
+      "+test=b2b"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/acq_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_ms",
+    "claimed": 1024
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Querying logical paths in Verilog"
+    ]
+  }
+}
