@@ -303,7 +303,7 @@ value is +1 for a bit of 0 and -1 for a bit of 1.
 Correlation
 ~~~~~~~~~~~
 
-The engine has L lanes (L = 128). Lane k (0 to L - 1) correlates sample n with
+The engine has L lanes (L = 104). Lane k (0 to L - 1) correlates sample n with
 generator index n + L - 1 - k, so lane k sees the code delayed by k samples
 relative to lane 0. Millisecond t of the search covers samples 2,048 t to
 2,048 t + 2,047, and lane k's sums for it are
@@ -314,7 +314,7 @@ relative to lane 0. Millisecond t of the search covers samples 2,048 t to
 Each lies within ±24,576.
 
 A satellite whose code phase at sample 0 is P\ :sub:`L-1-k` gives its peak in
-lane k. With the nominal rate, the lanes span 64 chips, and lane k is
+lane k. With the nominal rate, the lanes span 52 chips, and lane k is
 (L - 1 - k) / 2 chips after ``start_chip``.
 
 Doppler bins
@@ -460,10 +460,10 @@ at the west link from the first sample word taken to the last. The search then
 needs a fixed overhead for its final drain, its last dump and the result packet,
 about 1,300 cycles from its last sample word to its last result word.
 
-With 1 ms windows the dump of each window needs 1,024 slots of a bank while a
-millisecond leaves 768, so the dumps fall behind by about a quarter of a
-millisecond a window. After about eight windows the correlator starts to wait
-at millisecond boundaries, the link sees ``in_ready`` low, and the wait count in
+With 1 ms windows the dump of each window needs 832 slots of a bank while a
+millisecond leaves 816, so the dumps fall slowly behind. After several tens of
+windows (about a hundred in the test cases) the correlator starts to wait at
+millisecond boundaries, the link sees ``in_ready`` low, and the wait count in
 status 1 rises. Results stay exact.
 
 Where requests meet

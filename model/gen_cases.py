@@ -195,7 +195,7 @@ def case_reset_before():
     stream.raw(noise_words(1, 33))
     stream.align()
     stream.config(second)
-    stream.samples(second.tag, synthesize(second, Signal(prn=19, lane=120, bin=0, seed=32), 2),
+    stream.samples(second.tag, synthesize(second, Signal(prn=19, lane=96, bin=0, seed=32), 2),
                    sizes=(200,))
     return Case("reset_before", stream, FLAG_RES_RANDOM)
 
@@ -216,7 +216,7 @@ def case_reset_after():
     stream.cut = len(stream.words) - 600 + 333
     stream.align()
     stream.config(third)
-    stream.samples(third.tag, synthesize(third, Signal(prn=14, lane=127, bin=7, seed=43), 2),
+    stream.samples(third.tag, synthesize(third, Signal(prn=14, lane=103, bin=7, seed=43), 2),
                    sizes=(256,))
     return Case("reset_after", stream, FLAG_RES_RANDOM)
 
@@ -258,11 +258,11 @@ def case_stream_stop():
 
 
 def case_short_windows():
-    cfg = make_config(17, 1, 12, 4, 14, 0x81, doppler_hz=-900.0, start_chip=250)
+    cfg = make_config(17, 1, 120, 4, 14, 0x81, doppler_hz=-900.0, start_chip=250)
     stream = Stream()
     stream.align()
     stream.config(cfg)
-    stream.samples(cfg.tag, synthesize(cfg, Signal(prn=17, lane=55, bin=2, seed=81), 12),
+    stream.samples(cfg.tag, synthesize(cfg, Signal(prn=17, lane=55, bin=2, seed=81), 120),
                    sizes=(256,))
     return Case("short_windows", stream)
 
@@ -324,7 +324,7 @@ def case_b2b():
     stream.samples(first.tag, synthesize(first, Signal(prn=1, lane=10, bin=7, seed=121), 4),
                    sizes=(1024,))
     stream.config(second)
-    stream.samples(second.tag, synthesize(second, Signal(prn=32, lane=110, bin=0, seed=122), 4),
+    stream.samples(second.tag, synthesize(second, Signal(prn=32, lane=90, bin=0, seed=122), 4),
                    sizes=(1024,))
     return Case("b2b", stream)
 

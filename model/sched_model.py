@@ -4,7 +4,7 @@ import copy
 import random
 from dataclasses import dataclass
 
-LANES = 128
+LANES = 104
 BINS = 8
 BANKS = 4
 MS_CYCLES = 1024
@@ -437,7 +437,7 @@ def simulate(scenario):
 SCENARIOS = (
     Scenario("w10", [SearchPlan(10, 2)], seed=10),
     Scenario("w2", [SearchPlan(2, 4)], seed=2),
-    Scenario("w1", [SearchPlan(1, 6)], seed=1),
+    Scenario("w1", [SearchPlan(1, 6)], seed=1, dump_gap=1000),
     Scenario("abort", [SearchPlan(2, 4, abort_dump=(1, 700)),
                        SearchPlan(1, 4, abort_landing=1),
                        SearchPlan(1, 2)], seed=7),
