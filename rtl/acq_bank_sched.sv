@@ -1,7 +1,7 @@
 // Bank scheduler
 
 module acq_bank_sched #(
-  parameter int LANES = 128
+  parameter int LANES = 104
 ) (
   input  logic            clk,
   input  logic            rst_n,

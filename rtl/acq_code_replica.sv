@@ -1,7 +1,7 @@
 // C/A code replica
 
 module acq_code_replica #(
-  parameter int LANES = 128
+  parameter int LANES = 104
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Correlator array
 
 module acq_corr_array #(
-  parameter int LANES = 128
+  parameter int LANES = 104
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -1,7 +1,7 @@
 // Doppler bin rotator
 
 module acq_rotator #(
-  parameter int LANES = 128
+  parameter int LANES = 104
 ) (
   input  logic              clk,
   input  logic              rst_n,

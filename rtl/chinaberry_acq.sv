@@ -1,7 +1,7 @@
 // Chinaberry-ACQ top
 
 module chinaberry_acq #(
-  parameter int LANES = 128
+  parameter int LANES = 104
 ) (
   input  logic        acq_clk,
   input  logic        rst_n,
