@@ -5,7 +5,7 @@ Chinaberry-ACQ is the acquisition engine of a high-sensitivity GPS L1 receiver.
 A capture memory beside it replays stored samples (2,048 a millisecond, 2-bit I
 and Q) on the west link, about 80 times faster than real time, so that one
 engine searches satellites in turn. For each search the engine wipes off the
-carrier, correlates two samples a cycle in 128 lanes (one code phase a lane),
+carrier, correlates two samples a cycle in 104 lanes (one code phase a lane),
 rotates each lane's 1 ms sums into eight Doppler bins 50 Hz apart, and
 accumulates them into two sets of alternating coherent windows held in SRAM.
 When a window ends, its sums are squared into the set's noncoherent sums. After
@@ -31,7 +31,7 @@ Units
      - Job
    * - Stream port
      - ``acq_stream_port``
-     - West link registers, the 8-word queue, the packet parser, the
+     - West link registers, the 32-word queue, the packet parser, the
        configuration registers, the search's sample, millisecond and window
        counters, and the discard and wait counters.
    * - Carrier wipe-off
@@ -41,9 +41,9 @@ Units
    * - Code replica
      - ``acq_code_replica``
      - G1 and G2 registers with the PRN's phase-select taps, and the code NCO
-       (10-bit chip, 32-bit fraction). Seeks the start chip at two chips a
-       cycle, preloads 128 code bits, then gives two code bits with each sample
-       pair.
+       (10-bit chip, 32-bit fraction). Seeks the start chip (32 chips a cycle,
+       then 2, then 1), preloads the L code bits that the lanes reach back to,
+       then gives two code bits with each sample pair.
    * - Correlator array
      - ``acq_corr_array``, ``acq_corr_lane``
      - L lanes in groups of eight. Each group registers the sample pair, code
@@ -103,8 +103,8 @@ each cover one half-lane in all four coherent banks at once:
 * half 0: bins 0 to 3 at address {set, lane, 0} of banks 0 to 3
 * half 1: bins 4 to 7 at address {set, lane, 1} of banks 0 to 3
 
-A drain of L = 128 lanes therefore takes 256 cycles of every 1,024, and the
-remaining 768 slots of each bank serve the dump.
+A drain of L = 104 lanes therefore takes 208 cycles of every 1,024, and the
+remaining 816 slots of each bank serve the dump, which needs 8L = 832.
 
 Memories
 --------
@@ -232,7 +232,10 @@ The timing of these rules is exact, because the unit testbench compares it:
 * Within a cycle the sweep comes first, then the accumulate, then the dump.
 * ``dirty`` changes at the edge that ends the cycle in which ``landed`` or
   ``dump_done`` is seen, so a blocked accumulate is taken in the cycle after
-  ``dump_done``.
+  ``dump_done``. When both arrive for one set in the same cycle, the clear
+  wins.
+* A running sweep comes before a dump, and a dump may run while a sweep is
+  still pending.
 * In the cycle of ``search_abort`` nothing is granted and ``acc_take`` is 0.
   ``landed`` and ``dump_done`` pulses due after that cycle are suppressed, and
   one already showing in that cycle stays. The noncoherent operations of dump
@@ -261,9 +264,10 @@ When it reaches four, the dump is granted in the next cycle and the accumulate
 request is refused in all four banks, so the rotator holds. The dump
 requests one bank at a time, so one count serves every bank.
 
-With 10 ms windows none of these rules ever waits. With 1 ms windows each dump
-needs 1,024 slots while a millisecond leaves 768, so the correlator waits at
-millisecond boundaries.
+With windows of 2 ms or more none of these rules ever holds the correlator.
+With 1 ms windows each dump needs 832 slots while a millisecond leaves 816, so
+the dumps fall slowly behind, and after about a hundred windows the correlator
+waits at millisecond boundaries.
 
 Internal interfaces
 -------------------
@@ -305,6 +309,64 @@ The front end (stream port, wipe-off, code replica, array) and the back end
      - stream port
      - ``res_busy`` (a result packet waits or is being sent), ``search_end``
        (the last word of a normal result packet is taken)
+
+Unit details
+------------
+
+The stream port takes the discard count's snapshot at the end of the cycle in
+which a configuration header is taken. In that cycle the status figures still
+belong to the search being aborted, so the dump unit latches them, with the
+tag, on ``search_abort``. The millisecond, window and wait counts clear when the
+new configuration's last word is taken. A window length or count of 0 is stored
+as 1, and a start chip of 1023 as 0. A configuration header waits behind the up
+to three pairs that remain of the last sample word. Waits are counted only in
+cycles in which a millisecond's last pair is ready and the chain is not free,
+not while the code replica starts up.
+
+The lane sums need no clear. The preload steps and each millisecond's last pair
+restart them from zero. Only the last-pair tag travels from group to group. The
+drain tags are captured as that pair enters group 0.
+
+The rotator flushes its pipeline and skid buffer on ``search_abort``. Its bin
+phases reset at ``search_start`` and step after the second half of lane L - 1
+has left the lane register. It registers the addends of the request at the head
+of the skid buffer in every cycle, so they are held from G to G + 1, which is
+all that the slices need, and the grant drives no data enables. Each complex
+product uses three real multiplies, RI = C(SI + SQ) - SQ(C - S) and
+RQ = C(SI + SQ) - SI(C + S), which is exact.
+
+The noncoherent slice receives the power in both halves and adds both, and the
+byte mask keeps the set's half. The dump unit starts the next dump only after
+``dump_done`` and holds at most one waiting ``landed``. The result packet is
+formed when ``dump_done`` of the search's last window arrives, and a normal
+packet waits while an aborted one is still being sent. ``res_ready`` drives the
+load enable of the north output registers and the set of ``done``, and nothing
+else.
+
+The scheduler takes its own register copies of ``search_start`` and
+``search_abort``, set in the same cycle as the originals, so that its one-cycle
+loop doesn't wait for the stream port's fan-out of those pulses. The dump's cell
+counter is split into two low bits and an upper part whose increment is formed
+a cycle early, which keeps the grant out of a 10-bit carry chain.
+
+Start-up and the input queue
+----------------------------
+
+After ``search_start`` the code replica seeks the start chip and preloads L code
+bits, which takes 66 to about 115 cycles. A sender that streams at full rate
+keeps offering sample words during that time. The queue holds 32 words (128
+cycles of samples at two a cycle), so the link never stalls at the start of a
+search and the sustained rate at the link equals the correlator's 1,024 cycles
+a millisecond.
+
+Lane count and size
+-------------------
+
+The plan set the lane count from the first synthesis, within 104 to 128 in
+steps of 8, to come nearest 38,000 cells. That synthesis counted 50,016 cells at
+128 lanes (about 263 a lane in the array), so the lane count is 104, the lowest
+that the plan accepts. The cell count by unit at 104 lanes is in the run
+records. Code span is 104 samples (52 chips) a search.
 
 Clocks, resets and test
 -----------------------

@@ -3,7 +3,7 @@
 import argparse
 import math
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -22,6 +22,7 @@ FLAG_IN_GAPS = 1 << 0
 FLAG_RES_RANDOM = 1 << 1
 FLAG_RES_HOLD = 1 << 2
 FLAG_WORKLOAD = 1 << 3
+FLAG_TEST_RESET = 1 << 4
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -329,10 +330,89 @@ def case_b2b():
     return Case("b2b", stream)
 
 
+# PRNs that no other case searches, each with the lane of its signal
+PRN_LANES = (
+    (4, 83), (6, 8), (10, 19), (15, 27), (16, 36), (18, 45), (20, 52),
+    (22, 68), (23, 74), (24, 61), (26, 88), (27, 95), (29, 101),
+)
+
+
+def case_prns():
+    stream = Stream()
+    stream.align()
+    for index, (prn, lane) in enumerate(PRN_LANES):
+        tag = 0xD0 + index
+        doppler = 250.0 * (index - 6)
+        cfg = make_config(prn, 2, 1, 4, 16, tag, doppler_hz=doppler, start_chip=77 * index + 5,
+                          start_frac=0x1357 * index)
+        signal = Signal(prn=prn, lane=lane, bin=index % 8, cn0_dbhz=47.0, seed=130 + index)
+        words = acq.config_words(cfg)
+
+        # Send zero window fields, which the block reads as 1
+        if prn == 4:
+            cfg = replace(cfg, window_ms=1, windows=1)
+            words = acq.config_words(cfg)
+            words[0] &= ~0x00FFFF00
+
+        # Step the code by two chips in some sample pairs
+        if prn == 15:
+            cfg = replace(cfg, code_rate=0x90000000)
+            words = acq.config_words(cfg)
+
+        # Drive both rotated sums of the peak cells below -32,768, with powers under the limit
+        if prn == 24:
+            cfg = make_config(prn, 1, 1, 5, 16, tag, doppler_hz=-1200.0, start_chip=333)
+            signal = Signal(prn=prn, lane=lane, bin=6, amplitude=1.0, noise=0.4, threshold=0.5,
+                            seed=16)
+            words = acq.config_words(cfg)
+
+        stream.words.append(acq.header(acq.TYPE_CONFIG, 6))
+        stream.words.extend(words)
+        stream.samples(tag, synthesize(cfg, signal, cfg.search_ms), sizes=(256,))
+    return Case("prns", stream)
+
+
+def case_interrupts():
+    first = make_config(18, 1, 4, 4, 14, 0xE1, doppler_hz=800.0, start_chip=40)
+    second = make_config(6, 2, 1, 4, 14, 0xE2, doppler_hz=-700.0, start_chip=610)
+    third = make_config(10, 2, 1, 4, 14, 0xE3, doppler_hz=300.0, start_chip=12)
+    fourth = make_config(29, 2, 2, 4, 14, 0xE4, doppler_hz=1900.0, start_chip=205)
+    fifth = make_config(15, 2, 1, 4, 14, 0xE5, doppler_hz=-2200.0, start_chip=950)
+    stream = Stream()
+    stream.align()
+
+    # An alignment header with a bad sync code, and three words that are headers again
+    stream.raw([0x4B5A0003] + noise_words(3, 141))
+
+    # Abort a search of 1 ms windows after its second window has drained
+    stream.config(first)
+    stream.samples(first.tag, synthesize(first, Signal(prn=18, lane=0, bin=2, cn0_dbhz=55.0,
+                                                       seed=142), 2.5),
+                   sizes=(320,))
+    stream.config(second)
+    stream.samples(second.tag, synthesize(second, Signal(prn=6, lane=50, bin=5, cn0_dbhz=38.0,
+                                                         seed=143), 2),
+                   sizes=(512,))
+
+    # Abort a search before its first sample, just after a search has ended
+    stream.config(third)
+
+    # Reset in test mode in the middle of a sample packet, late enough to see a result of the abort
+    stream.config(fourth)
+    partial = synthesize(fourth, Signal(prn=29, lane=30, bin=1, seed=144), 2)
+    stream.samples(fourth.tag, partial, sizes=(512,))
+    stream.cut = len(stream.words) - 512 + 480
+    stream.align()
+    stream.config(fifth)
+    stream.samples(fifth.tag, synthesize(fifth, Signal(prn=15, lane=92, bin=4, seed=145), 2),
+                   sizes=(512,))
+    return Case("interrupts", stream, FLAG_RES_RANDOM | FLAG_TEST_RESET)
+
+
 CASES = (
     case_workload, case_backpressure, case_reset_before, case_reset_after, case_abort,
     case_config_first, case_stream_stop, case_short_windows, case_saturate, case_headers,
-    case_doppler, case_b2b,
+    case_doppler, case_b2b, case_prns, case_interrupts,
 )
 
 

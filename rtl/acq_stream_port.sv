@@ -1,6 +1,8 @@
 // Stream port
 
-module acq_stream_port (
+module acq_stream_port #(
+  parameter int QUEUE_WORDS = 32
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -10,9 +12,10 @@ module acq_stream_port (
 
   output logic        search_start,
   output logic        search_abort,
+  output logic        search_start_sched,
+  output logic        search_abort_sched,
   output logic        cfg_header_taken,
   output logic [4:0]  cfg_prn,
-  output logic [7:0]  cfg_window_ms,
   output logic [7:0]  cfg_windows,
   output logic [3:0]  cfg_coh_shift,
   output logic [31:0] cfg_carrier_step,
@@ -48,9 +51,11 @@ module acq_stream_port (
   localparam logic [31:0] ALIGN_WORD_1   = 32'h9E3779B9;
   localparam logic [31:0] ALIGN_WORD_2   = 32'h7F4A7C15;
   localparam logic [31:0] ALIGN_WORD_3   = 32'hF39CC060;
-  localparam int          QUEUE_DEPTH    = 8;
-  localparam logic [3:0]  READY_LIMIT    = 4'd6;
   localparam logic [9:0]  LAST_PAIR      = 10'd1023;
+
+  localparam int POINTER_BITS = $clog2(QUEUE_WORDS);
+  localparam int COUNT_BITS   = $clog2(QUEUE_WORDS + 1);
+  localparam logic [COUNT_BITS-1:0] READY_LIMIT = COUNT_BITS'(QUEUE_WORDS - 2);
 
   typedef enum logic [1:0] {
     SEARCH_IDLE,
@@ -71,14 +76,14 @@ module acq_stream_port (
   logic        link_take;
 
   // queue
-  logic [31:0] queue_word [QUEUE_DEPTH];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [3:0]  queue_count;
-  logic [3:0]  queue_count_next;
-  logic        head_valid;
-  logic [31:0] head;
-  logic        pop;
+  logic [31:0]             queue_word [QUEUE_WORDS];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   queue_count;
+  logic [COUNT_BITS-1:0]   queue_count_next;
+  logic                    head_valid;
+  logic [31:0]             head;
+  logic                    pop;
 
   // parser
   logic          aligned;
@@ -100,6 +105,9 @@ module acq_stream_port (
   logic take_config_last;
   logic sample_payload;
   logic discard;
+
+  // loaded window length
+  logic [7:0]  cfg_window_ms;
 
   // staged configuration
   logic [4:0]  stage_prn;
@@ -128,6 +136,11 @@ module acq_stream_port (
   logic        wait_chain;
   logic [15:0] discard_count;
 
+  // Wrap the pointers by overflow, so the depth must be a power of two.
+  if (QUEUE_WORDS < 4 || QUEUE_WORDS != (1 << POINTER_BITS)) begin : g_depth_check
+    $error("acq_stream_port: QUEUE_WORDS must be a power of two, 4 or more");
+  end
+
   // register the link as it arrives
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,21 +165,21 @@ module acq_stream_port (
     end
   end
 
-  assign head_valid       = (queue_count != 4'd0);
+  assign head_valid       = (queue_count != '0);
   assign head             = queue_word[read_pointer];
-  assign queue_count_next = queue_count + {3'd0, link_take} - {3'd0, pop};
+  assign queue_count_next = queue_count + COUNT_BITS'(link_take) - COUNT_BITS'(pop);
 
   // Keep two words of headroom: a word may sit in the link register and one
   // more may be taken before a lowered in_ready reaches the sender.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
-      queue_count   <= 4'd0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      queue_count   <= '0;
       in_ready      <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {2'd0, link_take};
-      read_pointer  <= read_pointer + {2'd0, pop};
+      write_pointer <= write_pointer + POINTER_BITS'(link_take);
+      read_pointer  <= read_pointer + POINTER_BITS'(pop);
       queue_count   <= queue_count_next;
       in_ready      <= (queue_count_next <= READY_LIMIT);
     end
@@ -323,16 +336,23 @@ module acq_stream_port (
   end
 
   // search state and pulses
+  // The scheduler takes its own copies of the two pulses, so that its loop doesn't wait
+  // behind the fan-out trees of the originals. Synthesis keeps them, because every
+  // register is kept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      search_state     <= SEARCH_IDLE;
-      search_start     <= 1'b0;
-      search_abort     <= 1'b0;
-      cfg_header_taken <= 1'b0;
+      search_state       <= SEARCH_IDLE;
+      search_start       <= 1'b0;
+      search_abort       <= 1'b0;
+      search_start_sched <= 1'b0;
+      search_abort_sched <= 1'b0;
+      cfg_header_taken   <= 1'b0;
     end else begin
-      search_start     <= take_config_last;
-      search_abort     <= take_config_header & (search_state == SEARCH_TAKE);
-      cfg_header_taken <= take_config_header;
+      search_start       <= take_config_last;
+      search_abort       <= take_config_header & (search_state == SEARCH_TAKE);
+      search_start_sched <= take_config_last;
+      search_abort_sched <= take_config_header & (search_state == SEARCH_TAKE);
+      cfg_header_taken   <= take_config_header;
       if (take_config_last) begin
         search_state <= SEARCH_TAKE;
       end else if (take_config_header) begin

@@ -29,9 +29,10 @@ module chinaberry_acq #(
   // Search control and configuration
   logic        search_start;
   logic        search_abort;
+  logic        search_start_sched;
+  logic        search_abort_sched;
   logic        cfg_header_taken;
   logic [4:0]  cfg_prn;
-  logic [7:0]  cfg_window_ms;
   logic [7:0]  cfg_windows;
   logic [3:0]  cfg_coh_shift;
   logic [31:0] cfg_carrier_step;
@@ -150,40 +151,43 @@ module chinaberry_acq #(
   );
 
   // Front end
-  acq_stream_port u_stream_port (
-    .clk              (acq_clk),
-    .rst_n            (rst_sync_n),
-    .in_valid         (in_valid),
-    .in_data          (in_data),
-    .in_ready         (in_ready),
-    .search_start     (search_start),
-    .search_abort     (search_abort),
-    .cfg_header_taken (cfg_header_taken),
-    .cfg_prn          (cfg_prn),
-    .cfg_window_ms    (cfg_window_ms),
-    .cfg_windows      (cfg_windows),
-    .cfg_coh_shift    (cfg_coh_shift),
-    .cfg_carrier_step (cfg_carrier_step),
-    .cfg_code_rate    (cfg_code_rate),
-    .cfg_start_chip   (cfg_start_chip),
-    .cfg_start_frac   (cfg_start_frac),
-    .cfg_nc_shift     (cfg_nc_shift),
-    .cfg_tag          (cfg_tag),
-    .pair_valid       (pair_valid),
-    .pair_data        (pair_data),
-    .pair_last        (pair_last),
-    .pair_set         (pair_set),
-    .pair_win_first   (pair_win_first),
-    .pair_win_last    (pair_win_last),
-    .pair_search_last (pair_search_last),
-    .code_ready       (code_ready),
-    .chain_free       (chain_free),
-    .stat_discards    (stat_discards),
-    .stat_ms          (stat_ms),
-    .stat_windows     (stat_windows),
-    .stat_waits       (stat_waits),
-    .res_busy         (res_busy),
-    .search_end       (search_end)
+  acq_stream_port #(
+    .QUEUE_WORDS (32)
+  ) u_stream_port (
+    .clk                (acq_clk),
+    .rst_n              (rst_sync_n),
+    .in_valid           (in_valid),
+    .in_data            (in_data),
+    .in_ready           (in_ready),
+    .search_start       (search_start),
+    .search_abort       (search_abort),
+    .search_start_sched (search_start_sched),
+    .search_abort_sched (search_abort_sched),
+    .cfg_header_taken   (cfg_header_taken),
+    .cfg_prn            (cfg_prn),
+    .cfg_windows        (cfg_windows),
+    .cfg_coh_shift      (cfg_coh_shift),
+    .cfg_carrier_step   (cfg_carrier_step),
+    .cfg_code_rate      (cfg_code_rate),
+    .cfg_start_chip     (cfg_start_chip),
+    .cfg_start_frac     (cfg_start_frac),
+    .cfg_nc_shift       (cfg_nc_shift),
+    .cfg_tag            (cfg_tag),
+    .pair_valid         (pair_valid),
+    .pair_data          (pair_data),
+    .pair_last          (pair_last),
+    .pair_set           (pair_set),
+    .pair_win_first     (pair_win_first),
+    .pair_win_last      (pair_win_last),
+    .pair_search_last   (pair_search_last),
+    .code_ready         (code_ready),
+    .chain_free         (chain_free),
+    .stat_discards      (stat_discards),
+    .stat_ms            (stat_ms),
+    .stat_windows       (stat_windows),
+    .stat_waits         (stat_waits),
+    .res_busy           (res_busy),
+    .search_end         (search_end)
   );
 
   acq_wipeoff u_wipeoff (
@@ -305,8 +309,8 @@ module chinaberry_acq #(
     .dump_set           (dump_set),
     .dump_first         (dump_first),
     .dump_peak          (dump_peak),
-    .search_start       (search_start),
-    .search_abort       (search_abort),
+    .search_start       (search_start_sched),
+    .search_abort       (search_abort_sched),
     .coh_valid          (coh_valid),
     .coh_acc            (coh_acc),
     .coh_addr           (coh_addr),
