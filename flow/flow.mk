@@ -1,0 +1,147 @@
+# Layout flow
+
+FLOW_DIR := $(BUILD)/flow
+DESIGN_JSON ?= design.json
+
+# Kit views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+export FLOW_TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export FLOW_CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export FLOW_LIB_SLOW := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FLOW_LIB_FAST := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export FLOW_RC := $(PLATFORM_DIR)/setRC.tcl
+export FLOW_TRACKS := $(PLATFORM_DIR)/make_tracks.tcl
+
+# Run-time copies of the SRAM views
+VIEWS_DIR := $(FLOW_DIR)/views
+export FLOW_MACRO_LEF := $(VIEWS_DIR)/$(SRAM).lef
+export FLOW_MACRO_LIB := $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+
+# Design and constraints
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"] or []))' 2>/dev/null)
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+export FLOW_TOP := $(TOP)
+export FLOW_OUT := $(FLOW_DIR)
+export FLOW_THREADS := $(THREADS)
+export FLOW_SDC := $(SDC_FUNC)
+export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
+
+FLOW_COMMON := flow/common.tcl flow/settings/common.tcl $(SDC_FILES) $(FLOW_MACRO_LEF) $(FLOW_MACRO_LIB)
+STOP_LIST := tools/stop_messages.txt
+
+.PHONY: synth floorplan pdn scan_replace place scan_stitch detail_place cts global_route detail_route finish flow flow-check flow-image units FORCE
+FORCE:
+
+$(VIEWS_DIR)/.done: flow/sram_views.py
+	$(PYTHON) flow/sram_views.py --lef $(SRAM_DIR)/lef/$(SRAM).lef --lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib --out $(VIEWS_DIR)
+	touch $@
+$(FLOW_MACRO_LEF) $(FLOW_MACRO_LIB): $(VIEWS_DIR)/.done
+
+# Synthesis
+$(FLOW_DIR)/1_synth.inputs: $(VIEWS_DIR)/.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FILES) $(FLOW_MACRO_LIB) TOP=$(TOP)
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
+	@echo "flow: synthesis of $(TOP), $(words $(RTL_FILES)) files"
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(FLOW_DIR)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(FLOW_LIB_SLOW) $(FLOW_MACRO_LIB)" \
+	SYNTH_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_SDC="$(SDC_FUNC)" SDC_HELPER_DIR=/opt/signoff \
+	$(SYNTH_RUN) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/1_synth.log; exit 1; }
+	cp $(FLOW_DIR)/synth/$(TOP).v $@
+	$(PYTHON) flow/unit_cells.py --netlist $@ --lib $(FLOW_LIB_SLOW) --lib $(FLOW_MACRO_LIB) --out $(FLOW_DIR)/1_synth_units.rpt
+
+# Cells the synthesis leaves to the layout: scan twins come with scan replacement
+SYNTH_DONT_USE := sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
+
+# One layout stage: name, script, the stage before
+define layout_stage
+$(FLOW_DIR)/$(1).inputs: $(3) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(3) flow/$(2).tcl flow/settings/$(2).tcl $(FLOW_COMMON)
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	@echo "flow: $(2)"
+	$(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/$(1).log; exit 1; }
+	@grep "^flow: " $(FLOW_DIR)/$(1).log || true
+	$(PYTHON) flow/check_log.py $(FLOW_DIR)/$(1).log $(STOP_LIST)
+$(2): $(FLOW_DIR)/$(1).odb
+endef
+
+$(eval $(call layout_stage,2_floorplan,floorplan,$(FLOW_DIR)/1_synth.v))
+$(eval $(call layout_stage,3_pdn,pdn,$(FLOW_DIR)/2_floorplan.odb))
+$(eval $(call layout_stage,4_scan_replace,scan_replace,$(FLOW_DIR)/3_pdn.odb))
+$(eval $(call layout_stage,5_place,place,$(FLOW_DIR)/4_scan_replace.odb))
+$(eval $(call layout_stage,6_scan_stitch,scan_stitch,$(FLOW_DIR)/5_place.odb))
+$(eval $(call layout_stage,7_detail_place,detail_place,$(FLOW_DIR)/6_scan_stitch.odb))
+
+synth: $(FLOW_DIR)/1_synth.v
+flow: detail_place
+
+# Picture of the placed design
+$(FLOW_DIR)/7_detail_place.png: $(FLOW_DIR)/7_detail_place.odb flow/image.tcl
+	IMAGE_DEF=$(FLOW_DIR)/7_detail_place.def IMAGE_OUT=$@ $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/7_detail_place_image.log 2>&1 || { tail -20 $(FLOW_DIR)/7_detail_place_image.log; exit 1; }
+flow-image: $(FLOW_DIR)/7_detail_place.png
+
+# Floorplan and scan check of the placed design
+FLOOR_CHECK = $(PYTHON) flow/check_floorplan.py --lef $(FLOW_CELL_LEF) --lef $(FLOW_MACRO_LEF) \
+	--settings flow/settings/common.tcl --settings flow/settings/floorplan.tcl --settings flow/settings/scan_stitch.tcl
+flow-check: $(FLOW_DIR)/7_detail_place.odb
+	$(FLOOR_CHECK) --def $(FLOW_DIR)/7_detail_place.def --floorplan-log $(FLOW_DIR)/2_floorplan.log --config $(SIGNOFF_CONFIG)
+
+# Equivalence of the placed netlist with the RTL
+flow-equiv: $(FLOW_DIR)/7_detail_place.odb
+	$(call equiv_run,$(FLOW_DIR)/7_detail_place.v,$(FLOW_DIR)/equiv,$(FLOW_DIR)/synth/stages)
+.PHONY: flow-equiv
+
+# The floorplan check must fail on a placed design with a turned macro
+flow-check-bad: $(FLOW_DIR)/7_detail_place.odb
+	sed -e '/^    - u_coh0.u_sram /s/ FS ;/ N ;/' $(FLOW_DIR)/7_detail_place.def > $(FLOW_DIR)/bad_floorplan.def
+	if $(FLOOR_CHECK) --def $(FLOW_DIR)/bad_floorplan.def > $(FLOW_DIR)/bad_floorplan.log; then \
+		echo "flow: the floorplan check passed a turned macro"; exit 1; fi
+	grep "FAIL  u_coh0.u_sram is R0 in the north row" $(FLOW_DIR)/bad_floorplan.log
+	@echo "flow: the floorplan check fails on the turned macro, as it must"
+
+# Early sign-off of the constraints and taps on the placed DEF
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+flow-early: $(FLOW_DIR)/7_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_detail_place.def
+
+# What CI runs: the flow through detailed placement with scan, its checks, early sign-off and equivalence
+flow-ci: flow flow-check flow-check-bad flow-early flow-equiv
+.PHONY: flow-check-bad flow-early flow-ci
+
+# Clock tree and routing
+export FLOW_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+$(eval $(call layout_stage,8_cts,cts,$(FLOW_DIR)/7_detail_place.odb))
+$(eval $(call layout_stage,9_global_route,global_route,$(FLOW_DIR)/8_cts.odb))
+$(eval $(call layout_stage,10_detail_route,detail_route,$(FLOW_DIR)/9_global_route.odb))
+$(eval $(call layout_stage,11_finish,finish,$(FLOW_DIR)/10_detail_route.odb))
+
+# Clock insertion and skew at each corner, one corner a session, over register and macro clock pins
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_STAGE ?= 8_cts
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	  $(PNR_RUN) flow/clock_report.tcl > $(FLOW_DIR)/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  grep "^clock:" $(FLOW_DIR)/clock_$(CLOCK_STAGE)_$$corner.log; \
+	done
+	$(PYTHON) flow/check_clock.py --max-insertion 3.5 --max-skew 0.6 $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/clock_$(CLOCK_STAGE)_$(corner).rpt)
+.PHONY: clock-report
+
+# GDS: the routed DEF merged with the cells' and the SRAM's layouts
+GDS_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/11_finish.odb flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $(FLOW_DIR)/final.def --tech $(GDS_TECH) \
+	  --lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) --lef $(FLOW_MACRO_LEF) \
+	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --top $(TOP) --out $@
+gds: $(FLOW_DIR)/final.gds
+.PHONY: gds

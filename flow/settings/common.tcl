@@ -1,0 +1,15 @@
+# Settings for every stage
+
+# Routing layers: met5 carries only the supply
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Supply nets, named as the kit's cells name their pins
+set power_net VPWR
+set ground_net VGND
+
+# Cells no step may use: probes, and cells for other supplies
+set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# Buffers and inverters that steps may put on a net
+set repeater_pattern {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv)_\d+$}

@@ -1,0 +1,27 @@
+# Clock tree settings
+
+# Trunk: a buffer at the pin, driving the tree's top buffer in the band centre
+set trunk_master sky130_fd_sc_hd__clkbuf_16
+set port_buffer_inset 4.0
+
+# Leaves over clusters of free registers, at the middle of their sinks
+set leaf_master sky130_fd_sc_hd__clkbuf_8
+set leaf_sinks 36
+
+# Below each clock gate: fewer, stronger leaves, driven straight from the gate
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set gate_leaf_master sky130_fd_sc_hd__clkbuf_16
+set gate_leaf_sinks 32
+set gate_fanout 16
+
+# Upper tree over the leaves and gates, balanced by the tree builder
+set tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
+set tree_max_skew 0.2
+set buffer_distance 400
+set clock_wire_layer met4
+
+# Repair after the tree
+set setup_margin 0.05
+set hold_margin 0.10
+set max_buffer_percent 10

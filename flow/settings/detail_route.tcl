@@ -1,0 +1,3 @@
+# Detailed routing settings
+
+set route_end_iteration 64

@@ -1,0 +1,9 @@
+# Global placement settings
+
+# Target density where cells may stand; the soft blockages keep the macro channels empty
+set place_density 0.55
+set place_seed 1
+
+# Slice strips: the cells of each macro's slice stay in front of its read data pins
+set read_data_pins dout1*
+set strip_depth 70.0
