@@ -4,11 +4,33 @@ TOP := chinaberry_acq
 BUILD ?= build
 
 .PHONY: all
-all: synth
+all: gds
 
 include tools/tools.mk
+include flow/flow.mk
+include tb/tb.mk
+include tb/checks.mk
+include model/model.mk
 -include model/murphi/murphi.mk
--include flow/flow.mk
--include tb/tb.mk
--include tb/checks.mk
--include model/model.mk
+
+SIGNOFF := signoff
+
+# Test command of CI: sign-off's function checks, the flow through detailed placement
+# with its own checks, equivalence and early sign-off, the scheduler bench, the model's tests
+# and the four-state check
+.PHONY: ci ci-function
+ci: ci-function flow-ci sim-sched model-test xcheck xcheck-bad
+	@echo "ci: PASS"
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+
+# Full sign-off of every level from the committed files, then the project's own checks
+.PHONY: signoff signoff-own
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(MAKE) signoff-own
+
+signoff-own: gds
+	$(MAKE) clock-report CLOCK_STAGE=11_finish
+	$(MAKE) flow-check-final scan-sim xcheck-netlist

@@ -11,5 +11,6 @@ set_case_analysis 0 [get_ports test_mode]
 
 set mode_clock acq_clk
 set scan_outside 4.9
+set reset_bound 5.0
 source constraints/electrical.sdc
 source constraints/ports.sdc

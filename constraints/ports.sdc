@@ -21,7 +21,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
-# Bound the asynchronous reset: rst_n has no clock of its own, so recovery is held to 5 ns from the pin and removal is left to the synchronizer.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+# Bound the asynchronous reset: rst_n has no clock of its own, so recovery is held to the mode's bound from the pin and removal is left to the synchronizer.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # Removal from rst_n is not timed, since its release is synchronized to the clock inside (func) or by the tester (shift).
 set_false_path -hold -from [get_ports rst_n]

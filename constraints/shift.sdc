@@ -11,5 +11,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 set mode_clock scan_clk
 set scan_outside 10.0
+# In shift the tester drives every reset from rst_n through the bypass, across the whole reset tree, and holds it for whole periods.
+set reset_bound 15.0
 source constraints/electrical.sdc
 source constraints/ports.sdc

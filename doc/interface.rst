@@ -77,7 +77,7 @@ registers, so a word is never repeated or withdrawn: once ``res_valid`` is high,
 
 Both links follow the usual valid/ready rules. A sender may raise ``in_valid``
 at any time and must hold the word until it is taken. ``in_ready`` may be low
-for any number of cycles, because the block stalls the link when its 8-word
+for any number of cycles, because the block stalls the link when its 32-word
 queue fills.
 
 Reset

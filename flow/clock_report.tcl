@@ -15,8 +15,9 @@ read_db $out/$stage.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CLOCK_SPEF)]} {
-    read_spef $::env(CLOCK_SPEF)
+# Extract routed wires, estimate placed ones
+if {[[ord::get_db_block] designIsRouted]} {
+    extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
 } else {
     estimate_parasitics -placement
 }

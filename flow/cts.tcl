@@ -44,7 +44,7 @@ proc add_clock_cell {master_name name x y} {
     set y [expr {($y - [$master getHeight] / 2) / $::row_height * $::row_height}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     $net setSigType CLOCK
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] eq "X"} {

@@ -93,6 +93,11 @@ FLOOR_CHECK = $(PYTHON) flow/check_floorplan.py --lef $(FLOW_CELL_LEF) --lef $(F
 flow-check: $(FLOW_DIR)/7_detail_place.odb
 	$(FLOOR_CHECK) --def $(FLOW_DIR)/7_detail_place.def --floorplan-log $(FLOW_DIR)/2_floorplan.log --config $(SIGNOFF_CONFIG)
 
+# The same check on the routed design
+flow-check-final: $(FLOW_DIR)/11_finish.odb
+	$(FLOOR_CHECK) --def $(FLOW_DIR)/final.def --floorplan-log $(FLOW_DIR)/2_floorplan.log --config $(SIGNOFF_CONFIG)
+.PHONY: flow-check-final
+
 # Equivalence of the placed netlist with the RTL
 flow-equiv: $(FLOW_DIR)/7_detail_place.odb
 	$(call equiv_run,$(FLOW_DIR)/7_detail_place.v,$(FLOW_DIR)/equiv,$(FLOW_DIR)/synth/stages)
@@ -109,7 +114,7 @@ flow-check-bad: $(FLOW_DIR)/7_detail_place.odb
 # Early sign-off of the constraints and taps on the placed DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 flow-early: $(FLOW_DIR)/7_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/ci/early
 
 # What CI runs: the flow through detailed placement with scan, its checks, early sign-off and equivalence
 flow-ci: flow flow-check flow-check-bad flow-early flow-equiv
@@ -145,3 +150,17 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/11_finish.odb flow/gds_merge.py
 	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --top $(TOP) --out $@
 gds: $(FLOW_DIR)/final.gds
 .PHONY: gds
+
+# Hand-off views: GDS, LEF, Liberty at each corner (one corner a session), netlist, SPEF and SDC
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+$(HANDOFF_DIR)/.done: $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in $(CLOCK_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib HANDOFF_LEF_CORNER=tt_025C_1v80 \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	  grep "^handoff:" $(HANDOFF_DIR)/$$corner.log; \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	touch $@
+handoff: $(HANDOFF_DIR)/.done
+.PHONY: handoff

@@ -72,6 +72,7 @@ module acq_bank_sched #(
   logic       peak_now;
 
   // Grant decision
+  (* keep *) logic take;
   logic       blocked;
   logic       sweep_go;
   logic       dump_go;
@@ -104,8 +105,10 @@ module acq_bank_sched #(
   assign peak_now = dump_start ? dump_peak : dump_peak_q;
 
   // Decide the slot
+  // Synthesis keeps take as a net of its own, because revision B1 adds its rule at this net.
   assign blocked = search_abort | search_start | sweep_wait | sweep_run | (acc_win_first & dirty[acc_set]);
-  assign acc_take = acc_req & ~blocked;
+  assign take = acc_req & ~blocked;
+  assign acc_take = take;
   assign sweep_go = sweep_run & ~search_abort;
   assign dump_go = dump_now & ~acc_take & ~sweep_run & ~search_abort;
 

@@ -4,7 +4,7 @@ CHECKS_BUILD := $(BUILD)/checks
 CHECKS_THREADS := 2
 CHECKS_PERIOD_NS := 12.218
 SHIFT_PERIOD_NS := 50.0
-NETLIST ?= $(BUILD)/flow/7_detail_place.v
+NETLIST ?= $(BUILD)/flow/final.v
 
 CELL_MODEL_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_LIBERTY ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib

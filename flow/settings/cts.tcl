@@ -5,7 +5,7 @@ set trunk_master sky130_fd_sc_hd__clkbuf_16
 set port_buffer_inset 4.0
 
 # Leaves over clusters of free registers, at the middle of their sinks
-set leaf_master sky130_fd_sc_hd__clkbuf_8
+set leaf_master sky130_fd_sc_hd__clkbuf_16
 set leaf_sinks 36
 
 # Below each clock gate: fewer, stronger leaves, driven straight from the gate

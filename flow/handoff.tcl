@@ -1,0 +1,29 @@
+# Hand-off views of one corner
+
+source flow/common.tcl
+
+# Load one corner only, so that its view holds that corner's delays alone
+set corner $::env(HANDOFF_CORNER)
+set views $out/handoff
+file mkdir $views
+define_corners $corner
+read_liberty -corner $corner $::env(HANDOFF_LIB)
+read_liberty -corner $corner $::env(FLOW_MACRO_LIB)
+read_db $out/11_finish.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Leave the ports undriven, because a driving cell would be counted into every arc of the model
+set_drive 0 [all_inputs]
+
+# Extract the routed wires and write the views
+extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+write_spef $views/$top.spef
+write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+if {$corner eq $::env(HANDOFF_LEF_CORNER)} {
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
+    write_verilog $views/$top.v
+    write_sdc $views/${top}_func.sdc
+}
+puts "handoff: $corner views written"
