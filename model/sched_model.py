@@ -371,6 +371,8 @@ def plan_abort(plan, inputs, outputs, dump, lanes, t):
 
 def simulate(scenario):
     """Runs a scenario and returns its trace lines and some figures."""
+    if isinstance(scenario, Script):
+        return run_script(scenario)
     rng = random.Random(scenario.seed)
     sched = BankScheduler(scenario.lanes, scenario.b1)
     lines = []
@@ -434,6 +436,212 @@ def simulate(scenario):
     return lines, figures
 
 
+def drain_requests(acc_set, first, last, search_last=0, lanes=LANES, start=0):
+    """The requests of one millisecond's drain, from request index start."""
+    requests = []
+    for index in range(start, 2 * lanes):
+        lane, half = divmod(index, 2)
+        requests.append({
+            "acc_req": 1,
+            "acc_set": acc_set,
+            "acc_lane": lane,
+            "acc_half": half,
+            "acc_win_first": first,
+            "acc_win_last": last,
+            "acc_search_last": search_last,
+        })
+    return requests
+
+
+class Requests:
+    """Requests offered in order from a cycle each, each held until taken."""
+
+    def __init__(self, batches):
+        self.queue = [(ready, request) for ready, batch in batches for request in batch]
+
+    def inputs(self, t):
+        if self.queue and t >= self.queue[0][0]:
+            return dict(self.queue[0][1])
+        return {}
+
+    def observe(self, t, inputs, outputs):
+        if outputs["acc_take"]:
+            self.queue.pop(0)
+
+    def idle(self):
+        return not self.queue
+
+
+class Pulses:
+    """Inputs given for single cycles."""
+
+    def __init__(self, pulses):
+        self.pulses = pulses
+
+    def inputs(self, t):
+        return dict(self.pulses.get(t, {}))
+
+    def observe(self, t, inputs, outputs):
+        pass
+
+    def idle(self):
+        return True
+
+
+class DumpUnit:
+    """Starts a dump in the cycle after landed or dump_done, one at a time."""
+
+    def __init__(self, limit=None):
+        self.limit = limit
+        self.waiting = []
+        self.started = 0
+        self.set_dumps = [0, 0]
+        self.busy = False
+        self.start_at = None
+
+    def inputs(self, t):
+        if self.start_at != t:
+            return {}
+        dump_set, search_last = self.waiting.pop(0)
+        first = int(self.set_dumps[dump_set] == 0)
+        self.set_dumps[dump_set] += 1
+        self.started += 1
+        self.busy = True
+        self.start_at = None
+        return {"dump_start": 1, "dump_set": dump_set, "dump_first": first,
+                "dump_peak": search_last}
+
+    def observe(self, t, inputs, outputs):
+        if inputs["search_abort"] or inputs["search_start"]:
+            self.waiting = []
+            self.set_dumps = [0, 0]
+            self.busy = False
+            self.start_at = None
+            return
+        if outputs["landed"]:
+            self.waiting.append((outputs["landed_set"], outputs["landed_search_last"]))
+        if outputs["dump_done"]:
+            self.busy = False
+        if (not self.busy and self.waiting and self.start_at is None
+                and (self.limit is None or self.started < self.limit)):
+            self.start_at = t + 1
+
+    def idle(self):
+        return not self.busy and (not self.waiting or self.started == self.limit)
+
+
+@dataclass
+class Script:
+    """A scenario whose inputs are scripted at the scheduler's ports."""
+    name: str
+    sources: object
+    lanes: int = LANES
+    b1: bool = False
+    tail: int = 24
+
+
+def run_script(script):
+    """Runs a scripted scenario until every source and the scheduler are idle."""
+    sched = BankScheduler(script.lanes, script.b1)
+    sources = script.sources()
+    lines = []
+    figures = {"blocked_dirty": 0, "dump_refused": 0, "aborted": 0}
+    quiet = 0
+    t = 0
+    while quiet < script.tail:
+        assert t < 200000, "script does not end"
+        inputs = idle_inputs()
+        for source in sources:
+            inputs.update(source.inputs(t))
+        if inputs["acc_req"] and inputs["acc_win_first"] and sched.dirty[inputs["acc_set"]]:
+            figures["blocked_dirty"] += 1
+        if inputs["acc_req"] and sched.dump is not None:
+            figures["dump_refused"] += 1
+        figures["aborted"] += inputs["search_abort"]
+        outputs = sched.step(inputs)
+        lines.append(pack_line(inputs, outputs))
+        for source in sources:
+            source.observe(t, inputs, outputs)
+
+        # Count the quiet cycles once everything has drained
+        busy = (sched.sweep_at is not None or sched.dump is not None or sched.events
+                or not all(source.idle() for source in sources))
+        quiet = 0 if busy else quiet + 1
+        t += 1
+
+    figures["cycles"] = len(lines)
+    return lines, figures
+
+
+# Scripted scenarios start a search in cycle 4. Its sweep grants address 511 in
+# cycle 523, so accumulates are taken from cycle 524.
+SCRIPT_START = 4
+SCRIPT_FREE = SCRIPT_START + SWEEP_DELAY + SWEEP_ADDRESSES
+
+
+def script_flood():
+    """Window 0 of set 0, then eight drains of set 1 back to back."""
+    window_1 = []
+    for ms in range(8):
+        window_1 += drain_requests(1, int(ms == 0), int(ms == 7), search_last=1)
+    return [
+        Pulses({SCRIPT_START: {"search_start": 1}}),
+        Requests([(SCRIPT_FREE, drain_requests(0, 1, 1)), (SCRIPT_FREE, window_1)]),
+        DumpUnit(),
+    ]
+
+
+def script_dirty_edge():
+    """The first drain of set 0's next window right behind its last accumulate."""
+    return [
+        Pulses({SCRIPT_START: {"search_start": 1}}),
+        Requests([(SCRIPT_FREE, drain_requests(0, 1, 1)),
+                  (SCRIPT_FREE, drain_requests(0, 1, 1, search_last=1))]),
+        DumpUnit(),
+    ]
+
+
+def script_abort_drain():
+    """An abort in a drain, with the rest of the drain still offered after it."""
+    abort = SCRIPT_FREE + MS_CYCLES + 100
+    return [
+        Pulses({SCRIPT_START: {"search_start": 1},
+                abort: {"search_abort": 1},
+                abort + 6: {"search_start": 1}}),
+        Requests([(SCRIPT_FREE, drain_requests(0, 1, 0)),
+                  (SCRIPT_FREE + MS_CYCLES, drain_requests(0, 0, 1))]),
+    ]
+
+
+def script_abort_done():
+    """Aborts with a dump_done on its way, then with one showing."""
+    # Search A's dump of window 0 is granted its last cell in cycle 1568, so
+    # its dump_done is due in cycle 1577 and the abort in 1572 drops it.
+    # Search B starts in 1578, takes its window from 2098 to 2305, and its
+    # dump_done shows in cycle 3151, the cycle of the second abort.
+    second = 1578 + SWEEP_DELAY + SWEEP_ADDRESSES
+    return [
+        Pulses({SCRIPT_START: {"search_start": 1}, 1572: {"search_abort": 1},
+                1578: {"search_start": 1}, 3151: {"search_abort": 1}}),
+        Requests([(SCRIPT_FREE, drain_requests(0, 1, 1)), (second, drain_requests(0, 1, 1))]),
+        DumpUnit(),
+    ]
+
+
+def script_clear_wins():
+    """landed and dump_done of set 0 in one cycle, then a first drain of set 0."""
+    # Window 0's last accumulate is taken in cycle 731, so its dump runs from
+    # cycle 737 to 1568 and dump_done shows in cycle 1577. A request taken in
+    # cycle 1572 shows its landed in that cycle too.
+    last = drain_requests(0, 0, 1, start=2 * LANES - 1)
+    return [
+        Pulses({SCRIPT_START: {"search_start": 1}}),
+        Requests([(SCRIPT_FREE, drain_requests(0, 1, 1)), (1572, last),
+                  (1579, drain_requests(0, 1, 0)[:1])]),
+        DumpUnit(limit=1),
+    ]
+
+
 SCENARIOS = (
     Scenario("w10", [SearchPlan(10, 2)], seed=10),
     Scenario("w2", [SearchPlan(2, 4)], seed=2),
@@ -443,4 +651,10 @@ SCENARIOS = (
                        SearchPlan(1, 2)], seed=7),
     Scenario("gaps", [SearchPlan(2, 2), SearchPlan(1, 3)], seed=5,
              drain_gap=0.05, dump_gap=12, ms_jitter=60, next_search=25),
+    Scenario("early", [SearchPlan(2, 2)], seed=3, first_drain=1),
+    Script("flood", script_flood),
+    Script("dirty_edge", script_dirty_edge),
+    Script("abort_drain", script_abort_drain),
+    Script("clear_wins", script_clear_wins),
+    Script("abort_done", script_abort_done),
 )

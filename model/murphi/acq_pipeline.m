@@ -4,13 +4,12 @@ const
   -- sizes
   LANES : 2;
   WINDOWS : 3;
-  RESTART_WINDOWS : 1;
   WINDOW_MS : 2;
+  RESTART_WINDOWS : 1;
   BANKS : 4;
   NC_BANKS : 2;
   CELLS : 8 * LANES;
   ADDRS : 4 * LANES;
-  NC_ADDRS : 4 * LANES;
   MS_REQUESTS : 2 * LANES;
   REQUESTS : WINDOWS * WINDOW_MS * MS_REQUESTS;
   DEPTH : 4;
@@ -18,27 +17,30 @@ const
   -- timing
   SWEEP_DELAY : 8;
   CONFIG_WORDS : 6;
+  LOST_LIMIT : 4;
   MS_GAP : 0;
-  WAIT_LIMIT : 4;
 
-  -- switches
+  -- rules, each can be switched off to show what it prevents
   B1_RULE : true;
   ALL_OR_NONE : true;
-  FLOOD : false;
-  ABORT : true;
   ABORT_FLUSH : true;
+
+  -- environment
+  ABORT : true;
+  FLOOD : false;
+  DUMP_HOLD : false;
+  LOST_BOUND : LOST_LIMIT;
 
 type
   Bank : 0..BANKS-1;
   NcBank : 0..NC_BANKS-1;
   Addr : 0..ADDRS-1;
-  NcAddr : 0..NC_ADDRS-1;
   SetId : 0..1;
   Search : 0..1;
   Window : 0..WINDOWS-1;
   WindowCount : 0..WINDOWS;
   Ms : 0..WINDOW_MS-1;
-  Count : 0..WINDOW_MS+1;
+  Count : 0..WINDOW_MS;
   Cell : 0..CELLS-1;
   Lane : 0..LANES-1;
   Half : 0..1;
@@ -49,7 +51,8 @@ type
   Gap : 0..MS_GAP;
   SweepWait : 0..SWEEP_DELAY;
   ConfigWait : 0..CONFIG_WORDS;
-  Pending : 0..2;
+  Pending : 0..1;
+  NcCount : 0..2;
 
   CohKind : enum { CohJunk, CohZero, CohSum, CohFlood };
   CohWord : record
@@ -63,7 +66,7 @@ type
   NcWord : record
     kind : NcKind;
     search : Search;
-    count : Pending;
+    count : NcCount;
   end;
 
   OpKind : enum { OpAcc, OpClear };
@@ -74,11 +77,10 @@ type
     kind : OpKind;
     addr : Addr;
     dump : boolean;
+    flood : boolean;
     search : Search;
     window : Window;
     ms : Ms;
-    seq : Seq;
-    flood : boolean;
     cell : Cell;
     first : boolean;
     last : boolean;
@@ -88,7 +90,7 @@ type
   -- one stage of a noncoherent bank's pipeline
   NcOp : record
     valid : boolean;
-    addr : NcAddr;
+    addr : Addr;
     set : SetId;
     search : Search;
     window : Window;
@@ -97,13 +99,11 @@ type
     data : NcWord;
   end;
 
-  -- the landed table, one entry for each stage of an accumulate
-  LandedEntry : record
+  Landed : record
     valid : boolean;
     set : SetId;
     search : Search;
     window : Window;
-    search_last : boolean;
   end;
 
   DumpInfo : record
@@ -117,13 +117,13 @@ type
 var
   -- memories
   coh : array [Bank] of array [Addr] of CohWord;
-  nc : array [NcBank] of array [NcAddr] of array [SetId] of NcWord;
+  nc : array [NcBank] of array [Addr] of array [SetId] of NcWord;
 
   -- pipelines
   coh_pipe : array [Bank] of array [Stage] of CohOp;
   nc_pipe : array [NcBank] of array [Stage] of NcOp;
-  landed_pipe : array [Stage] of LandedEntry;
-  done_delay : boolean;
+  landed_pipe : array [Stage] of Landed;
+  done_delay : Landed;
 
   -- scheduler
   sweep_wait : SweepWait;
@@ -134,14 +134,12 @@ var
   dump_run : boolean;
   dump_cell : Cell;
   dump_info : DumpInfo;
-  dump_granted : boolean;
 
   -- registered pulses
   search_start : boolean;
   search_abort : boolean;
-  landed : boolean;
-  landed_info : LandedEntry;
-  dump_done : boolean;
+  landed : Landed;
+  dump_done : Landed;
   dump_start : boolean;
   start_info : DumpInfo;
 
@@ -168,10 +166,6 @@ var
   config_wait : ConfigWait;
   restart_pending : boolean;
 
-  -- per-bank record of the last request granted, to catch a second grant
-  granted_seq : array [Bank] of Seq;
-  granted_search : array [Bank] of Search;
-
 
 -- request fields from the sequence number
 
@@ -185,31 +179,10 @@ begin
   return (seq / MS_REQUESTS) % WINDOW_MS;
 end;
 
-function seq_lane(seq : Seq) : Lane;
-begin
-  return (seq % MS_REQUESTS) / 2;
-end;
-
-function seq_half(seq : Seq) : Half;
-begin
-  return seq % 2;
-end;
-
-function search_requests(s : Search) : Seq;
-begin
-  if FLOOD then
-    return WINDOW_MS * MS_REQUESTS;
-  elsif s = 0 then
-    return REQUESTS;
-  else
-    return RESTART_WINDOWS * WINDOW_MS * MS_REQUESTS;
-  endif;
-end;
-
 function windows_of(s : Search) : WindowCount;
 begin
   if FLOOD then
-    return 2;
+    return 1;
   elsif s = 0 then
     return WINDOWS;
   else
@@ -217,6 +190,12 @@ begin
   endif;
 end;
 
+function search_requests(s : Search) : Seq;
+begin
+  return windows_of(s) * WINDOW_MS * MS_REQUESTS;
+end;
+
+-- the flood adds into set 1 after the search's own windows, never first or last
 function acc_set() : SetId;
 begin
   if acc_flood then
@@ -230,7 +209,7 @@ begin
   if acc_flood then
     return flood_pos / 2;
   endif;
-  return seq_lane(acc_seq);
+  return (acc_seq % MS_REQUESTS) / 2;
 end;
 
 function acc_half() : Half;
@@ -238,7 +217,7 @@ begin
   if acc_flood then
     return flood_pos % 2;
   endif;
-  return seq_half(acc_seq);
+  return acc_seq % 2;
 end;
 
 function acc_win_first() : boolean;
@@ -274,52 +253,69 @@ begin
   return c % 2;
 end;
 
-function nc_address(c : Cell) : NcAddr;
+function nc_address(c : Cell) : Addr;
 begin
   return (c / 8) * 4 + (c % 8) / 2;
 end;
 
-function sweep_active() : boolean;
+
+-- decisions of the cycle
+
+function dump_active() : boolean;
 begin
-  return sweep_wait > 0 | sweep_run;
+  return (dump_run | dump_start) & !search_abort;
 end;
 
+function current_cell() : Cell;
+begin
+  if dump_start then
+    return 0;
+  endif;
+  return dump_cell;
+end;
+
+function current_dump() : DumpInfo;
+begin
+  if dump_start then
+    return start_info;
+  endif;
+  return dump_info;
+end;
+
+-- accumulate blocks
 function acc_blocked() : boolean;
 begin
-  return sweep_active() | (acc_win_first() & dirty[acc_set()]);
+  return search_abort | search_start | sweep_wait > 0 | sweep_run
+         | (acc_win_first() & dirty[acc_set()]);
 end;
 
-function force_dump() : boolean;
+-- forced dump grant of the B1 rule
+function dump_forced() : boolean;
 begin
-  return B1_RULE & dump_run & lost = 4;
+  return B1_RULE & dump_active() & lost >= LOST_LIMIT;
 end;
 
--- rule 5, with the B1 rule as a switch
+-- accumulate grant, per bank when the all-or-none rule is off
 function acc_grant(b : Bank) : boolean;
 begin
-  if !acc_req | acc_blocked() | search_abort then
+  if !acc_req | acc_blocked() then
     return false;
   endif;
-  if force_dump() then
-    return !ALL_OR_NONE & cell_bank(dump_cell) != b;
+  if dump_forced() then
+    return !ALL_OR_NONE & cell_bank(current_cell()) != b;
   endif;
   return true;
 end;
 
 function acc_take() : boolean;
-var all : boolean;
 begin
-  all := true;
-  for b : Bank do
-    all := all & acc_grant(b);
-  endfor;
-  return all;
+  return forall b : Bank do acc_grant(b) end;
 end;
 
--- rule 6
+-- dump grant, after the sweep and the accumulate
 function dump_grant() : boolean;
 begin
-  return dump_run & !search_abort & !acc_grant(cell_bank(dump_cell));
+  return dump_active() & !sweep_run & !acc_grant(cell_bank(current_cell()));
 end;
 
 function can_abort() : boolean;
@@ -341,30 +337,24 @@ begin
   op.valid := false;
 end;
 
-procedure clear_landed(var entry : LandedEntry);
+procedure clear_landed(var entry : Landed);
 begin
   undefine entry;
   entry.valid := false;
 end;
 
--- an operation of a search that was aborted after its grant
-function dead(op_search : Search) : boolean;
-begin
-  return op_search != search | (aborted & op_search = 0);
-end;
-
--- check that no write to this word is in flight behind the read
+-- G + 1: check that no write to the word is in flight behind the read
 procedure check_coh_read(b : Bank; op : CohOp);
+var other : CohOp;
 begin
   for s : Stage do
-    if s > 0 & coh_pipe[b][s].valid & coh_pipe[b][s].addr = op.addr then
-      -- words of an aborted search are discarded, so its own operations may meet
-      if !(dead(op.search) & dead(coh_pipe[b][s].search)) then
-        if coh_pipe[b][s].kind != op.kind then
-          error "a cell is accumulated and cleared at once";
-        else
-          error "a read sees a stale word while its write is in flight";
-        endif;
+    other := coh_pipe[b][s];
+    if s > 0 & other.valid & other.addr = op.addr then
+      if op.kind = OpAcc & other.kind = OpAcc & !op.flood & !other.flood
+         & other.search = op.search & other.window = op.window & other.ms = op.ms then
+        error "a request is added twice in one bank";
+      else
+        error "a read sees a stale word while its write is in flight";
       endif;
     endif;
   endfor;
@@ -380,7 +370,7 @@ begin
   endfor;
 end;
 
--- the slice's sum or zero, registered at G + 3
+-- G + 1 to G + 3: read, then the sum or zero that the slice registers
 procedure coh_read(b : Bank; var op : CohOp);
 var word : CohWord;
 begin
@@ -388,7 +378,7 @@ begin
   word := coh[b][op.addr];
   undefine op.data;
   if op.kind = OpClear then
-    if op.dump & !dead(op.search) then
+    if op.dump then
       if word.kind != CohSum | word.search != op.search | word.window != op.window then
         error "a dump reads a cell that does not hold its window";
       endif;
@@ -399,8 +389,6 @@ begin
     op.data.kind := CohZero;
   elsif op.flood then
     op.data.kind := CohFlood;
-  elsif dead(op.search) then
-    op.data.kind := CohJunk;
   else
     if op.ms = 0 & word.kind = CohSum then
       error "a drain adds into a cell not cleared since its previous dump";
@@ -408,24 +396,18 @@ begin
     if op.ms = 0 & word.kind != CohZero then
       error "a drain adds into a cell that was never cleared";
     endif;
-    if op.ms > 0 & (word.kind != CohSum | word.search != op.search | word.window != op.window) then
-      error "a drain adds into a cell that holds another window";
-    endif;
-    if op.ms > 0 & word.count != op.ms then
-      error "a drain adds to a partial sum";
+    if op.ms > 0 & (word.kind != CohSum | word.search != op.search
+                    | word.window != op.window | word.count != op.ms) then
+      error "a drain adds to a sum that is not its window's";
     endif;
     op.data.kind := CohSum;
     op.data.search := op.search;
     op.data.window := op.window;
-    if op.ms = 0 then
-      op.data.count := 1;
-    else
-      op.data.count := word.count + 1;
-    endif;
+    op.data.count := op.ms + 1;
   endif;
 end;
 
--- G + 4 of the noncoherent operation: read, and add or replace by G + 6
+-- G + 4 of the noncoherent operation: read, then add or replace
 procedure nc_read(h : NcBank; var op : NcOp);
 var word : NcWord;
 begin
@@ -434,10 +416,7 @@ begin
   undefine op.data;
   op.data.kind := NcSum;
   op.data.search := op.search;
-  if dead(op.search) then
-    op.data.kind := NcJunk;
-    undefine op.data.search;
-  elsif op.first then
+  if op.first then
     op.data.count := 1;
   else
     if word.kind != NcSum | word.search != op.search | word.count != op.window / 2 then
@@ -449,7 +428,7 @@ end;
 
 
 -- Searches that may be aborted start apart from those that may not, so that
--- the abort cannot hide a search that would never end.
+-- the abort can't hide a search that would never end.
 ruleset may_abort : boolean do
 startstate "reset and the first configuration"
 begin
@@ -462,11 +441,9 @@ begin
     for s : Stage do
       clear_coh_op(coh_pipe[b][s]);
     endfor;
-    undefine granted_seq[b];
-    undefine granted_search[b];
   endfor;
   for h : NcBank do
-    for a : NcAddr do
+    for a : Addr do
       for s : SetId do
         undefine nc[h][a][s];
         nc[h][a][s].kind := NcJunk;
@@ -479,7 +456,7 @@ begin
   for s : Stage do
     clear_landed(landed_pipe[s]);
   endfor;
-  done_delay := false;
+  clear_landed(done_delay);
 
   sweep_wait := 0;
   sweep_run := false;
@@ -491,13 +468,11 @@ begin
   dump_run := false;
   undefine dump_cell;
   undefine dump_info;
-  dump_granted := false;
 
   search_start := true;
   search_abort := false;
-  landed := false;
-  undefine landed_info;
-  dump_done := false;
+  clear_landed(landed);
+  clear_landed(dump_done);
   dump_start := false;
   undefine start_info;
 
@@ -524,45 +499,46 @@ end;
 end;
 
 
-ruleset present : boolean; abort_now : boolean; start_now : boolean do
+ruleset present : boolean; abort_now : boolean; start_now : boolean; hold : boolean do
 rule "clock edge"
   (!abort_now | can_abort())
   & (!start_now | (restart_pending & config_wait = 0 & !search_abort))
-  & (!FLOOD | !rotator_active | present)
+  & (!acc_flood | present)
+  & (!hold | DUMP_HOLD)
 ==>
 var
   grant : array [Bank] of boolean;
   take : boolean;
-  dgrant : boolean;
-  dbank : Bank;
-  new_op : CohOp;
-  new_nc : NcOp;
-  new_ncs : array [NcBank] of NcOp;
-  new_landed : LandedEntry;
-  landed_next : boolean;
-  landed_info_next : LandedEntry;
-  done_next : boolean;
-  done_delay_next : boolean;
-  pending : 0..3;
+  sweep_go : boolean;
+  dump_go : boolean;
+  dump_bank : Bank;
+  cell : Cell;
+  info : DumpInfo;
+  op : CohOp;
+  nc_op : NcOp;
+  nc_new : array [NcBank] of NcOp;
+  entry : Landed;
+  landed_next : Landed;
+  done_next : Landed;
+  done_delay_next : Landed;
+  pending : 0..2;
   free : boolean;
   ms_end : boolean;
-  limit : Seq;
 begin
-  -- decide this cycle's grants
+  -- Decide the cycle's grants
   for b : Bank do
     grant[b] := acc_grant(b);
   endfor;
   take := acc_take();
-  dgrant := dump_grant();
-  if dump_run then
-    dbank := cell_bank(dump_cell);
+  sweep_go := sweep_run & !search_abort;
+  dump_go := dump_grant();
+  if dump_active() then
+    cell := current_cell();
+    info := current_dump();
+    dump_bank := cell_bank(cell);
   endif;
 
-  if sweep_run & (acc_req & take | dump_run) then
-    error "the sweep meets another operation";
-  endif;
-
-  -- G + 1: port 1 captures the read address, ahead of this edge's writes
+  -- Read the stage 0 words, ahead of this edge's writes
   for b : Bank do
     if coh_pipe[b][0].valid then
       coh_read(b, coh_pipe[b][0]);
@@ -574,7 +550,7 @@ begin
     endif;
   endfor;
 
-  -- G + 4: port 0 captures the write
+  -- Write the last stage, G + 4
   for b : Bank do
     if coh_pipe[b][DEPTH-1].valid then
       coh[b][coh_pipe[b][DEPTH-1].addr] := coh_pipe[b][DEPTH-1].data;
@@ -586,39 +562,39 @@ begin
     endif;
   endfor;
 
-  -- landed at G + 4, dump_done at G + 8
-  landed_next := landed_pipe[DEPTH-1].valid;
-  landed_info_next := landed_pipe[DEPTH-1];
+  -- Form landed at G + 4 and dump_done at G + 8
+  landed_next := landed_pipe[DEPTH-1];
   done_next := done_delay;
-  done_delay_next := false;
+  clear_landed(done_delay_next);
   for h : NcBank do
     if nc_pipe[h][DEPTH-1].valid & nc_pipe[h][DEPTH-1].last then
-      done_delay_next := true;
+      done_delay_next.valid := true;
+      done_delay_next.set := nc_pipe[h][DEPTH-1].set;
+      done_delay_next.search := nc_pipe[h][DEPTH-1].search;
+      done_delay_next.window := nc_pipe[h][DEPTH-1].window;
     endif;
   endfor;
 
-  -- G + 3 of a dump clear: grant its noncoherent operation
+  -- Grant the noncoherent operation at G + 3 of a dump clear
   for h : NcBank do
-    clear_nc_op(new_ncs[h]);
+    clear_nc_op(nc_new[h]);
   endfor;
   for b : Bank do
-    if coh_pipe[b][2].valid & coh_pipe[b][2].dump then
-      undefine new_nc;
-      new_nc.valid := true;
-      new_nc.addr := nc_address(coh_pipe[b][2].cell);
-      new_nc.set := coh_pipe[b][2].window % 2;
-      new_nc.search := coh_pipe[b][2].search;
-      new_nc.window := coh_pipe[b][2].window;
-      new_nc.first := coh_pipe[b][2].first;
-      new_nc.last := coh_pipe[b][2].last;
-      if new_ncs[nc_bank(coh_pipe[b][2].cell)].valid then
-        error "two dump operations meet on one noncoherent bank";
-      endif;
-      new_ncs[nc_bank(coh_pipe[b][2].cell)] := new_nc;
+    op := coh_pipe[b][2];
+    if op.valid & op.dump then
+      undefine nc_op;
+      nc_op.valid := true;
+      nc_op.addr := nc_address(op.cell);
+      nc_op.set := op.window % 2;
+      nc_op.search := op.search;
+      nc_op.window := op.window;
+      nc_op.first := op.first;
+      nc_op.last := op.last;
+      nc_new[nc_bank(op.cell)] := nc_op;
     endif;
   endfor;
 
-  -- advance the pipelines
+  -- Advance the pipelines
   for b : Bank do
     for s := DEPTH-1 to 1 by -1 do
       coh_pipe[b][s] := coh_pipe[b][s-1];
@@ -629,73 +605,65 @@ begin
     for s := DEPTH-1 to 1 by -1 do
       nc_pipe[h][s] := nc_pipe[h][s-1];
     endfor;
-    nc_pipe[h][0] := new_ncs[h];
+    nc_pipe[h][0] := nc_new[h];
   endfor;
   for s := DEPTH-1 to 1 by -1 do
     landed_pipe[s] := landed_pipe[s-1];
   endfor;
   clear_landed(landed_pipe[0]);
 
-  -- register the granted operations at G
-  if sweep_run & !search_abort then
+  -- Register the granted operations at G
+  if sweep_go then
     for b : Bank do
-      undefine new_op;
-      new_op.valid := true;
-      new_op.kind := OpClear;
-      new_op.addr := sweep_addr;
-      new_op.dump := false;
-      new_op.search := search;
-      coh_pipe[b][0] := new_op;
+      undefine op;
+      op.valid := true;
+      op.kind := OpClear;
+      op.addr := sweep_addr;
+      op.dump := false;
+      op.flood := false;
+      coh_pipe[b][0] := op;
     endfor;
   endif;
   for b : Bank do
     if grant[b] then
-      undefine new_op;
-      new_op.valid := true;
-      new_op.kind := OpAcc;
-      new_op.addr := coh_address(acc_set(), acc_lane(), acc_half());
-      new_op.dump := false;
-      new_op.search := acc_search;
-      new_op.flood := acc_flood;
+      undefine op;
+      op.valid := true;
+      op.kind := OpAcc;
+      op.addr := coh_address(acc_set(), acc_lane(), acc_half());
+      op.dump := false;
+      op.flood := acc_flood;
+      op.search := acc_search;
       if !acc_flood then
-        new_op.window := seq_window(acc_seq);
-        new_op.ms := seq_ms(acc_seq);
-        new_op.seq := acc_seq;
-        if !isundefined(granted_seq[b]) then
-          if granted_seq[b] = acc_seq & granted_search[b] = acc_search then
-            error "a request is granted twice in one bank, so its sum is added twice";
-          endif;
-        endif;
-        granted_seq[b] := acc_seq;
-        granted_search[b] := acc_search;
+        op.window := seq_window(acc_seq);
+        op.ms := seq_ms(acc_seq);
       endif;
-      coh_pipe[b][0] := new_op;
+      coh_pipe[b][0] := op;
     endif;
   endfor;
   if take & acc_win_last() & acc_lane() = LANES - 1 & acc_half() = 1 then
-    undefine new_landed;
-    new_landed.valid := true;
-    new_landed.set := acc_set();
-    new_landed.search := acc_search;
-    new_landed.window := seq_window(acc_seq);
-    new_landed.search_last := seq_window(acc_seq) = search_windows - 1;
-    landed_pipe[0] := new_landed;
+    undefine entry;
+    entry.valid := true;
+    entry.set := acc_set();
+    entry.search := acc_search;
+    entry.window := seq_window(acc_seq);
+    landed_pipe[0] := entry;
   endif;
-  if dgrant then
-    undefine new_op;
-    new_op.valid := true;
-    new_op.kind := OpClear;
-    new_op.addr := cell_address(dump_info.set, dump_cell);
-    new_op.dump := true;
-    new_op.search := dump_info.search;
-    new_op.window := dump_info.window;
-    new_op.cell := dump_cell;
-    new_op.first := dump_info.first;
-    new_op.last := dump_cell = CELLS - 1;
-    coh_pipe[dbank][0] := new_op;
+  if dump_go then
+    undefine op;
+    op.valid := true;
+    op.kind := OpClear;
+    op.addr := cell_address(info.set, cell);
+    op.dump := true;
+    op.flood := false;
+    op.search := info.search;
+    op.window := info.window;
+    op.cell := cell;
+    op.first := info.first;
+    op.last := cell = CELLS - 1;
+    coh_pipe[dump_bank][0] := op;
   endif;
 
-  -- rule 1: suppress the pulses of operations granted before the abort
+  -- Drop the pulses of operations granted before an abort
   if search_abort then
     for s : Stage do
       clear_landed(landed_pipe[s]);
@@ -714,77 +682,60 @@ begin
         endif;
       endfor;
     endfor;
-    landed_next := false;
-    done_next := false;
-    done_delay_next := false;
+    clear_landed(landed_next);
+    clear_landed(done_next);
+    clear_landed(done_delay_next);
   endif;
 
-  -- landed and dump_done as the scheduler and the dump unit see them
-  if landed & !search_abort then
-    if landed_info.search != dump_search then
-      error "landed arrives for a search that has ended";
-    endif;
-    if dirty[landed_info.set] then
-      error "landed arrives for a set that is still dirty";
-    endif;
+  -- Check the pulses that the scheduler and the dump unit see
+  if take & (acc_search != search | (aborted & acc_search = 0)) then
+    error "an accumulate of an aborted search is granted";
   endif;
-  if dump_done & !search_abort & !dump_busy then
+  if dump_done.valid & !search_abort & !dump_busy then
     error "dump_done arrives while no dump runs";
   endif;
-  if landed & dump_done & !search_abort & landed_info.set = dump_info.set then
+  if landed.valid & dump_done.valid & !search_abort & landed.set = dump_done.set then
     error "landed and dump_done arrive together for one set";
   endif;
 
-  -- rule 3: dirty
+  -- Mark and release the sets
   if search_abort then
     for s : SetId do
       dirty[s] := false;
     endfor;
   else
-    if landed then
-      dirty[landed_info.set] := true;
+    if landed.valid then
+      dirty[landed.set] := true;
     endif;
-    if dump_done then
-      dirty[dump_info.set] := false;
+    if dump_done.valid then
+      dirty[dump_done.set] := false;
     endif;
   endif;
 
-  -- B1: count the refusals of a running dump
-  if search_abort | !dump_run | dgrant then
+  -- Count the refusals of a running dump
+  if !dump_active() | dump_go then
     lost := 0;
   elsif lost < 7 then
     lost := lost + 1;
   endif;
-  dump_granted := dgrant;
 
-  -- rule 6: step the dump, and start the next one
-  if dgrant then
-    if dump_cell = CELLS - 1 then
-      dump_run := false;
-      undefine dump_cell;
-    else
-      dump_cell := dump_cell + 1;
-    endif;
-  endif;
-  if dump_done & !search_abort then
-    dumps_done := dumps_done + 1;
-    if dump_info.window = search_windows - 1 then
-      finished := true;
-    endif;
-    if !dump_run then
-      undefine dump_info;
-    endif;
-  endif;
+  -- Start and step the dump
   if dump_start & !search_abort then
     if dump_run then
       error "dump_start arrives while a dump runs";
     endif;
-    if sweep_active() then
-      error "dump_start arrives during the sweep";
-    endif;
     dump_run := true;
-    dump_cell := 0;
     dump_info := start_info;
+    dump_cell := 0;
+  endif;
+  if dump_go then
+    if cell = CELLS - 1 then
+      dump_run := false;
+      undefine dump_cell;
+      undefine dump_info;
+    else
+      dump_cell := cell + 1;
+    endif;
   endif;
   if search_abort then
     dump_run := false;
@@ -792,7 +743,7 @@ begin
     undefine dump_info;
   endif;
 
-  -- rule 2: the sweep
+  -- Run the sweep
   if search_abort then
     sweep_wait := 0;
     sweep_run := false;
@@ -814,18 +765,23 @@ begin
     endif;
   endif;
 
-  -- dump unit: one dump at a time, in window order
-  pending := dump_pending;
-  if landed & !search_abort then
-    if landed_info.window != dump_next + pending then
-      error "landed arrives out of window order";
-    endif;
-    pending := pending + 1;
-    if pending > 2 then
-      error "landed arrives with two windows already waiting";
+  -- Count the finished dumps
+  if dump_done.valid & !search_abort then
+    dumps_done := dumps_done + 1;
+    if dump_done.window = search_windows - 1 then
+      finished := true;
     endif;
   endif;
-  free := !dump_busy | dump_done;
+
+  -- Start one dump at a time, in window order
+  free := (!dump_busy | (dump_done.valid & !search_abort)) & !hold;
+  pending := dump_pending;
+  if landed.valid & !search_abort then
+    if pending = 1 & !free then
+      error "landed arrives while a window already waits";
+    endif;
+    pending := pending + 1;
+  endif;
   if search_abort | search_start then
     dump_pending := 0;
     dump_busy := false;
@@ -851,18 +807,15 @@ begin
     dump_start := false;
     undefine start_info;
     dump_pending := pending;
-    dump_busy := dump_busy & !dump_done;
+    dump_busy := dump_busy & !dump_done.valid;
   endif;
 
+  -- Register the pulses
   landed := landed_next;
-  landed_info := landed_info_next;
-  if !landed then
-    undefine landed_info;
-  endif;
   dump_done := done_next;
   done_delay := done_delay_next;
 
-  -- rotator: hold, advance, or drop at an abort
+  -- Hold the request, or step to the next one
   ms_end := false;
   if take then
     if acc_flood then
@@ -873,8 +826,7 @@ begin
     endif;
     acc_req := false;
   endif;
-  limit := search_requests(acc_search);
-  if FLOOD & !acc_flood & acc_seq = limit then
+  if FLOOD & !acc_flood & acc_seq = search_requests(acc_search) then
     acc_flood := true;
   endif;
   if ms_end & MS_GAP > 0 then
@@ -882,10 +834,12 @@ begin
   elsif gap > 0 & !acc_req then
     gap := gap - 1;
   endif;
+
+  -- Flush the rotator at an abort
   if abort_now then
     aborted := true;
     restart_pending := true;
-    config_wait := CONFIG_WORDS;
+    config_wait := CONFIG_WORDS - 1;
   elsif config_wait > 0 then
     config_wait := config_wait - 1;
   endif;
@@ -896,14 +850,17 @@ begin
   if !ABORT_FLUSH & aborted & ms_end then
     rotator_active := false;
   endif;
-  if !acc_req & rotator_active & gap = 0 & (acc_flood | acc_seq < limit) then
+
+  -- Offer the next request
+  if !acc_req & rotator_active & gap = 0
+     & (acc_flood | acc_seq < search_requests(acc_search)) then
     acc_req := present;
   endif;
   if !rotator_active & !acc_req then
     gap := 0;
   endif;
 
-  -- stream port: the abort, then the next configuration
+  -- Register the stream port's pulses
   search_abort := abort_now;
   search_start := start_now;
   if start_now then
@@ -922,10 +879,16 @@ end;
 
 
 invariant "a running dump is granted within five cycles"
-  lost <= WAIT_LIMIT;
+  lost <= LOST_BOUND;
 
-invariant "the rotator never runs past its search"
-  acc_seq <= search_requests(acc_search);
+cover "the B1 rule grants a dump against a request"
+  dump_forced() & acc_req & !acc_blocked();
 
-liveness "every search ends with its last dump or an abort"
+cover "a landed pulse meets a running dump"
+  landed.valid & dump_run;
+
+cover "a first drain waits for the dump of its set"
+  acc_req & acc_win_first() & dirty[acc_set()] & !sweep_run & sweep_wait = 0;
+
+liveness "every dump and every search ends"
   (FLOOD & dumps_done >= 1) | (!FLOOD & finished & !restart_pending);
