@@ -41,16 +41,15 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=reset_before",
-      "+test=reset_after",
-      "+test=abort",
-      "+test=config_first",
-      "+test=stream_stop",
+      "+test=reset_before,reset_after,reset_payload,reset_pulse",
+      "+test=abort,config_first,abort_queue",
+      "+test=stream_stop,b2b,wait_result",
       "+test=short_windows",
-      "+test=saturate",
-      "+test=headers",
-      "+test=doppler",
-      "+test=b2b"
+      "+test=saturate,coherent_limits",
+      "+test=headers,held_result,held_abort",
+      "+test=doppler,code_doppler",
+      "+test=prns",
+      "+test=interrupts"
     ]
   },
   "spec": "doc/specification.rst",

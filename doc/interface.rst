@@ -445,18 +445,24 @@ windows of 2 ms or more and samples offered at full rate it is 0.
 ``done``
 --------
 
-``done`` rises in the cycle after the last word of a result packet is taken,
-when no configuration has been taken since that packet's search started. It
-falls when a configuration header reaches the head of the queue, at most 16 cycles after it is taken at the port, and is
-low from reset until the first search has ended.
+``done`` rises in the cycle after the last word of a normal result packet is
+taken. It falls when the parser accepts a configuration header at the head of
+the queue, and is low from the second cycle after that. It is low from reset
+until the first search has ended. Note that a configuration that waits at the
+head of the queue while a result packet is sent is accepted once that packet's
+last word has been taken, so ``done`` is then high for only a few cycles (three
+in the design). A header's time at the port says nothing about when it is
+accepted, because the words ahead of it in the queue go first.
 
 Throughput
 ----------
 
 The correlator takes two samples a cycle, so a millisecond of samples needs
 1,024 cycles. With windows of 2 ms or more, a search that is offered its samples
-at full rate takes every sample word within 1,024 cycles a millisecond, counted
-at the west link from the first sample word taken to the last. The search then
+at full rate takes its sample words at 1,024 cycles a millisecond, counted at
+the west link in steady state from the sample word that starts the search's
+second millisecond to its last sample word, where the queue is full at both
+ends. The first words of a search fill the queue faster than that. The search then
 needs a fixed overhead for its final drain, its last dump and the result packet,
 about 1,300 cycles from its last sample word to its last result word.
 

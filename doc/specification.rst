@@ -235,7 +235,13 @@ The timing of these rules is exact, because the unit testbench compares it:
   ``dump_done``. When both arrive for one set in the same cycle, the clear
   wins.
 * A running sweep comes before a dump, and a dump may run while a sweep is
-  still pending.
+  still pending. In the design a dump never runs while the sweep is pending or
+  running, and ``landed`` and ``dump_done`` of one set never arrive in the same
+  cycle, so these two priorities are never used. The scheduler keeps them.
+* ``dirty`` is set five cycles after a window's last accumulate is decided.
+  The first drain of that set's next window must not be offered earlier. In
+  the design at least one drain of the other set lies between them.
+* ``search_start`` may follow ``search_abort`` from the next cycle on.
 * In the cycle of ``search_abort`` nothing is granted and ``acc_take`` is 0.
   ``landed`` and ``dump_done`` pulses due after that cycle are suppressed, and
   one already showing in that cycle stays. The noncoherent operations of dump
@@ -260,8 +266,9 @@ window order, and the window count gives ``dump_first`` (w < 2) and
 Revision B1 adds one rule on the scheduler's loop. A three-bit count ``lost``
 holds the number of consecutive cycles in which a running dump was not granted,
 for any reason. It clears on a dump grant, when no dump runs, and on abort.
-When it reaches four, the dump is granted in the next cycle and the accumulate
-request is refused in all four banks, so the rotator holds. The dump
+When it reaches four, the dump is granted in the next cycle (unless the sweep
+runs, which never happens while a dump runs) and the accumulate request is
+refused in all four banks, so the rotator holds. The dump
 requests one bank at a time, so one count serves every bank.
 
 With windows of 2 ms or more none of these rules ever holds the correlator.
@@ -327,8 +334,11 @@ The lane sums need no clear. The preload steps and each millisecond's last pair
 restart them from zero. Only the last-pair tag travels from group to group. The
 drain tags are captured as that pair enters group 0.
 
-The rotator flushes its pipeline and skid buffer on ``search_abort``. Its bin
-phases reset at ``search_start`` and step after the second half of lane L - 1
+The rotator flushes its pipeline and skid buffer on ``search_abort``. The array
+clears its valid bits and its drain on ``search_abort`` too, so no request of
+the aborted search reaches the scheduler after the abort cycle. The scheduler
+doesn't block such a request before the next ``search_start``. The rotator's
+bin phases reset at ``search_start`` and step after the second half of lane L - 1
 has left the lane register. It registers the addends of the request at the head
 of the skid buffer in every cycle, so they are held from G to G + 1, which is
 all that the slices need, and the grant drives no data enables. Each complex
@@ -336,8 +346,9 @@ product uses three real multiplies, RI = C(SI + SQ) - SQ(C - S) and
 RQ = C(SI + SQ) - SI(C + S), which is exact.
 
 The noncoherent slice receives the power in both halves and adds both, and the
-byte mask keeps the set's half. The dump unit starts the next dump only after
-``dump_done`` and holds at most one waiting ``landed``. The result packet is
+byte mask keeps the set's half. The dump unit starts a waiting dump in the
+cycle after ``dump_done``. Because it does so at once, one waiting ``landed``
+is enough. The result packet is
 formed when ``dump_done`` of the search's last window arrives, and a normal
 packet waits while an aborted one is still being sent. ``res_ready`` drives the
 load enable of the north output registers and the set of ``done``, and nothing
@@ -356,8 +367,19 @@ After ``search_start`` the code replica seeks the start chip and preloads L code
 bits, which takes 66 to about 115 cycles. A sender that streams at full rate
 keeps offering sample words during that time. The queue holds 32 words (128
 cycles of samples at two a cycle), so the link never stalls at the start of a
-search and the sustained rate at the link equals the correlator's 1,024 cycles
-a millisecond.
+search. Because the queue fills while the code replica starts up, the link takes
+the first words of a search faster than the array does, and the throughput is
+measured at the link in steady state instead. It is counted from the sample word
+that starts the search's second millisecond to the search's last sample word,
+and given as the cycles for 256 words (one millisecond) over that span, rounded
+up. The sender holds ``in_valid`` high, so the queue is full at both marks and
+the link takes as many words between them as the parser pops, to within one
+word. The parser pops a sample word every four cycles, as its four pairs enter
+the array, and pops a header while the last pairs of the word before it are
+issued. The measure is therefore the array's rate of 1,024 cycles a millisecond
+(1,024 in the ``test=workload`` run of the top testbench), and it rises only
+when the correlator waits at millisecond boundaries (1,035 in the
+``test=short_windows`` run, with 1 ms windows).
 
 Lane count and size
 -------------------

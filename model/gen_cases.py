@@ -23,6 +23,11 @@ FLAG_RES_RANDOM = 1 << 1
 FLAG_RES_HOLD = 1 << 2
 FLAG_WORKLOAD = 1 << 3
 FLAG_TEST_RESET = 1 << 4
+FLAG_STALLS = 1 << 5
+
+PAUSE_RESULT_DUE = 1
+PAUSE_RESULT_OFFERED = 2
+PAUSE_RESET_PULSE = 3
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -69,6 +74,7 @@ class Signal:
     amplitude: float = None
     chip_offset: float = 0.0
     seed: int = 1
+    phase: float = None
 
 
 def synthesize(cfg, signal, ms, lanes=acq.LANES):
@@ -88,7 +94,10 @@ def synthesize(cfg, signal, ms, lanes=acq.LANES):
     nco_hz = (cfg.carrier_step if cfg.carrier_step < 2**31 else cfg.carrier_step - 2**32)
     nco_hz = nco_hz / 2**32 * SAMPLE_RATE
     carrier_hz = nco_hz + bin_offset_hz(signal.bin)
-    carrier = np.exp(1j * (2 * np.pi * carrier_hz * n / SAMPLE_RATE + rng.uniform(0, 2 * np.pi)))
+    carrier_phase = rng.uniform(0, 2 * np.pi)
+    if signal.phase is not None:
+        carrier_phase = signal.phase
+    carrier = np.exp(1j * (2 * np.pi * carrier_hz * n / SAMPLE_RATE + carrier_phase))
 
     # Modulate 50 bit/s data with an edge at bit_edge_ms
     bit_index = np.floor((n / acq.MS_SAMPLES - signal.bit_edge_ms) / 20).astype(np.int64)
@@ -120,6 +129,7 @@ class Stream:
     words: list = field(default_factory=list)
     cut: int = NONE
     sample_spans: dict = field(default_factory=dict)
+    pauses: list = field(default_factory=list)
 
     def align(self):
         self.words.extend(acq.ALIGN)
@@ -127,9 +137,19 @@ class Stream:
     def raw(self, words):
         self.words.extend(int(w) & 0xFFFFFFFF for w in words)
 
-    def config(self, cfg):
+    def config(self, cfg, pause=None, last_pause=None):
+        if pause:
+            self.pause(*pause)
         self.words.append(acq.header(acq.TYPE_CONFIG, 6))
-        self.words.extend(acq.config_words(cfg))
+        words = acq.config_words(cfg)
+        self.words.extend(words[:-1])
+        if last_pause:
+            self.pause(*last_pause)
+        self.words.append(words[-1])
+
+    def pause(self, kind, cycles):
+        """Hold the next word back, as the bench's pause of this kind does."""
+        self.pauses.append((len(self.words), kind, cycles))
 
     def samples(self, tag, words, sizes=(1024,), extra=0, extra_seed=0):
         """Sample packets of the given sizes, repeated, with extra words at the end."""
@@ -156,6 +176,7 @@ class Case:
     flags: int = 0
     expect: list = None
     packets: list = None
+    check: str = None
 
 
 def case_workload():
@@ -265,7 +286,7 @@ def case_short_windows():
     stream.config(cfg)
     stream.samples(cfg.tag, synthesize(cfg, Signal(prn=17, lane=55, bin=2, seed=81), 120),
                    sizes=(256,))
-    return Case("short_windows", stream)
+    return Case("short_windows", stream, FLAG_STALLS)
 
 
 def case_saturate():
@@ -329,6 +350,194 @@ def case_b2b():
                    sizes=(1024,))
     return Case("b2b", stream)
 
+
+def case_wait_result():
+    first = make_config(16, 2, 1, 4, 14, 0xF1, doppler_hz=1700.0, start_chip=33)
+    second = make_config(23, 1, 3, 5, 12, 0xF2, doppler_hz=-2600.0, start_chip=700,
+                         start_frac=0x0F0F0F0F)
+    stream = Stream()
+    stream.align()
+
+    # B right behind the last sample of A, with other window, shift and tag fields
+    stream.config(first)
+    stream.samples(first.tag, synthesize(first, Signal(prn=16, lane=22, bin=6, seed=151), 2),
+                   sizes=(512,))
+    stream.config(second)
+    stream.samples(second.tag, synthesize(second, Signal(prn=23, lane=81, bin=1, seed=152), 3),
+                   sizes=(768,))
+
+    # Measure when the result of a 1 ms search starts, twice, so that a measure is always at hand
+    for index in range(2):
+        cfg = make_config(RACE_PRNS[index], 1, 1, 4, 14, 0xF3 + index,
+                          doppler_hz=400.0 * index - 900.0, start_chip=100 + 37 * index)
+        pause = (PAUSE_RESULT_OFFERED, 40) if index else None
+        stream.config(cfg, pause=pause)
+        signal = Signal(prn=RACE_PRNS[index], lane=9 * index + 5, bin=index + 2, seed=153 + index)
+        stream.samples(cfg.tag, synthesize(cfg, signal, 1), sizes=(256,))
+
+    # Headers that arrive a few cycles before the result ahead of them, last words after it
+    for index, lead in enumerate(RACE_LEADS):
+        prn = RACE_PRNS[index + 2]
+        cfg = make_config(prn, 1, 1, 4, 14, 0xF5 + index, doppler_hz=300.0 * index - 1000.0,
+                          start_chip=(211 * index + 50) % 1023)
+        stream.config(cfg, pause=(PAUSE_RESULT_DUE, lead), last_pause=(PAUSE_RESULT_OFFERED, 0))
+        signal = Signal(prn=prn, lane=(13 * index + 30) % acq.LANES, bin=index % 8, seed=160 + index)
+        stream.samples(cfg.tag, synthesize(cfg, signal, 1), sizes=(256,))
+    return Case("wait_result", stream)
+
+
+def case_held_result():
+    first = make_config(26, 2, 1, 4, 14, 0xF8, doppler_hz=-500.0, start_chip=404)
+    second = make_config(3, 2, 1, 3, 13, 0xF9, doppler_hz=2200.0, start_chip=18)
+    stream = Stream()
+    stream.align()
+    stream.config(first)
+    stream.samples(first.tag, synthesize(first, Signal(prn=26, lane=44, bin=4, seed=171), 2),
+                   sizes=(512,))
+
+    # Offer B long after the queue has emptied, while the result of A is held
+    stream.config(second, pause=(PAUSE_RESULT_OFFERED, 100))
+    stream.samples(second.tag, synthesize(second, Signal(prn=3, lane=2, bin=7, seed=172), 2),
+                   sizes=(512,))
+    return Case("held_result", stream, FLAG_RES_HOLD)
+
+
+def case_held_abort():
+    first = make_config(24, 2, 2, 4, 14, 0xB5, doppler_hz=-700.0, start_chip=150)
+    second = make_config(10, 2, 1, 4, 14, 0xB6, doppler_hz=1900.0, start_chip=975)
+    third = make_config(1, 2, 1, 4, 14, 0xB7, doppler_hz=-2400.0, start_chip=222)
+    stream = Stream()
+    stream.align()
+    stream.raw(noise_words(2, 241))
+
+    # Hold the aborted packet of A until B has started
+    stream.config(first)
+    stream.samples(first.tag, synthesize(first, Signal(prn=24, lane=48, bin=2, seed=242), 3.5),
+                   sizes=(640,))
+    stream.config(second)
+    stream.samples(second.tag, synthesize(second, Signal(prn=10, lane=86, bin=6, seed=243), 2),
+                   sizes=(512,))
+    stream.config(third)
+    stream.samples(third.tag, synthesize(third, Signal(prn=1, lane=25, bin=3, seed=244), 2),
+                   sizes=(512,))
+    return Case("held_abort", stream, FLAG_RES_HOLD)
+
+
+def case_abort_queue():
+    first = make_config(7, 2, 2, 4, 14, 0xFA, doppler_hz=600.0, start_chip=5)
+    second = make_config(12, 2, 1, 4, 14, 0xFB, doppler_hz=-1300.0, start_chip=890)
+    third = make_config(19, 2, 1, 4, 14, 0xFC, doppler_hz=0.0, start_chip=1022)
+    fourth = make_config(30, 2, 1, 4, 14, 0xFD, doppler_hz=2700.0, start_chip=61)
+    stream = Stream()
+    stream.align()
+
+    # Abort after exactly two milliseconds, with the last of them still queued
+    stream.config(first)
+    stream.samples(first.tag, synthesize(first, Signal(prn=7, lane=60, bin=3, seed=181), 2),
+                   sizes=(512,))
+    stream.config(second)
+    stream.samples(second.tag, synthesize(second, Signal(prn=12, lane=17, bin=5, seed=182), 2),
+                   sizes=(512,))
+
+    # Abort while the code replica still seeks, with the first sample words queued
+    stream.config(third)
+    stream.samples(third.tag, noise_words(24, 183), sizes=(24,))
+    stream.config(fourth)
+    stream.samples(fourth.tag, synthesize(fourth, Signal(prn=30, lane=96, bin=6, seed=184), 2),
+                   sizes=(512,))
+    return Case("abort_queue", stream)
+
+
+def case_reset_payload():
+    first = make_config(21, 2, 1, 4, 14, 0xE6, doppler_hz=-1500.0, start_chip=333)
+    fake = make_config(4, 1, 1, 4, 14, 0xEE, doppler_hz=0.0, start_chip=0)
+    second = make_config(27, 2, 1, 4, 14, 0xE7, doppler_hz=1100.0, start_chip=640)
+    stream = Stream()
+    stream.align()
+    stream.config(first)
+
+    # Sample payload that holds valid headers, a configuration and a partial alignment
+    payload = synthesize(first, Signal(prn=21, lane=71, bin=2, seed=191), 2)
+    headers = ([acq.header(acq.TYPE_CONFIG, 6)] + acq.config_words(fake)
+               + [acq.header(acq.TYPE_SAMPLES, 4)] + noise_words(4, 192)
+               + list(acq.ALIGN[:3]) + noise_words(1, 193)
+               + [acq.header(acq.TYPE_ALIGN, 3)] + noise_words(3, 194)
+               + [acq.header(acq.TYPE_CONFIG, 6)] + acq.config_words(fake))
+    position = 300
+    payload[position:position + len(headers)] = headers
+    stream.samples(first.tag, payload, sizes=(512,))
+
+    # Reset just before the first of them, so it is the first word offered after the release
+    stream.cut = stream.sample_spans[first.tag][0] + position
+    stream.align()
+    stream.config(second)
+    stream.samples(second.tag, synthesize(second, Signal(prn=27, lane=38, bin=5, seed=195), 2),
+                   sizes=(512,))
+    return Case("reset_payload", stream, FLAG_RES_RANDOM)
+
+
+def case_reset_pulse():
+    stream = Stream()
+    stream.align()
+    for index, delay in enumerate(PULSE_DELAYS):
+
+        # Pulse the reset in test mode a few cycles either side of the search's last pair
+        prn = RACE_PRNS[index]
+        cfg = make_config(prn, 1, 1, 4, 14, 0xC0 + 2 * index, doppler_hz=500.0 * index - 1500.0,
+                          start_chip=(97 * index + 3) % 1023)
+        signal = Signal(prn=prn, lane=(11 * index + 7) % acq.LANES, bin=(index + 3) % 8,
+                        seed=221 + index)
+        stream.config(cfg)
+        stream.samples(cfg.tag, synthesize(cfg, signal, 1), sizes=(256,))
+        stream.pause(PAUSE_RESET_PULSE, delay)
+        stream.align()
+
+        # Then a search that must end as usual
+        prn = RACE_PRNS[-1 - index]
+        cfg = make_config(prn, 1, 1, 4, 14, 0xC1 + 2 * index, doppler_hz=1700.0 - 400.0 * index,
+                          start_chip=(131 * index + 600) % 1023)
+        signal = Signal(prn=prn, lane=(17 * index + 60) % acq.LANES, bin=(5 * index) % 8,
+                        seed=231 + index)
+        stream.config(cfg)
+        stream.samples(cfg.tag, synthesize(cfg, signal, 1), sizes=(256,))
+    return Case("reset_pulse", stream)
+
+
+def case_code_doppler():
+    cfg = make_config(20, 10, 12, 6, 17, 0xE8, doppler_hz=9000.0, start_chip=480,
+                      start_frac=0x2468ACE0)
+    signal = Signal(prn=20, lane=57, bin=3, cn0_dbhz=45.0, bit_edge_ms=7.0, seed=201)
+    stream = Stream()
+    stream.align()
+    stream.config(cfg)
+    stream.samples(cfg.tag, synthesize(cfg, signal, cfg.search_ms), sizes=(2048,))
+    return Case("code_doppler", stream), (cfg, signal)
+
+
+def case_coherent_limits():
+    stream = Stream()
+    stream.align()
+    searches = []
+    for index, phase in enumerate(LIMIT_PHASES):
+        cfg = make_config(9, 3, 1, 6, 16, 0xE9 + index, doppler_hz=-1100.0, start_chip=210)
+        signal = Signal(prn=9, lane=70 - 30 * index, bin=5, amplitude=1.0, noise=0.35,
+                        threshold=0.5, bit_edge_ms=100.0, seed=211, phase=phase)
+        stream.config(cfg)
+        stream.samples(cfg.tag, synthesize(cfg, signal, cfg.search_ms), sizes=(768,))
+        searches.append((cfg, signal))
+    return Case("coherent_limits", stream), searches
+
+
+# PRNs of the 1 ms searches that race the result ahead of them, and how early each header comes
+RACE_PRNS = (2, 5, 8, 11, 14, 17, 22, 25, 28, 31)
+RACE_LEADS = (2, 3, 4, 5, 6, 7, 8, 9)
+
+# Cycles from the last sample word to a reset pulse, around the cycle in which the last pair
+# leaves the wipe-off (130 cycles at full rate)
+PULSE_DELAYS = (127, 128, 129, 130, 131, 132, 133)
+
+# Carrier phases that drive the peak cell's I and Q past opposite limits
+LIMIT_PHASES = (2.36, 5.5)
 
 # PRNs that no other case searches, each with the lane of its signal
 PRN_LANES = (
@@ -409,27 +618,114 @@ def case_interrupts():
     return Case("interrupts", stream, FLAG_RES_RANDOM | FLAG_TEST_RESET)
 
 
+def lane_of_peak(power):
+    return int(np.argmax(power.max(axis=1)))
+
+
+def check_code_doppler(made):
+    """The peak stays in the signal's lane in every window, and leaves it at the nominal rate."""
+    case, (cfg, signal) = made
+    words = synthesize(cfg, signal, cfg.search_ms)
+    _, peaks, steps = acq.run_search(cfg, words, detail=True)
+    lanes = [lane_of_peak(power) for power in steps["powers"]]
+    assert lanes == [signal.lane] * cfg.windows, lanes
+    assert peaks[0][1] == signal.lane, peaks
+    _, _, drifted = acq.run_search(replace(cfg, code_rate=acq.NOMINAL_CODE_RATE), words, detail=True)
+    moved = [lane_of_peak(power) for power in drifted["powers"]]
+    assert moved[-1] != signal.lane, moved
+    return f"peak in lane {signal.lane} in all {cfg.windows} windows, at the nominal rate in lanes {moved}"
+
+
+def faulty_limit(total, sign, kind):
+    """A coherent sum limited wrongly in one direction: wrapped, or stopped one short."""
+    at_limit = total > 32767 if sign > 0 else total < -32768
+    if kind == "wrap":
+        return np.where(at_limit, ((total + 32768) & 0xFFFF) - 32768, acq.sat16(total))
+    return np.where(at_limit, 32766 if sign > 0 else -32767, acq.sat16(total))
+
+
+def result_with_fault(cfg, ri, rq, component, sign, kind):
+    nc = np.zeros((2, ri.shape[1], acq.BINS), dtype=np.int64)
+    peaks = [[(0, 0, 0)] * acq.PEAKS, [(0, 0, 0)] * acq.PEAKS]
+    for w in range(cfg.windows):
+        s = w % 2
+        sums = [np.zeros(ri.shape[1:], dtype=np.int64), np.zeros(ri.shape[1:], dtype=np.int64)]
+        for t in range(w * cfg.window_ms, (w + 1) * cfg.window_ms):
+            for index, rotated in enumerate((ri[t], rq[t])):
+                total = sums[index] + rotated
+                if index == component:
+                    sums[index] = faulty_limit(total, sign, kind)
+                else:
+                    sums[index] = acq.sat16(total)
+        power = np.minimum((sums[0] ** 2 + sums[1] ** 2) >> cfg.nc_shift, 65535)
+        nc[s] = power if w < 2 else np.minimum(nc[s] + power, 65535)
+        if w >= cfg.windows - 2:
+            peaks[s] = acq.peak_list(nc[s])
+    winner = 1 if peaks[1][0][0] > peaks[0][0][0] else 0
+    return winner, peaks[winner]
+
+
+def check_coherent_limits(made):
+    """Each wrong limit of I or Q, in either direction, changes some search's result."""
+    case, searches = made
+    runs = []
+    for cfg, signal in searches:
+        words = synthesize(cfg, signal, cfg.search_ms)
+        winner, peaks, steps = acq.run_search(cfg, words, detail=True)
+        assert np.abs(steps["ri"]).max() < 32767 and np.abs(steps["rq"]).max() < 32767
+        runs.append((cfg, steps, (winner, peaks)))
+    caught = []
+    for component, name in ((0, "I"), (1, "Q")):
+        for sign in (1, -1):
+            for kind in ("wrap", "short"):
+                seen = [result_with_fault(cfg, steps["ri"], steps["rq"], component, sign, kind)
+                        != result for cfg, steps, result in runs]
+                assert any(seen), (name, sign, kind)
+                caught.append(f"{name}{'+' if sign > 0 else '-'} {kind}")
+    return f"{len(caught)} wrong limits change the result ({', '.join(caught)})"
+
+
+CASE_CHECKS = {
+    case_code_doppler: check_code_doppler,
+    case_coherent_limits: check_coherent_limits,
+}
+
+
 CASES = (
     case_workload, case_backpressure, case_reset_before, case_reset_after, case_abort,
     case_config_first, case_stream_stop, case_short_windows, case_saturate, case_headers,
-    case_doppler, case_b2b, case_prns, case_interrupts,
+    case_doppler, case_b2b, case_prns, case_interrupts, case_wait_result, case_held_result,
+    case_held_abort, case_abort_queue, case_reset_payload, case_reset_pulse, case_code_doppler,
+    case_coherent_limits,
 )
 
 
 def build(function):
     made = function()
     case = made[0] if isinstance(made, tuple) else made
+    if function in CASE_CHECKS:
+        case.check = CASE_CHECKS[function](made)
     stream = case.stream
-    cut = None if stream.cut == NONE else stream.cut
+    pulses = [index for index, kind, _ in stream.pauses if kind == PAUSE_RESET_PULSE]
+    stops = sorted(pulses + ([] if stream.cut == NONE else [stream.cut]))
     model = acq.AcqModel()
-    if cut is None:
-        model.feed(stream.words)
-    else:
-        model.feed(stream.words[:cut])
-        # Check that the reset drops a search in the middle of its samples
-        assert model.search is not None and model.remaining > 16, case.name
+    start = 0
+    for stop in stops:
+        if stop in pulses:
+            # A pulse comes a few cycles after the search's last sample, and drops its result
+            model.feed(stream.words[start:stop - 1])
+            assert model.search is not None and model.remaining == 1, case.name
+            dropped = model.feed(stream.words[stop - 1:stop])
+            assert dropped and model.packets[-1][0] == "result", case.name
+            del model.out[-len(dropped):]
+            model.packets.pop()
+        else:
+            model.feed(stream.words[start:stop])
+            # Check that the reset drops a search in the middle of its samples
+            assert model.search is not None and model.remaining > 16, case.name
         model.reset()
-        model.feed(stream.words[cut:])
+        start = stop
+    model.feed(stream.words[start:])
     case.expect = list(model.out)
     case.packets = list(model.packets)
     return case
@@ -446,7 +742,7 @@ def meta_fields(case):
         tag = words[0] & 0xFF
         if first_sample == NONE:
             first_sample, last_sample = stream.sample_spans[tag]
-    return [
+    fields = [
         len(stream.words),
         len(case.expect),
         len(case.packets),
@@ -455,7 +751,11 @@ def meta_fields(case):
         ms,
         first_sample,
         last_sample,
+        len(stream.pauses),
     ]
+    for pause in stream.pauses:
+        fields.extend(pause)
+    return fields
 
 
 def write_hex(path, values, digits):
@@ -504,6 +804,8 @@ def main():
         write_case(case, args.out)
         print(f"case {case.name}: {len(case.stream.words)} words, "
               f"{len(case.expect)} result words ({describe(case)})", flush=True)
+        if case.check:
+            print(f"case {case.name}: {case.check}", flush=True)
 
     # Write the scheduler traces
     for scenario in sched.SCENARIOS:
@@ -513,5 +815,109 @@ def main():
               f"{figures['aborted']} aborts", flush=True)
 
 
+# Revision B1 scheduler traces, kept apart from A0's in their own folder
+
+B1_CASES_DIR = CASES_DIR / "b1"
+
+B1_SCENARIOS = (
+    sched.Scenario("w1", [sched.SearchPlan(1, 6)], b1=True, seed=1, dump_gap=1000),
+    sched.Scenario("w1_long", [sched.SearchPlan(1, 12)], b1=True, seed=3),
+    sched.Scenario("abort", [sched.SearchPlan(1, 4, abort_dump=(1, 300)),
+                             sched.SearchPlan(1, 3)], b1=True, seed=7),
+    sched.Scenario("gaps", [sched.SearchPlan(1, 4)], b1=True, seed=5,
+                   drain_gap=0.05, dump_gap=12, ms_jitter=60, next_search=25),
+)
+
+
+def dump_refusals(lines, lanes=sched.LANES):
+    """Longest run of refusals of a running dump, and its grants after four or more with a request held."""
+    rows = [sched.unpack_line(line) for line in lines]
+    last_cell = sched.BINS * lanes - 1
+    running = False
+    run = longest = wins = 0
+    for t, row in enumerate(rows[:-1]):
+        granted = rows[t + 1]["dump_valid"]
+        if row["search_abort"]:
+            running = False
+        elif row["dump_start"]:
+            running = True
+        if running and granted and row["acc_req"] and run >= sched.LOST_LIMIT:
+            wins += 1
+        run = run + 1 if running and not granted else 0
+        longest = max(longest, run)
+        if granted and rows[t + 1]["dump_cell"] == last_cell:
+            running = False
+    return longest, wins
+
+
+def sweep_and_abort_lines():
+    """A sweep that refuses a running dump past the count's limit, an abort while the dump wins,
+    and a dump started in the cycle after the abort."""
+    scheduler = sched.BankScheduler(b1=True)
+    lines = []
+    dump_at = 4 + sched.SWEEP_DELAY + sched.SWEEP_ADDRESSES + 4
+    restart_at = dump_at + 40
+    abort_at = end_at = None
+    lane = half = 0
+    t = 0
+    while end_at is None or t < end_at:
+        inputs = sched.idle_inputs()
+        after_abort = t - abort_at if abort_at is not None else None
+        inputs["search_start"] = int(t in (4, restart_at) or after_abort == 7)
+        if t == dump_at or after_abort == 1:
+            inputs.update(dump_start=1, dump_set=t & 1, dump_first=1, dump_peak=1)
+
+        # Hold a request from the second search on, as the rotator does
+        if t >= restart_at + 4:
+            inputs.update(acc_req=1, acc_lane=lane, acc_half=half)
+
+        # Abort in a cycle in which the dump wins, once the sweep is over
+        if abort_at is None and lane >= 40 and scheduler.lost == sched.LOST_LIMIT:
+            abort_at = t
+            inputs["search_abort"] = 1
+        outputs = scheduler.step(inputs)
+        lines.append(sched.pack_line(inputs, outputs))
+        if outputs["acc_take"]:
+            half ^= 1
+            lane = (lane + (half == 0)) % sched.LANES
+        if end_at is None and abort_at is not None and t > abort_at + 1 and scheduler.dump is None:
+            end_at = t + 24
+        t += 1
+    return lines
+
+
+def write_b1_traces(directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    for scenario in B1_SCENARIOS:
+        lines, _ = sched.simulate(scenario)
+        a0_lines, _ = sched.simulate(replace(scenario, b1=False))
+        name = f"sched_{scenario.name}"
+        write_hex(directory / f"{name}.trace.hex", lines, 32)
+        write_hex(directory / f"{name}.meta.hex", [len(lines), 1], 8)
+        longest, wins = dump_refusals(lines)
+        longest_a0, wins_a0 = dump_refusals(a0_lines)
+        print(f"trace b1/{name}: {len(lines)} cycles, longest refusal run {longest} (A0 {longest_a0}), "
+              f"{wins} grants to the dump over a held request after four refusals (A0 {wins_a0})", flush=True)
+
+    lines = sweep_and_abort_lines()
+    name = "sched_sweep_abort"
+    write_hex(directory / f"{name}.trace.hex", lines, 32)
+    write_hex(directory / f"{name}.meta.hex", [len(lines), 1], 8)
+    longest, wins = dump_refusals(lines)
+    print(f"trace b1/{name}: {len(lines)} cycles, longest refusal run {longest}, "
+          f"{wins} grants to the dump over a held request after four refusals", flush=True)
+
+
+def main_b1():
+    parser = argparse.ArgumentParser(description="B1 scheduler traces")
+    parser.add_argument("--b1", action="store_true", required=True)
+    parser.add_argument("--out", type=Path, default=B1_CASES_DIR)
+    args = parser.parse_args()
+    write_b1_traces(args.out)
+
+
 if __name__ == "__main__":
-    main()
+    if "--b1" in sys.argv[1:]:
+        main_b1()
+    else:
+        main()

@@ -10,8 +10,9 @@ TB_RTL := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 TB_TOP_FILES := $(TB_RTL) tb/chinaberry_acq_tb.sv
 TB_SCHED_FILES := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) rtl/acq_bank_sched.sv tb/acq_bank_sched_tb.sv
 
-TB_TESTS := workload backpressure reset_before reset_after abort config_first \
-            stream_stop short_windows saturate headers doppler b2b
+TB_TESTS := workload backpressure reset_before,reset_after,reset_payload,reset_pulse \
+            abort,config_first,abort_queue stream_stop,b2b,wait_result short_windows \
+            saturate,coherent_limits headers,held_result,held_abort doppler,code_doppler prns interrupts
 TB_TRACES = $(patsubst tests/cases/%.trace.hex,%,$(sort $(wildcard tests/cases/sched_*.trace.hex)))
 
 TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps -Wno-fatal
