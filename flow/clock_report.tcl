@@ -17,7 +17,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 # Extract routed wires, estimate placed ones
 if {[[ord::get_db_block] designIsRouted]} {
-    extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+    extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES) -for_timing
 } else {
     estimate_parasitics -placement
 }

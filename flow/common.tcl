@@ -40,6 +40,13 @@ proc check_constraints {} {
     }
 }
 
+# Buffer the nets behind the test inputs too: with their case analysis set, slew and load repair pass them over
+proc repair_test_nets {} {
+    unset_case_analysis [get_ports $::test_inputs]
+    repair_design
+    read_constraints
+}
+
 # Load the database of an earlier stage
 proc load_stage {stage {tree 0}} {
     read_timing_views

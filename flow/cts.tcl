@@ -78,19 +78,20 @@ proc place_of {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Split items {iterm x y} in two at the median of their longer span, until each part holds at most limit
-proc bisect {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
+# Split items {iterm x y} in two at the median of their longer span, until each part holds at most
+# limit items and spans at most span in x plus y
+proc bisect {items limit span} {
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $limit && $span_x + $span_y <= $span)} {
+        return [list $items]
+    }
     set index [expr {$span_x >= $span_y ? 1 : 2}]
     set sorted [lsort -integer -index $index $items]
     set half [expr {[llength $sorted] / 2}]
-    concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]
+    concat [bisect [lrange $sorted 0 $half-1] $limit $span] [bisect [lrange $sorted $half end] $limit $span]
 }
 
 # Middle of a group of items
@@ -105,10 +106,10 @@ proc middle {items} {
 }
 
 # Cluster the sinks of a net under leaf buffers, and return the leaves as items
-proc build_leaves {sinks prefix limit master} {
+proc build_leaves {sinks prefix limit span master} {
     set leaves {}
     set index 0
-    foreach group [bisect $sinks $limit] {
+    foreach group [bisect $sinks $limit [dbu $span]] {
         lassign [middle $group] x y
         set inst [add_clock_cell $master ${prefix}_leaf_$index $x $y]
         drive [output_net $inst] [lmap item $group { lindex $item 0 }]
@@ -117,6 +118,21 @@ proc build_leaves {sinks prefix limit master} {
     }
     puts "cts: $prefix, [llength $leaves] leaf buffers over [llength $sinks] sinks"
     return $leaves
+}
+
+# Group items under branch buffers of at most fanout loads each, and return the branches as items
+proc build_branches {items prefix fanout master} {
+    set branches {}
+    set index 0
+    foreach group [bisect $items $fanout [dbu 1e6]] {
+        lassign [middle $group] x y
+        set inst [add_clock_cell $master ${prefix}_branch_$index $x $y]
+        drive [output_net $inst] [lmap item $group { lindex $item 0 }]
+        lappend branches [list [input_of $inst] $x $y]
+        incr index
+    }
+    puts "cts: $prefix, [llength $branches] branch buffers over [llength $items] leaves"
+    return $branches
 }
 
 # Give every clock gate the drive for the tree below it
@@ -139,9 +155,9 @@ foreach gate $gates {
         }
     }
     set prefix clk_gate_[string map {. _ [ _ ] _ \\ "" _u_cell ""} [$gate getName]]
-    set leaves [build_leaves $sinks $prefix $gate_leaf_sinks $gate_leaf_master]
+    set leaves [build_leaves $sinks $prefix $gate_leaf_sinks $gate_leaf_span $gate_leaf_master]
     if {[llength $leaves] > $gate_fanout} {
-        error "cts: [$gate getName] needs [llength $leaves] leaves, more than $gate_fanout"
+        set leaves [build_branches $leaves $prefix $branch_fanout $gate_leaf_master]
     }
     drive $gated_net [lmap item $leaves { lindex $item 0 }]
 }
@@ -159,7 +175,7 @@ foreach iterm [$root_net getITerms] {
         lappend sinks [concat [list $iterm] [place_of $iterm]]
     }
 }
-set leaves [build_leaves $sinks clk $leaf_sinks $leaf_master]
+set leaves [build_leaves $sinks clk $leaf_sinks $leaf_span $leaf_master]
 
 # Put a buffer at the pin and a root in the band centre over the leaves and gates
 set port_y [expr {[$core yMin] + [dbu $port_buffer_inset]}]
@@ -233,6 +249,7 @@ report_stage 8_cts_before_repair
 # Repair setup and hold with the tree in place
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+repair_test_nets
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 connect_supplies

@@ -6,11 +6,10 @@ source flow/settings/detail_place.tcl
 load_stage 6_scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Buffer the wide nets and mend slew and load, with the test inputs free so that scan_en and the reset bypass get trees too
+# Buffer the wide nets, scan_en among them, and mend slew and load
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-read_constraints
+repair_test_nets
 
 # Legalize
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding

@@ -11,8 +11,8 @@ filler_placement $fill_masters
 check_placement -verbose
 connect_supplies
 
-# Extract and time the routed design at the slow corner
-extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+# Extract with the slow corner's rules and time the routed design
+extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES) -for_timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/11_finish_limits.rpt
 puts "flow: 11_finish: worst hold slack [format %.3f [worst_slack -min]] ns"
 report_stage 11_finish

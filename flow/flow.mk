@@ -121,7 +121,10 @@ flow-ci: flow flow-check flow-check-bad flow-early flow-equiv
 .PHONY: flow-check-bad flow-early flow-ci
 
 # Clock tree and routing
-export FLOW_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# Extraction rules of the kit: maximum RC for the slow corner, nominal for typical, minimum for fast
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_RULES_OF = case $$corner in ss*) rc=max ;; ff*) rc=min ;; *) rc=nom ;; esac; export FLOW_RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$$rc.calibre
+export FLOW_RCX_RULES := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 $(eval $(call layout_stage,8_cts,cts,$(FLOW_DIR)/7_detail_place.odb))
 $(eval $(call layout_stage,9_global_route,global_route,$(FLOW_DIR)/8_cts.odb))
 $(eval $(call layout_stage,10_detail_route,detail_route,$(FLOW_DIR)/9_global_route.odb))
@@ -132,6 +135,7 @@ CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_STAGE ?= 8_cts
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	@for corner in $(CLOCK_CORNERS); do \
+	  $(RCX_RULES_OF); \
 	  CLOCK_CORNER=$$corner CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
 	  $(PNR_RUN) flow/clock_report.tcl > $(FLOW_DIR)/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
@@ -156,6 +160,7 @@ HANDOFF_DIR := $(FLOW_DIR)/handoff
 $(HANDOFF_DIR)/.done: $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@for corner in $(CLOCK_CORNERS); do \
+	  $(RCX_RULES_OF); \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib HANDOFF_LEF_CORNER=tt_025C_1v80 \
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 	  grep "^handoff:" $(HANDOFF_DIR)/$$corner.log; \

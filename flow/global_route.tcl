@@ -21,6 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+repair_test_nets
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

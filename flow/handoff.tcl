@@ -17,8 +17,8 @@ set_propagated_clock [all_clocks]
 # Leave the ports undriven, because a driving cell would be counted into every arc of the model
 set_drive 0 [all_inputs]
 
-# Extract the routed wires and write the views
-extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+# Extract the routed wires with the corner's rules, and write the views
+extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES) -for_timing
 write_spef $views/$top.spef
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 if {$corner eq $::env(HANDOFF_LEF_CORNER)} {

@@ -13,3 +13,6 @@ set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky13
 
 # Buffers and inverters that steps may put on a net
 set repeater_pattern {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv)_\d+$}
+
+# Test inputs, held by case analysis in both modes, whose nets still need slew and load repair
+set test_inputs {scan_en test_mode}

@@ -6,13 +6,20 @@ set port_buffer_inset 4.0
 
 # Leaves over clusters of free registers, at the middle of their sinks
 set leaf_master sky130_fd_sc_hd__clkbuf_16
-set leaf_sinks 36
+set leaf_sinks 24
 
-# Below each clock gate: fewer, stronger leaves, driven straight from the gate
+# Largest span of a leaf's sinks, x plus y, so that no leaf drives a long wire
+set leaf_span 120
+
+# Below each clock gate: fewer, stronger leaves
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set gate_leaf_master sky130_fd_sc_hd__clkbuf_16
 set gate_leaf_sinks 32
-set gate_fanout 16
+set gate_leaf_span 200
+
+# A gate drives its leaves straight when they are few, else through branch buffers
+set gate_fanout 6
+set branch_fanout 5
 
 # Upper tree over the leaves and gates, balanced by the tree builder
 set tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
