@@ -12,10 +12,11 @@ include tb/tb.mk
 include tb/checks.mk
 include model/model.mk
 -include model/murphi/murphi.mk
+include eco/eco.mk
 
 SIGNOFF := signoff
 
-# Test command of CI: sign-off's function checks, the flow through detailed placement
+# Test command of CI: sign-off's function checks with coverage, the flow through detailed placement
 # with its own checks, equivalence and early sign-off, the scheduler bench, the model's tests
 # and the four-state check
 .PHONY: ci ci-function
@@ -23,7 +24,7 @@ ci: ci-function flow-ci sim-sched model-test xcheck xcheck-bad
 	@echo "ci: PASS"
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 # Full sign-off of every level from the committed files, then the project's own checks
 .PHONY: signoff signoff-own

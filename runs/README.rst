@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is a layout run that decided something. Setup and hold are
+sign-off's figures where a sign-off run judged the layout (worst over modes and
+corners), else the flow's own at the named stage. Overflow is the global
+router's count of gcell edges over capacity at the end of global routing, and
+DRC is the detailed router's count. Area is the cell and macro area before
+fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-1
+     - ``e890f3e``
+     - detailed placement
+     - +0.418 (flow, ss)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 2,376,589
+     - ``clock_tree.rst`` (its start)
+   * - clock study A to X
+     - ``e890f3e``
+     - clock tree
+     - +0.61 to +1.07 (flow, ss)
+     - 0
+     - +0.100 (flow)
+     - not routed
+     - not routed
+     - about 2,385,000
+     - ``clock_tree.rst``
+   * - route-1
+     - ``b43a643``
+     - GDS, whole sign-off run
+     - not read
+     - not read
+     - not read
+     - 4
+     - 0
+     - 2,391,986
+     - ``first_signoff.rst``
+   * - route-2
+     - ``785e355``
+     - GDS, sign-off on timing, drop and power
+     - +1.443
+     - 0
+     - +0.110
+     - 4
+     - 0
+     - about 2,392,000
+     - ``first_signoff.rst``
+   * - route-4
+     - ``f57c3c9``
+     - GDS, sign-off on timing and clocks
+     - +1.198
+     - 0
+     - +0.104
+     - 3
+     - 0
+     - 2,399,749
+     - ``first_signoff.rst``
