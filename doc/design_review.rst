@@ -7,8 +7,9 @@ a concrete case, and the plan was fixed before the RTL was written. A second
 set of cases (C1 to C6) was raised against the plan later, by reading alone,
 and was settled in the specification before the units concerned were built.
 
-The last column names the test or run that covers each case. Bench runs are
-runs of ``tb/chinaberry_acq_tb.sv`` (``+test=NAME``).
+The last column names the test or run that covers each case. A bench run
+``NAME`` is the case ``NAME`` of ``tests/cases``, played by
+``tb/chinaberry_acq_tb.sv`` in one of the runs that ``design.json`` lists.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,9 @@ runs of ``tb/chinaberry_acq_tb.sv`` (``+test=NAME``).
      - high
      - ``res_ready`` drives only the load enable of the north output
        registers. Inside budget 12.218 - 6.1 - 0.37 = 5.75 ns.
-     - bench runs ``backpressure`` (random ``res_ready``) and ``ready_high``,
-       each word counted once; ``func`` timing on ``res_ready``
+     - bench run ``backpressure`` (random ``res_ready``) and every other run
+       (``res_ready`` held high), each word counted once; sign-off ``slack``
+       in ``func`` at ss, which times ``res_ready``
    * - R2
      - End of a search: with the lanes gated by the stream's stall, the last
        millisecond never drains after the last sample, and ``done`` never rises.
@@ -63,19 +65,22 @@ runs of ``tb/chinaberry_acq_tb.sv`` (``+test=NAME``).
      - medium
      - Each slice sits on its macro's ``dout1`` span; rotator and scheduler sit
        between the slice strips.
-     - floorplan check in CI; sign-off ``electrical`` on the ``dout1`` nets
+     - floorplan check in CI (read registers within 100 um of ``dout1``);
+       sign-off ``electrical`` (passed on run route-4)
    * - R7
      - Back-to-back searches give about 1,031 cycles a millisecond from the
        fixed overhead of each search.
      - medium
      - The figure is the grid's rate within a search; the overhead is
        specified and reported.
-     - bench run ``workload`` prints ``cycles_per_ms`` and the overhead
+     - bench run ``workload`` prints ``cycles_per_ms`` (1,024) and the
+       search overhead (1,210 cycles)
    * - R8
      - Groups of 16 lanes allow only 112 or 128 lanes within 104 to 128.
      - medium
      - Groups of 8.
-     - cell count by unit at the chosen lane count
+     - cell count by unit at 104 lanes (``1_synth_units.rpt`` of the
+       synthesis stage)
    * - R9
      - The cell ceiling passes a netlist far above the estimate, and no goal
        bounds insertion delay or skew.
@@ -83,36 +88,41 @@ runs of ``tb/chinaberry_acq_tb.sv`` (``+test=NAME``).
      - Not changed: the ceiling is the specification's. The project counts
        cells by unit and measures insertion and skew over registers and macro
        clock pins with its own script.
-     - cell count by unit; clock script after the tree
+     - cell count by unit; ``make clock-report`` after the tree and after
+       routing
    * - R10
      - Clock insertion of 3.1 to 3.7 ns against 3.5 ns with default buffering
        to sinks 2.9 mm from the pin.
      - medium
      - A placed, balanced trunk of large clock buffers from a root in the band
        centre.
-     - clock script on the first clock tree
+     - ``make clock-report`` on the clock trees of ``runs/clock_tree.rst`` and
+       on the routed layouts of ``runs/first_signoff.rst``
    * - R11
      - A reset of the block alone in mid-packet makes the stream port read a
        payload word as a header.
      - medium
      - Headers carry a sync code, and after reset the port waits for the
        alignment sequence (C5).
-     - bench run ``reset_mid``
+     - bench runs ``reset_before`` and ``reset_after`` (reset inside a
+       sample packet, a word offered in the first cycle after release) and
+       ``reset_payload``
    * - C1
      - B1 grants the dump one bank while the other three banks take the
        accumulate; the rotator holds and the next cycle adds the same sums
        again in those three banks.
      - high
      - An accumulate is granted in all four banks or in none.
-     - scheduler unit bench; pipeline ordering model with per-bank grants
-       switched on shows the double add
+     - one ``acc_take`` serves all four banks in the RTL and in the B1 patch;
+       the B1 scheduler traces (``make sim-sched-b1``); pipeline ordering
+       model with per-bank grants switched on shows the double add
    * - C2
      - The next satellite's configuration, sent after all of a search's
        samples, aborts the search in its final drain and dump.
      - high
      - Once a search has taken its last sample, a configuration waits until the
        search's result packet has been taken.
-     - bench runs ``headers`` and ``b2b``
+     - bench runs ``b2b`` and ``wait_result`` (eight timed header races)
    * - C3
      - ``in_ready`` followed only the queue's free count, so a configuration
        that must wait had nowhere to wait, and one that aborts a search could
@@ -120,21 +130,21 @@ runs of ``tb/chinaberry_acq_tb.sv`` (``+test=NAME``).
      - high
      - Every word passes through the queue and is parsed at its output; a
        waiting configuration holds the link back.
-     - bench runs ``headers`` and ``abort``
+     - bench runs ``held_result``, ``abort_queue`` and ``headers``
    * - C4
      - The fixed code rate lets the peak of a satellite with Doppler move
        across lanes during a long search.
      - medium
      - The configuration carries the code rate with 32 fraction bits.
-     - bench run ``doppler``
+     - bench run ``code_doppler`` (9 kHz over 120 ms, peak in one lane)
    * - C5
      - After a reset in mid-packet, a sample word can equal a valid header.
      - medium
      - After reset the port discards every word until a four-word alignment
        sequence.
-     - bench run ``reset_mid``
+     - bench run ``reset_payload``
    * - C6
      - Coherent sums wrap in 16 bits and hide a strong signal.
      - medium
      - The coherent addition saturates I and Q separately.
-     - bench run ``saturate``
+     - bench runs ``saturate`` and ``coherent_limits`` (all four limits)
