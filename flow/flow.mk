@@ -84,7 +84,7 @@ flow: detail_place
 
 # Picture of the placed design
 $(FLOW_DIR)/7_detail_place.png: $(FLOW_DIR)/7_detail_place.odb flow/image.tcl
-	IMAGE_DEF=$(FLOW_DIR)/7_detail_place.def IMAGE_OUT=$@ $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/7_detail_place_image.log 2>&1 || { tail -20 $(FLOW_DIR)/7_detail_place_image.log; exit 1; }
+	IMAGE_DEF=$(FLOW_DIR)/7_detail_place.def IMAGE_OUT=$@ IMAGE_WIDTH=2400 $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/7_detail_place_image.log 2>&1 || { tail -20 $(FLOW_DIR)/7_detail_place_image.log; exit 1; }
 flow-image: $(FLOW_DIR)/7_detail_place.png
 
 # Floorplan and scan check of the placed design
@@ -169,3 +169,9 @@ $(HANDOFF_DIR)/.done: $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/final.gds flow/hando
 	touch $@
 handoff: $(HANDOFF_DIR)/.done
 .PHONY: handoff
+
+# Small picture of the routed layout for the README
+runs/layout.png: $(FLOW_DIR)/11_finish.odb flow/image.tcl
+	IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/final_image.log 2>&1 || { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }
+layout-image: runs/layout.png
+.PHONY: layout-image

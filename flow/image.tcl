@@ -6,7 +6,7 @@ read_lef $::env(FLOW_MACRO_LEF)
 read_def $::env(IMAGE_DEF)
 
 # Draw cells, macros and pins without rows, taps and the lower layers
-save_image -width 2400 \
+save_image -width $::env(IMAGE_WIDTH) \
     -display_option {Layers/* false} \
     -display_option {Layers/met2 true} \
     -display_option {Layers/met3 true} \
