@@ -409,3 +409,24 @@ stitched by location after the first global placement. The shift clock is
 domain and needs no lock-up latch. Mode ``func`` holds ``scan_en`` and
 ``test_mode`` at 0, mode ``shift`` holds both at 1, and the two clocks never run
 together.
+
+Revisions and RTL freeze
+------------------------
+
+The A0 RTL is frozen from commit ``785e355``, the last commit that changed
+``rtl/``. A later change to ``rtl/`` needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit message. Revision B1 is
+not a change to ``rtl/``. It is a patch in ``eco/`` that make applies to a copy
+of the RTL, and an ECO script on the routed A0 database, so that make still
+rebuilds A0 from the frozen RTL.
+
+Cell count
+----------
+
+At 104 lanes synthesis gives 47,413 cells, against the plan's estimate of
+about 38,000. The correlator array alone counts about 28,700, where the plan
+allowed about 240 a lane (25,000 at 104 lanes), and the rotator about 9,300
+against 5,000, because its four complex multipliers are built as three real
+multiplies each with 16-bit rotated results. 104 lanes is the lowest count
+that the plan accepts, so the lane count can't bring the design nearer the
+estimate. The count stays within the specification's ceiling of 76,000.
