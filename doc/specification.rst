@@ -424,9 +424,9 @@ Cell count
 ----------
 
 At 104 lanes synthesis gives 47,413 cells, against the plan's estimate of
-about 38,000. The correlator array alone counts about 28,700, where the plan
-allowed about 240 a lane (25,000 at 104 lanes), and the rotator about 9,300
-against 5,000, because its four complex multipliers are built as three real
-multiplies each with 16-bit rotated results. 104 lanes is the lowest count
-that the plan accepts, so the lane count can't bring the design nearer the
-estimate. The count stays within the specification's ceiling of 76,000.
+about 38,000. The two units that the plan underestimated most are the
+correlator array (28,659 cells, where about 240 a lane gives 25,000) and the
+rotator (9,338 against 5,000). The synthesis stage writes the count by unit
+(``1_synth_units.rpt``). 104 lanes is the lowest count that the plan accepts,
+so the lane count can't bring the design nearer the estimate. The count stays
+within the specification's ceiling of 76,000.
