@@ -423,10 +423,10 @@ rebuilds A0 from the frozen RTL.
 Cell count
 ----------
 
-At 104 lanes synthesis gives 47,413 cells, against the plan's estimate of
-about 38,000. The two units that the plan underestimated most are the
-correlator array (28,659 cells, where about 240 a lane gives 25,000) and the
-rotator (9,338 against 5,000). The synthesis stage writes the count by unit
+At 104 lanes sign-off counts 47,413 cells in the synthesized netlist, against
+the plan's estimate of about 38,000. The two units that the plan
+underestimated most are the correlator array (28,862 cells, where about 240 a
+lane gives 25,000) and the rotator (9,490 against 5,000). The synthesis stage writes the count by unit
 (``1_synth_units.rpt``). 104 lanes is the lowest count that the plan accepts,
 so the lane count can't bring the design nearer the estimate. The count stays
 within the specification's ceiling of 76,000.
