@@ -33,5 +33,5 @@ signoff: gds
 	$(MAKE) signoff-own
 
 signoff-own: gds
-	$(MAKE) clock-report CLOCK_STAGE=11_finish
-	$(MAKE) flow-check-final scan-sim xcheck-netlist
+	$(MAKE) clock-report clock-check-bad CLOCK_STAGE=11_finish
+	$(MAKE) flow-check-final scan-sim scan-sim-bad xcheck-netlist xcheck-netlist-bad

@@ -144,6 +144,15 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	$(PYTHON) flow/check_clock.py --max-insertion 3.5 --max-skew 0.6 $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/clock_$(CLOCK_STAGE)_$(corner).rpt)
 .PHONY: clock-report
 
+# The clock check must fail on a report whose insertion is over the limit
+clock-check-bad:
+	@mkdir -p $(FLOW_DIR)/bad_clock
+	sed -e 's/^insertion [0-9.]* ns/insertion 3.501 ns/' $(FLOW_DIR)/clock_$(CLOCK_STAGE)_ss_100C_1v60.rpt > $(FLOW_DIR)/bad_clock/clock.rpt
+	if $(PYTHON) flow/check_clock.py --max-insertion 3.5 --max-skew 0.6 $(FLOW_DIR)/bad_clock/clock.rpt; then \
+	  echo "flow: the clock check passed an insertion over the limit"; exit 1; fi
+	@echo "flow: the clock check fails on an insertion over the limit, as it must"
+.PHONY: clock-check-bad
+
 # GDS: the routed DEF merged with the cells' and the SRAM's layouts
 GDS_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
