@@ -110,6 +110,8 @@ def main():
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--floorplan-log")
     parser.add_argument("--config")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed DEF: no blockages are written, and fill is left out of the utilization")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -179,6 +181,9 @@ def main():
     keepout = number("macro_keepout")
     check.expect(keepout >= 40.0, f"keep-out setting {keepout} um is at least 40")
     for wrapper, box in boxes.items():
+        if args.routed:
+            print(f"check_floorplan: skip  {wrapper} keep-out, because a routed DEF carries no placement blockages; the placed design's check holds it")
+            continue
         want = (max(box[0] - keepout, core_lx), max(box[1] - keepout, core_ly),
                 min(box[2] + keepout, core_ux), min(box[3] + keepout, core_uy))
         covered = any(soft and x0 <= want[0] + 0.01 and y0 <= want[1] + 0.01 and x1 >= want[2] - 0.01 and y1 >= want[3] - 0.01
@@ -186,7 +191,9 @@ def main():
         check.expect(covered, f"{wrapper} has a soft blockage {keepout:.0f} um round every face")
 
     # Utilization: cells, taps and macros over the core
-    area = sum(sizes[m][0] * sizes[m][1] for m, _, _, _ in components.values() if m in sizes)
+    filler = re.compile(r"__(fill|decap)_\d+$")
+    area = sum(sizes[m][0] * sizes[m][1] for m, _, _, _ in components.values()
+               if m in sizes and not (args.routed and filler.search(m)))
     utilization = 100.0 * area / (core_w * core_h)
     check.expect(utilization <= 60.0, f"placed utilization {utilization:.1f} % (cells, taps and macros; at most 60 %)")
     if args.floorplan_log:

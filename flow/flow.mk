@@ -95,7 +95,7 @@ flow-check: $(FLOW_DIR)/7_detail_place.odb
 
 # The same check on the routed design
 flow-check-final: $(FLOW_DIR)/11_finish.odb
-	$(FLOOR_CHECK) --def $(FLOW_DIR)/final.def --floorplan-log $(FLOW_DIR)/2_floorplan.log --config $(SIGNOFF_CONFIG)
+	$(FLOOR_CHECK) --routed --def $(FLOW_DIR)/final.def --floorplan-log $(FLOW_DIR)/2_floorplan.log --config $(SIGNOFF_CONFIG)
 .PHONY: flow-check-final
 
 # Equivalence of the placed netlist with the RTL
