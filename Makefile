@@ -8,11 +8,12 @@ all: gds
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/loop.mk
 include tb/tb.mk
 include tb/checks.mk
 include model/model.mk
--include model/murphi/murphi.mk
-include eco/eco.mk
+include model/murphi/murphi.mk
+-include eco/eco.mk
 
 SIGNOFF := signoff
 

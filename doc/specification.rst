@@ -355,10 +355,12 @@ load enable of the north output registers and the set of ``done``, and nothing
 else.
 
 The scheduler takes its own register copies of ``search_start`` and
-``search_abort``, set in the same cycle as the originals, so that its one-cycle
-loop doesn't wait for the stream port's fan-out of those pulses. The dump's cell
+``search_abort``, set in the same cycle as the originals, and the dump's cell
 counter is split into two low bits and an upper part whose increment is formed
-a cycle early, which keeps the grant out of a 10-bit carry chain.
+a cycle early. Both were meant to shorten the one-cycle loop. The scheduler
+loop note measures the loop with and without them, and shows that synthesis
+reached as much slack without them, because it forms the increment beside the
+grant anyway. The loop's slack is set by the grant's fan-out instead.
 
 Start-up and the input queue
 ----------------------------
