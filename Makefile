@@ -13,7 +13,7 @@ include tb/tb.mk
 include tb/checks.mk
 include model/model.mk
 include model/murphi/murphi.mk
--include eco/eco.mk
+include eco/eco.mk
 
 SIGNOFF := signoff
 

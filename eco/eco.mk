@@ -1,0 +1,124 @@
+# Revision B1
+
+B1_NAME := $(TOP)-b1
+B1_DIR := $(BUILD)/b1
+B1_RTL_DIR := $(B1_DIR)/rtl
+B1_PATCH := eco/b1_sched.patch
+B1_RTL_FILES = $(patsubst rtl/%,$(B1_RTL_DIR)/%,$(RTL_FILES))
+B1_CASES := tests/cases/b1
+B1_TRACES = $(patsubst $(B1_CASES)/%.trace.hex,%,$(sort $(wildcard $(B1_CASES)/sched_*.trace.hex)))
+B1_SIGNOFF_CONFIG := signoff/$(B1_NAME).toml
+
+# The ECO runs at a thread count of its own, so that its routing repeats
+B1_THREADS := 4
+
+.PHONY: b1-rtl b1-synth b1 b1-equiv b1-equiv-bad sim-sched-b1 sim-sched-b1-bad sim-b1 cases-b1 cases-b1-check b1-signoff-partial
+
+# Patched copy of the RTL: the patch must apply exactly, without fuzz
+$(B1_RTL_DIR)/.done: $(wildcard rtl/*.sv) $(B1_PATCH)
+	@echo "b1: copying rtl/ to $(B1_RTL_DIR) and applying $(B1_PATCH)"
+	rm -rf $(B1_RTL_DIR)
+	mkdir -p $(B1_DIR)
+	cp -r rtl $(B1_RTL_DIR)
+	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(B1_DIR) < $(B1_PATCH) \
+	  || { echo "b1: $(B1_PATCH) does not apply to rtl/"; rm -rf $(B1_RTL_DIR); exit 1; }
+	touch $@
+b1-rtl: $(B1_RTL_DIR)/.done
+
+# B1 scheduler traces from the model
+cases-b1:
+	$(MODEL_ENV) $(PYTHON) model/gen_cases.py --b1 --out $(B1_CASES)
+
+# The committed traces must equal the generator's
+cases-b1-check:
+	@rm -rf $(B1_DIR)/cases
+	$(MODEL_ENV) $(PYTHON) model/gen_cases.py --b1 --out $(B1_DIR)/cases
+	diff -r -x '*.rst' $(B1_CASES) $(B1_DIR)/cases
+	@echo "b1: the traces in $(B1_CASES) are current"
+
+# Scheduler testbench on the patched scheduler with the B1 traces
+B1_SCHED_FILES = $(B1_RTL_DIR)/acq_bank_sched.sv tb/acq_bank_sched_tb.sv
+sim-sched-b1: $(B1_RTL_DIR)/.done
+	@mkdir -p $(B1_DIR)/tb/sched
+	$(call tb_run_all,$(B1_DIR)/tb/sched,$(B1_TRACES),$(call sim_run,$(B1_DIR)/tb/sched/cache,acq_bank_sched_tb,$(TB_THREADS)) $(B1_SCHED_FILES) +trace=$$run +cases=$(B1_CASES) +period_ns=$(TB_PERIOD_NS))
+
+# The same traces must fail on the A0 scheduler, every one of them
+sim-sched-b1-bad:
+	@mkdir -p $(B1_DIR)/tb/sched_a0
+	@passed=""; \
+	for run in $(B1_TRACES); do \
+	  log=$(B1_DIR)/tb/sched_a0/$$run.log; \
+	  echo "== $$run on the A0 scheduler"; \
+	  $(call sim_run,$(B1_DIR)/tb/sched_a0/cache,acq_bank_sched_tb,$(TB_THREADS)) rtl/acq_bank_sched.sv tb/acq_bank_sched_tb.sv \
+	    +trace=$$run +cases=$(B1_CASES) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  grep -m 3 '^MISS' $$log || true; \
+	  if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
+	    echo "== $$run fails on A0, as it must: $$(grep -m 1 'fields missed' $$log)"; \
+	  else \
+	    echo "== $$run did not fail on A0 (log $$log)"; passed="$$passed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$passed" ]; then echo "traces that A0 passes:$$passed"; exit 1; fi; \
+	echo "every B1 trace fails on the A0 scheduler"
+
+# Top testbench on the patched RTL, with A0's runs
+B1_TB_TOP_FILES = $(patsubst rtl/%,$(B1_RTL_DIR)/%,$(TB_RTL)) tb/chinaberry_acq_tb.sv
+sim-b1: $(B1_RTL_DIR)/.done
+	@mkdir -p $(B1_DIR)/tb/top
+	$(call tb_run_all,$(B1_DIR)/tb/top,$(TB_TESTS),$(call sim_run,$(B1_DIR)/tb/top/cache,chinaberry_acq_tb,$(TB_THREADS)) $(B1_TB_TOP_FILES) +test=$$run +period_ns=$(TB_PERIOD_NS))
+
+# Synthesis of the patched RTL, the reference for sign-off's equivalence check
+$(B1_DIR)/synth/$(TOP).v: $(B1_RTL_DIR)/.done $(VIEWS_DIR)/.done $(SYNTH_SCRIPT) $(SDC_FILES)
+	@echo "b1: synthesis of the patched RTL"
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(B1_DIR)/synth SYNTH_THREADS=$(B1_THREADS) \
+	SYNTH_LIBS="$(FLOW_LIB_SLOW) $(FLOW_MACRO_LIB)" \
+	SYNTH_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(B1_RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_SDC="$(SDC_FUNC)" SDC_HELPER_DIR=/opt/signoff \
+	$(SYNTH_RUN) > $(B1_DIR)/synth.log 2>&1 || { tail -40 $(B1_DIR)/synth.log; exit 1; }
+b1-synth: $(B1_DIR)/synth/$(TOP).v
+
+# ECO on the routed A0 database
+B1_ECO_SETTINGS := $(foreach stage,scan_replace scan_stitch cts detail_place global_route detail_route finish,flow/settings/$(stage).tcl)
+$(B1_DIR)/11_finish.odb: $(FLOW_DIR)/11_finish.odb eco/b1_eco.tcl $(B1_ECO_SETTINGS) $(FLOW_COMMON)
+	@echo "b1: ECO on $(FLOW_DIR)/11_finish.odb"
+	@mkdir -p $(B1_DIR)
+	ECO_OUT=$(B1_DIR) FLOW_THREADS=$(B1_THREADS) $(PNR_RUN) eco/b1_eco.tcl > $(B1_DIR)/b1_eco.log 2>&1 \
+	  || { tail -40 $(B1_DIR)/b1_eco.log; exit 1; }
+	@grep "^eco: " $(B1_DIR)/b1_eco.log || true
+	$(PYTHON) flow/check_log.py $(B1_DIR)/b1_eco.log $(STOP_LIST)
+
+$(B1_DIR)/final.gds: $(B1_DIR)/11_finish.odb flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $(B1_DIR)/final.def --tech $(GDS_TECH) \
+	  --lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) --lef $(FLOW_MACRO_LEF) \
+	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --top $(TOP) --out $@
+b1: $(B1_DIR)/final.gds
+
+# Equivalence of the ECO netlist with the patched RTL. A make of its own takes the patched
+# files, so that no rule of the A0 flow sees them.
+b1-equiv: $(B1_DIR)/11_finish.odb $(B1_DIR)/synth/$(TOP).v
+	$(MAKE) --no-print-directory b1-equiv-run RTL_FILES="$(B1_RTL_FILES)" THREADS=$(B1_THREADS)
+
+b1-equiv-run:
+	$(call equiv_run,$(B1_DIR)/final.v,$(B1_DIR)/equiv,$(B1_DIR)/synth/stages)
+
+# The proof must fail on the ECO netlist with one gate of the count changed: the saturation term
+# a21oi becomes an o21ai, so that a count of four steps to one
+B1_BAD_DIR := $(B1_DIR)/equiv_bad
+b1-equiv-bad: $(B1_DIR)/11_finish.odb $(B1_DIR)/synth/$(TOP).v
+	@mkdir -p $(B1_BAD_DIR)/netlist
+	sed -e 's/sky130_fd_sc_hd__a21oi_1 \\u_bank_sched.b1_hold2_gate /sky130_fd_sc_hd__o21ai_1 \\u_bank_sched.b1_hold2_gate /' \
+	  $(B1_DIR)/final.v > $(B1_BAD_DIR)/netlist/final.v
+	grep -q 'sky130_fd_sc_hd__o21ai_1 \\u_bank_sched.b1_hold2_gate ' $(B1_BAD_DIR)/netlist/final.v
+	$(MAKE) --no-print-directory b1-equiv-bad-run RTL_FILES="$(B1_RTL_FILES)" THREADS=$(B1_THREADS)
+
+b1-equiv-bad-run:
+	@if $(call equiv_run,$(B1_BAD_DIR)/netlist/final.v,$(B1_BAD_DIR)/work,$(B1_DIR)/synth/stages) > $(B1_BAD_DIR)/equiv.log 2>&1; then \
+	  cat $(B1_BAD_DIR)/equiv.log; echo "b1: the changed netlist passed against the patched RTL"; exit 1; fi; \
+	grep "^equiv: " $(B1_BAD_DIR)/equiv.log
+	@echo "b1: the changed netlist fails against the patched RTL, as it must"
+.PHONY: b1-equiv-run b1-equiv-bad-run
+
+# Sign-off of the ECO's own checks, while the A0 layout is still open
+b1-signoff-partial: b1 b1-synth
+	$(SIGNOFF) run $(B1_SIGNOFF_CONFIG) --only lock,design,frozen,equiv,slack --out $(B1_DIR)/signoff_partial
