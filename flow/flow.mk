@@ -103,6 +103,11 @@ flow-equiv: $(FLOW_DIR)/7_detail_place.odb
 	$(call equiv_run,$(FLOW_DIR)/7_detail_place.v,$(FLOW_DIR)/equiv,$(FLOW_DIR)/synth/stages)
 .PHONY: flow-equiv
 
+# Equivalence of the routed netlist with the RTL
+flow-equiv-final: $(FLOW_DIR)/11_finish.odb
+	$(call equiv_run,$(FLOW_DIR)/final.v,$(FLOW_DIR)/equiv_final,$(FLOW_DIR)/synth/stages)
+.PHONY: flow-equiv-final
+
 # The floorplan check must fail on a placed design with a turned macro
 flow-check-bad: $(FLOW_DIR)/7_detail_place.odb
 	sed -e '/^    - u_coh0.u_sram /s/ FS ;/ N ;/' $(FLOW_DIR)/7_detail_place.def > $(FLOW_DIR)/bad_floorplan.def
