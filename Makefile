@@ -27,10 +27,12 @@ ci: ci-function flow-ci sim-sched model-test xcheck xcheck-bad
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-# Full sign-off of every level from the committed files, then the project's own checks
+# Full sign-off of A0 and of revision B1 from the committed files, one run at a time,
+# then the project's own checks
 .PHONY: signoff signoff-own
 signoff: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(MAKE) b1-signoff
 	$(MAKE) signoff-own
 
 signoff-own: gds

@@ -122,3 +122,8 @@ b1-equiv-bad-run:
 # Sign-off of the ECO's own checks, while the A0 layout is still open
 b1-signoff-partial: b1 b1-synth
 	$(SIGNOFF) run $(B1_SIGNOFF_CONFIG) --only lock,design,frozen,equiv,slack --out $(B1_DIR)/signoff_partial
+
+# Whole sign-off of revision B1, after A0's
+b1-signoff: b1 b1-synth b1-rtl
+	$(SIGNOFF) run $(B1_SIGNOFF_CONFIG)
+.PHONY: b1-signoff
