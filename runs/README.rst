@@ -63,11 +63,11 @@ fill.
      - ``first_signoff.rst``
    * - route-4
      - ``f57c3c9``
-     - GDS, sign-off on timing and clocks
+     - GDS, whole sign-off run (28 checks pass, ``rtl`` fails)
      - +1.198
      - 0
      - +0.104
      - 3
      - 0
      - 2,399,749
-     - ``first_signoff.rst``
+     - ``first_signoff.rst``, ``signoff_a0.rst``

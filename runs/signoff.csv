@@ -1,0 +1,16 @@
+name,figure,value
+chinaberry_acq,bench_cycles_per_ms,1024
+chinaberry_acq,bench_search_overhead_cycles,1210
+chinaberry_acq,cell_area_um2,642549
+chinaberry_acq,core_area_um2,4.80651e+06
+chinaberry_acq,die_area_um2,4.90091e+06
+chinaberry_acq,excepted_endpoints,816
+chinaberry_acq,exceptions,6
+chinaberry_acq,hold_slack_ns,0.104291
+chinaberry_acq,max_delays_ns,20
+chinaberry_acq,period_ns,12.218
+chinaberry_acq,power_mw,109.777
+chinaberry_acq,setup_slack_ns,1.19773
+chinaberry_acq,synth_cells,47914
+chinaberry_acq,timed_endpoints,52257
+chinaberry_acq,wire_length_um,2.52017e+06
