@@ -1,5 +1,5 @@
 Floorplan, clock and power
-=========================
+==========================
 
 Chinaberry-ACQ is one flat level. Six SRAM macros stand in two rows along the
 north and south edges, and the logic fills the band between them and a strip
