@@ -274,7 +274,11 @@ requests one bank at a time, so one count serves every bank.
 With windows of 2 ms or more none of these rules ever holds the correlator.
 With 1 ms windows each dump needs 832 slots while a millisecond leaves 816, so
 the dumps fall slowly behind, and after about a hundred windows the correlator
-waits at millisecond boundaries.
+waits at millisecond boundaries. B1 does not shorten these waits, because its rule only
+moves the dump's slots earlier within the same millisecond, and the dumps still
+need more slots than a millisecond leaves. The bench's ``short_windows`` case
+measured 1,036 cycles a millisecond on the B1 RTL (``make sim-b1``) and 1,035
+on A0.
 
 Internal interfaces
 -------------------
