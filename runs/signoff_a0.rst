@@ -71,5 +71,15 @@ is in the array, but why the check's comparison differs there was not found.
 
 The correlator array's registers are now listed under ``[[retimed]]`` in the
 sign-off configuration with that reason, as the command provides for
-registers that the equivalence tool proves. A run of ``--only rtl`` with the
-entry checks that this is the only cause.
+registers that the equivalence tool proves. A run of ``--only rtl`` on the
+same layout with the entry then passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 623 s
+           note: not a full proof: 303 of 35609 compare points rest on 20000
+           random cycles (u_code_replica.g2[10], u_code_replica.g2[1], ... and 300 more)
+
+The 303 points that rest on random cycles are registers of the code replica,
+the rotator, the dump unit and the wipe-off, which the check left undecided in
+the first run too.
