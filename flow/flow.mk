@@ -122,7 +122,7 @@ flow-early: $(FLOW_DIR)/7_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/ci/early
 
 # What CI runs: the flow through detailed placement with scan, its checks, early sign-off and equivalence
-flow-ci: flow flow-check flow-check-bad flow-early flow-equiv
+flow-ci: flow flow-check flow-check-bad flow-checks-bad flow-early flow-equiv
 .PHONY: flow-check-bad flow-early flow-ci
 
 # Clock tree and routing
@@ -189,3 +189,26 @@ runs/layout.png: $(FLOW_DIR)/11_finish.odb flow/image.tcl
 	IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/final_image.log 2>&1 || { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }
 layout-image: runs/layout.png
 .PHONY: layout-image
+
+# The flow must stop on each fault that CI relies on it to find. Each case runs a stage on a bad
+# input in a folder of its own and must fail with the expected message.
+BAD_DIR := $(FLOW_DIR)/bad_inputs
+define expect_stop
+	@mkdir -p $(BAD_DIR)/$(1)
+	@echo "flow: bad input $(1): expecting the stage to stop"
+	@if $(2) > $(BAD_DIR)/$(1)/run.log 2>&1; then \
+	  echo "flow: bad input $(1) was not stopped"; exit 1; fi
+	@grep -q "$(3)" $(BAD_DIR)/$(1)/run.log || { tail -5 $(BAD_DIR)/$(1)/run.log; echo "flow: bad input $(1) stopped without '$(3)'"; exit 1; }
+	@echo "flow: bad input $(1) stopped: $$(grep -m1 "$(3)" $(BAD_DIR)/$(1)/run.log)"
+endef
+flow-checks-bad: $(FLOW_DIR)/2_floorplan.odb
+	@mkdir -p $(BAD_DIR)/sdc
+	sed -e '$$a set_input_delay 1.0 -clock acq_clk [get_ports no_such_port]' $(SDC_FUNC) > $(BAD_DIR)/sdc/unmatched.sdc
+	sed -e 's#source constraints/ports.sdc#source $(BAD_DIR)/sdc/ports_open.sdc#' $(SDC_FUNC) > $(BAD_DIR)/sdc/unconstrained.sdc
+	grep -v "in_data" constraints/ports.sdc > $(BAD_DIR)/sdc/ports_open.sdc
+	$(call expect_stop,unmatched,sh -c 'FLOW_SDC=$(BAD_DIR)/sdc/unmatched.sdc FLOW_OUT=$(BAD_DIR)/unmatched $(PNR_RUN) flow/floorplan.tcl && $(PYTHON) flow/check_log.py $(BAD_DIR)/unmatched/run.log $(STOP_LIST)',no_such_port)
+	$(call expect_stop,unconstrained,FLOW_SDC=$(BAD_DIR)/sdc/unconstrained.sdc FLOW_OUT=$(BAD_DIR)/unconstrained $(PNR_RUN) flow/floorplan.tcl,constraints: check_setup found)
+	$(call expect_stop,macro,CORE_UTILIZATION=0.80 FLOW_OUT=$(BAD_DIR)/macro $(PNR_RUN) flow/floorplan.tcl,u_coh0.u_sram at .-)
+	$(call expect_stop,supply,PROBE_DB=$(FLOW_DIR)/2_floorplan.odb FLOW_OUT=$(BAD_DIR)/supply $(PNR_RUN) flow/supply_probe.tcl,supplies: )
+	@echo "flow: every bad input was stopped, as it must be"
+.PHONY: flow-checks-bad
