@@ -32,7 +32,7 @@ ci-function:
 .PHONY: signoff signoff-own
 signoff: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
-	$(MAKE) b1-signoff
+	$(MAKE) b1-signoff b1-own
 	$(MAKE) signoff-own
 
 signoff-own: gds

@@ -127,3 +127,18 @@ b1-signoff-partial: b1 b1-synth
 b1-signoff: b1 b1-synth b1-rtl
 	$(SIGNOFF) run $(B1_SIGNOFF_CONFIG)
 .PHONY: b1-signoff
+
+# The project's own checks on the B1 database: clock insertion and skew, scan shift, four-state ports
+b1-clock-report: $(B1_DIR)/11_finish.odb
+	@for corner in $(CLOCK_CORNERS); do \
+	  $(RCX_RULES_OF); \
+	  CLOCK_CORNER=$$corner CLOCK_STAGE=11_finish CLOCK_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib FLOW_OUT=$(B1_DIR) \
+	  $(PNR_RUN) flow/clock_report.tcl > $(B1_DIR)/clock_11_finish_$$corner.log 2>&1 \
+	    || { tail -20 $(B1_DIR)/clock_11_finish_$$corner.log; exit 1; }; \
+	  grep "^clock:" $(B1_DIR)/clock_11_finish_$$corner.log; \
+	done
+	$(PYTHON) flow/check_clock.py --max-insertion 3.5 --max-skew 0.6 $(foreach corner,$(CLOCK_CORNERS),$(B1_DIR)/clock_11_finish_$(corner).rpt)
+
+b1-own: b1-clock-report
+	$(MAKE) scan-sim xcheck-netlist NETLIST=$(B1_DIR)/final.v CHECKS_BUILD=$(B1_DIR)/checks
+.PHONY: b1-clock-report b1-own

@@ -71,3 +71,13 @@ fill.
      - 0
      - 2,399,749
      - ``first_signoff.rst``, ``signoff_a0.rst``
+   * - b1-1
+     - ``9c488d2``
+     - ECO on route-4 to GDS, whole sign-off run (``SIGNOFF PASS``)
+     - +1.198
+     - 0
+     - +0.104
+     - ECO only
+     - 0
+     - 2,399,749 plus 14 cells
+     - ``signoff_b1.rst``
