@@ -50,8 +50,8 @@ The last column names the test or run that covers each case. A bench run
      - high
      - A0 builds the hold behind a two-entry skid buffer and uses it for the
        ordering rules; B1 changes only the grant rule.
-     - scheduler unit bench (refusals in A0 traces); gate and flop count in the
-       ECO record
+     - scheduler unit bench (refusals in A0 traces); the B1 ECO added 11
+       gates and 3 flops and moved no cell (``runs/signoff_b1.rst``)
    * - R5
      - A configuration sent before the previous search's samples hangs the west
        link.
