@@ -33,8 +33,10 @@ database.
      - ``chinaberry_acq.v``
      - routed netlist, without supply pins
    * - Parasitics
-     - ``chinaberry_acq.spef``
-     - extracted with the platform's typical rules
+     - ``chinaberry_acq_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``,
+       ``_ff_n40C_1v95.spef``
+     - extracted with the kit's rules: maximum RC for ss, nominal for tt,
+       minimum for ff
    * - Constraints
      - ``chinaberry_acq_func.sdc``
      - mode ``func`` as written after the clock tree; the source constraints

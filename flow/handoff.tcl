@@ -19,7 +19,7 @@ set_drive 0 [all_inputs]
 
 # Extract the routed wires with the corner's rules, and write the views
 extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES) -for_timing
-write_spef $views/$top.spef
+write_spef $views/${top}_$corner.spef
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 if {$corner eq $::env(HANDOFF_LEF_CORNER)} {
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
