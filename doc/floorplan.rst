@@ -116,9 +116,11 @@ The tree is built in three parts, all at the clock stage:
 1. A ``clkbuf_16`` stands 4 um inside the core at the clock pin.
 2. Leaves are built by script. The free registers and the macro clock pins are
    split by their places, in halves along the longer side, until each group
-   holds at most 36 sinks, and each group gets a ``clkbuf_16`` at its middle.
-   Each clock gate is sized to ``sdlclkp_4`` and drives at most 16 ``clkbuf_16``
-   leaves of at most 32 registers.
+   holds at most 24 sinks within 120 um (x plus y), and each group gets a
+   ``clkbuf_16`` at its middle. Each clock gate is sized to ``sdlclkp_4`` and
+   gets ``clkbuf_16`` leaves of at most 32 registers within 200 um. A gate with
+   more than six leaves drives them through ``clkbuf_16`` branch buffers of
+   five leaves each.
 3. The tree builder balances the levels above the leaves and the gates, with
    skew bounded to 0.2 ns. Its top buffer lands in the band centre, and the
    buffer at the pin drives it straight up the channel.
@@ -126,8 +128,9 @@ The tree is built in three parts, all at the clock stage:
 The leaves, the gates and the builder's buffers are then fixed in place and
 kept from later repair. ``make clock-report`` measures insertion and skew over
 every register and macro clock pin at each corner, one corner a session, with
-the derates off. The limits are 3.5 ns and 0.6 ns. ``runs/clock_tree.rst``
-tells how this structure was reached.
+the derates off and the routed wires extracted with the kit's rules. The
+limits are 3.5 ns and 0.6 ns. The clock tree record in ``runs/`` tells how
+this structure was reached, and the README gives the latest figures.
 
 Scan
 ----
