@@ -86,3 +86,8 @@ The latest sink is ``u_coh2.u_sram/clk0``. The margin on insertion at ss is
 1 ps on placement parasitics, so the routed figure decides whether the limit is
 met. Tries A to X were run from scripts outside the repository. Only X stands
 in ``flow/cts.tcl``.
+
+These figures rest on placement parasitics, which later proved close to the
+extracted ones. The routed layouts that followed bounded the leaves' span and
+gave the gates branch buffers, to meet sign-off's clock slew. The record of
+the first routed layouts gives those changes and the routed figures.
