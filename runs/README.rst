@@ -63,7 +63,8 @@ fill.
      - ``first_signoff.rst``
    * - route-4
      - ``f57c3c9``
-     - GDS, whole sign-off run (28 checks pass, ``rtl`` fails)
+     - GDS, whole sign-off runs: 28 checks pass and ``rtl`` fails; with the
+       array under ``[[retimed]]``, ``SIGNOFF PASS``
      - +1.198
      - 0
      - +0.104

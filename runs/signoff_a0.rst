@@ -83,3 +83,22 @@ same layout with the entry then passed:
 The 303 points that rest on random cycles are registers of the code replica,
 the rotator, the dump unit and the wipe-off, which the check left undecided in
 the first run too.
+
+Whole run with the entry
+------------------------
+
+A second whole run on the same layout, with the configuration of commit
+``197516a`` and the figures of ``runs/signoff.csv`` to compare against, passed
+every check:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 383 s
+   PASS  clocks       10 of 10 items passed, 608 s
+   PASS  rtl          7 of 7 items passed, 1524 s
+   PASS  lvs          10 of 10 items passed, 1947 s
+   PASS  drc          3 of 3 items passed, 3564 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS chinaberry_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 59 min 42 s, most of it in DRC.
