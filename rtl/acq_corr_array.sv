@@ -44,8 +44,10 @@ module acq_corr_array #(
   logic signed [5:0] entry_diff_q;
 
   // group stages
-  logic              stage_valid [GROUPS];
-  logic              stage_shift [GROUPS];
+  // The valid and shift registers are packed vectors so that every reader
+  // names bit k after group k, as the netlist does.
+  logic [GROUPS-1:0] stage_valid;
+  logic [GROUPS-1:0] stage_shift;
   logic              stage_last  [GROUPS];
   logic signed [5:0] stage_sum_i [GROUPS];
   logic signed [5:0] stage_diff_i [GROUPS];

@@ -211,13 +211,6 @@ sources.VPWR = [
     ["met5", 2603.52, 1846.88],
 ]
 
-# As in A0: the rtl check's comparison reports every register of the correlator array,
-# behind the lane groups' clock gates, as different. The equivalence tool proves the B1
-# netlist equal to the patched RTL (make b1-equiv), and the array is the same as in A0.
-[[retimed]]
-registers = ["u_corr_array.*"]
-reason = "not retimed: the rtl check reports the correlator array's gated registers as different, as in A0, and the equivalence tool proves the B1 netlist equal to the patched RTL (make b1-equiv)"
-
 # The ECO keeps every A0 cell in place; its count flops join existing clock leaves
 [frozen]
 start = "build/flow/final.def"

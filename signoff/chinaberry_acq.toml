@@ -209,11 +209,3 @@ sources.VPWR = [
     ["met5", 11.12, 1846.88],
     ["met5", 2603.52, 1846.88],
 ]
-
-# The rtl check's comparison reports 6,565 registers of the correlator array as
-# different, while the equivalence tool proves the routed netlist equal to the RTL
-# (make flow-equiv-final), sign-off's equiv proves it equal to the synthesized
-# netlist, and gatesim passes every bench run on the final netlist.
-[[retimed]]
-registers = ["u_corr_array.*"]
-reason = "not retimed: the rtl check reports the correlator array's registers as different, and the equivalence tool proves the routed netlist equal to the RTL (make flow-equiv-final)"
