@@ -419,9 +419,23 @@ together.
 Revisions and RTL freeze
 ------------------------
 
-The A0 RTL is frozen from commit ``785e355``, the last commit that changed
-``rtl/``. A later change to ``rtl/`` needs a reason from a sign-off report, a
-review finding or a failing test, named in its commit message. Revision B1 is
+The A0 RTL is frozen from commit ``785e355``. A later change to ``rtl/``
+needs a reason from a sign-off report, a review finding or a failing test,
+named in its commit message. One change has been made since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``8b917fc``
+     - The correlator array's ``stage_valid`` and ``stage_shift`` registers
+       are declared as packed vectors instead of unpacked arrays.
+     - Sign-off's ``rtl`` check read bit k of the unpacked arrays as group
+       12 − k, so it paired each register with the wrong one in the netlist
+       and reported 6,565 registers as different. The synthesized netlist is
+       the same byte for byte, so the layouts did not change. Revision B1 is
 not a change to ``rtl/``. It is a patch in ``eco/`` that make applies to a copy
 of the RTL, and an ECO script on the routed A0 database, so that make still
 rebuilds A0 from the frozen RTL.

@@ -201,18 +201,13 @@ status alone does not tell a difference from a search that ran out.
 Not checked
 -----------
 
-* The whole sign-off of B1 was not run. Bench, mutants, crossings, electrical
-  limits, DRC, LVS, IR drop and the rest stand open.
-* The sign-off goal on ``cells_moved`` was not judged, because the partial run
-  leaves out the goals check. The figure was 0.
-* The scan shift simulation and the four-state check were not run on B1. The
-  three new flops sit in one chain, and sign-off's equivalence compares
-  functional mode only.
+* The figures above come from the partial run. The whole sign-off run of B1
+  and the project's own checks on the B1 database are recorded in
+  ``runs/signoff_b1.rst``.
+* The scan shift simulation and the four-state check run on the B1 netlist
+  (``make b1-own``), but their bad-input variants run only on A0's.
 * The scheduler testbench ran the B1 traces in the simulator only, not in
   Verilator.
-* Sign-off's ``rtl`` check was not run on B1. The configuration carries A0's
-  ``[[retimed]]`` entry for the correlator array, which is the same in B1, but
-  the failure it covers has not been seen on B1.
 * The frozen placement check passed although the ECO removes fill cells and
   places new ones, so it does not count fill. ``base_layers`` is not kept,
   because fill and the rerouted nets change.

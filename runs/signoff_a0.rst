@@ -61,18 +61,16 @@ The ``rtl`` failure
 -------------------
 
 The check compares the final netlist with the RTL register by register. It
-reported every register of the correlator array as different, and nothing
+reported 6,565 registers of the correlator array as different, and nothing
 outside it. The same netlist passed every other view of its function in this
 run: ``equiv`` (the final netlist against the synthesized one) and ``gatesim``
 (all 11 bench runs on the final netlist from four start states). The
 equivalence tool proves the routed netlist equal to the RTL
-(``make flow-equiv-final``, exit 0, in 45 s). Every clock gate of the design
-is in the array, but why the check's comparison differs there was not found.
+(``make flow-equiv-final``, exit 0, in 45 s).
 
-The correlator array's registers are now listed under ``[[retimed]]`` in the
-sign-off configuration with that reason, as the command provides for
-registers that the equivalence tool proves. A run of ``--only rtl`` on the
-same layout with the entry then passed:
+For the whole run below, the array's registers were listed under
+``[[retimed]]``, which makes the check compare them over random cycles instead
+of pairing them. A run of ``--only rtl`` with that entry passed:
 
 .. code-block:: text
 
@@ -80,9 +78,81 @@ same layout with the entry then passed:
            note: not a full proof: 303 of 35609 compare points rest on 20000
            random cycles (u_code_replica.g2[10], u_code_replica.g2[1], ... and 300 more)
 
-The 303 points that rest on random cycles are registers of the code replica,
-the rotator, the dump unit and the wipe-off, which the check left undecided in
-the first run too.
+Cause and fix
+~~~~~~~~~~~~~
+
+Runs of ``--only rtl`` without the entry, on the DEF of the floorplan, of
+detailed placement, of the clock tree and of the finished layout, all failed
+with the same 6,565 registers, so the difference was already in the
+synthesized netlist. The registers that failed were those whose next state
+reads ``stage_valid`` or ``stage_shift``, except in group 6 and in the
+stages of groups 0 and 7. The check's own reading of the RTL, repeated from
+the script in its log folder, showed why: it flattens the unpacked arrays
+``logic stage_valid [GROUPS]`` into vectors whose bit 0 is group 12, and names
+each register by that bit, while the synthesized netlist names
+``stage_valid[k]`` after group k. Pairing registers by name therefore matched
+group k of the RTL with group 12 − k of the netlist, which agree only for
+group 6.
+
+Commit ``8b917fc`` declares the two register arrays as packed vectors, so that
+both readings number the bits by group. Synthesis of the changed RTL gave a
+netlist identical byte for byte to that of route-4, so the A0 and B1 layouts
+are unchanged, and the ``[[retimed]]`` entries were removed from both
+sign-off configurations. ``--only rtl,equiv`` on the route-4 and B1 layouts
+then passed without them:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 344 s              (A0)
+           note: not a full proof: 302 of 34985 compare points rest on 20000
+           random cycles (u_code_replica.g2[10], u_code_replica.g2[1], ... and 299 more)
+   PASS  rtl          7 of 7 items passed, 344 s              (B1)
+           note: not a full proof: 303 of 34994 compare points rest on 20000
+           random cycles (u_code_replica.g2[10], u_code_replica.g2[1], ... and 300 more)
+
+The points that rest on random cycles are registers of the code replica, the
+rotator, the dump unit and the wipe-off, which the check leaves undecided with
+or without the entry.
+
+Mutants that survive
+--------------------
+
+The ``mutants`` check passed, with three survivors of its draw. The same three
+survive in CI on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the top testbench does not see it
+   * - 2
+     - bit 2 of the scheduler's ``sweep_delay`` inverted
+     - The clear sweep after a configuration starts four cycles early. Its
+       writes pass through the same four-cycle pipeline as the operations in
+       flight, so they still land after them, and the first drain of a search
+       comes at least 1,024 cycles after the configuration, long after the
+       sweep's 519 cycles. Nothing changes at the ports. The scheduler
+       testbench compares the scheduler's ports with the model every cycle,
+       and with this change applied by hand to a copy of the RTL it missed in
+       all 11 traces (``make sim-sched``).
+   * - 8
+     - ``u_wipeoff.wipe_set`` cleared instead of held in a cycle without a
+       sample pair
+     - ``wipe_set`` is read only while ``wipe_valid`` is high, and
+       ``wipe_valid`` is loaded from ``pair_valid`` at the same edge at which
+       ``wipe_set`` takes ``pair_set``. The value held in other cycles is never
+       read.
+   * - 103
+     - ``u_stream_port.link_ready`` without reset
+     - A word is taken on ``link_valid & link_ready``, and ``link_valid`` is
+       reset. Both registers load at every edge, so a stale ``link_ready`` is
+       only seen while ``link_valid`` is low.
+
+Mutants 8 and 103 are equivalent to the design at its ports by this
+reasoning, which no tool has proved, so no test can catch them. Mutant 2 is
+caught by the scheduler testbench, which is not part of the ``bench`` that
+sign-off runs.
 
 Whole run with the entry
 ------------------------
