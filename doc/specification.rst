@@ -435,10 +435,11 @@ named in its commit message. One change has been made since.
      - Sign-off's ``rtl`` check read bit k of the unpacked arrays as group
        12 − k, so it paired each register with the wrong one in the netlist
        and reported 6,565 registers as different. The synthesized netlist is
-       the same byte for byte, so the layouts did not change. Revision B1 is
-not a change to ``rtl/``. It is a patch in ``eco/`` that make applies to a copy
-of the RTL, and an ECO script on the routed A0 database, so that make still
-rebuilds A0 from the frozen RTL.
+       the same byte for byte, so the layouts did not change.
+
+Revision B1 is not a change to ``rtl/``. It is a patch in ``eco/`` that make
+applies to a copy of the RTL, and an ECO script on the routed A0 database, so
+that make still rebuilds A0 from the frozen RTL.
 
 Cell count
 ----------

@@ -64,7 +64,8 @@ fill.
    * - route-4
      - ``f57c3c9``
      - GDS, whole sign-off runs: 28 checks pass and ``rtl`` fails; with the
-       array under ``[[retimed]]``, ``SIGNOFF PASS``
+       array under ``[[retimed]]``, ``SIGNOFF PASS`` (the entry was later
+       made unnecessary, see ``signoff_a0.rst``)
      - +1.198
      - 0
      - +0.104
@@ -82,3 +83,15 @@ fill.
      - 0
      - 2,399,749 plus 14 cells
      - ``signoff_b1.rst``
+   * - make-signoff-1
+     - ``aca18b1``
+     - ``make signoff`` from a clean clone: A0 and B1 rebuilt byte for byte
+       as route-4 and b1-1, both ``SIGNOFF PASS`` without ``[[retimed]]``,
+       own checks pass
+     - +1.198
+     - 0
+     - +0.104
+     - 3
+     - 0
+     - 2,399,749 (B1: plus 14 cells)
+     - ``signoff_make.rst``

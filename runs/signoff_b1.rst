@@ -3,7 +3,10 @@ B1 sign-off of the ECO database
 
 Revision B1 was built with ``make b1`` (commit ``9c488d2``) on the routed A0
 database of run route-4, and judged with one whole sign-off run of
-``signoff/chinaberry_acq-b1.toml`` started with ``--record``.
+``signoff/chinaberry_acq-b1.toml`` started with ``--record``. That
+configuration still listed the correlator array under ``[[retimed]]``. The
+later ``make signoff`` run (``signoff_make.rst``) passed on the same database
+without it.
 
 .. code-block:: text
 
