@@ -38,9 +38,10 @@ database.
      - extracted with the kit's rules: maximum RC for ss, nominal for tt,
        minimum for ff
    * - Constraints
-     - ``chinaberry_acq_func.sdc``
-     - mode ``func`` as written after the clock tree; the source constraints
-       for both modes are ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``chinaberry_acq_func.sdc``, ``chinaberry_acq_shift.sdc``
+     - modes ``func`` and ``shift`` as written on the routed database, with
+       the clock propagated; the sources are ``constraints/func.sdc`` and
+       ``constraints/shift.sdc``
 
 The timing views of the SRAM macros are typical only, so every path through a
 macro is an estimate at the slow and fast corners. The constraints add a 10 %

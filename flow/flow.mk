@@ -171,7 +171,8 @@ gds: $(FLOW_DIR)/final.gds
 
 # Hand-off views: GDS, LEF, Liberty at each corner (one corner a session), netlist, SPEF and SDC
 HANDOFF_DIR := $(FLOW_DIR)/handoff
-$(HANDOFF_DIR)/.done: $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
+SDC_SHIFT := constraints/shift.sdc
+$(HANDOFF_DIR)/.done: $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(SDC_SHIFT)
 	@mkdir -p $(HANDOFF_DIR)
 	@for corner in $(CLOCK_CORNERS); do \
 	  $(RCX_RULES_OF); \
@@ -179,6 +180,9 @@ $(HANDOFF_DIR)/.done: $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/final.gds flow/hando
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 	  grep "^handoff:" $(HANDOFF_DIR)/$$corner.log; \
 	done
+	HANDOFF_MODE=shift FLOW_SDC=$(SDC_SHIFT) HANDOFF_CORNER=tt_025C_1v80 HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/shift.log 2>&1 || { tail -20 $(HANDOFF_DIR)/shift.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_DIR)/shift.log
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	touch $@
 handoff: $(HANDOFF_DIR)/.done

@@ -14,6 +14,13 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Write only the constraints for another mode, as they apply to the built tree
+if {[info exists ::env(HANDOFF_MODE)]} {
+    write_sdc $views/${top}_$::env(HANDOFF_MODE).sdc
+    puts "handoff: $::env(HANDOFF_MODE) constraints written"
+    exit
+}
+
 # Leave the ports undriven, because a driving cell would be counted into every arc of the model
 set_drive 0 [all_inputs]
 
