@@ -248,6 +248,218 @@ more room on this loop, that repeater chain is where you should look first. The 
 B1 ECO run on the same database gives the same 2.810 ns for the A0 loop through
 the grant gate.
 
+Allowance at placement
+----------------------
+
+Judge a change to the loop at placement against 1.0 ns plus 3.6 ns, that is,
+the loop must keep 4.6 ns of setup slack at ``7_detail_place``. The 3.6 ns is
+the largest loss of any loop end pin between the placed and the routed A0
+databases (3.565 ns, at the enable of ``head_addend[66]``), rounded up. The
+routed slack of every end pin is its placed slack less its own loss, so a
+placed loop slack of 4.6 ns keeps each end pin above 1.0 ns after routing for
+as long as no end pin loses more than it does in A0. The drop of the loop's
+worst slack (5.532 to 2.810 ns, 2.721 ns) is not a safe allowance, because the
+routed worst end pin is not the placed worst one. A0 meets the allowance with
+5.532 ns.
+
+Comparing the two databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make loop-compare`` times a placed stage and a later one at the slow corner
+(``ss_100C_1v60``), each database in sessions of its own with that corner
+alone, and the routed one with the kit's maximum RC rules. It follows two
+pairs of registers through both stages, the worst loop path of the later stage
+and the worst of the placed one, and you can name a third. For each pair it
+prints the path cell by cell in one format at both stages, with the wire delay
+before each cell, its delay, fan-out and load, its net's routed length against
+the half perimeter of the net's pins, and what the other stage holds under the
+same instance name (the same master, another size, or nothing). The change of
+slack is then split into its terms (launch and capture clock, cells, wires,
+reconvergence pessimism, uncertainty and setup time) and into timing steps.
+Finally it compares the worst slack of every loop end pin at the two stages.
+The end pins and start registers are those of the loop report.
+
+Run the flow to both stages first, because the target reads the databases as
+they stand and never rebuilds them::
+
+    make loop-compare THREADS=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``LOOP_EARLY_STAGE``
+     - ``7_detail_place``
+     - Placed stage
+   * - ``LOOP_LATE_STAGE``
+     - ``11_finish``
+     - Later stage, such as ``8_cts`` or ``11_finish``
+   * - ``LOOP_FROM``, ``LOOP_TO``
+     - empty
+     - A start register and an end pin to follow as well (write ``$`` in a
+       name as ``$$`` on the make command line)
+   * - ``LOOP_UNIT``, ``LOOP_HOLDER``, ``LOOP_OUT``
+     - as for the loop report
+     - The report is ``loop_compare.rpt``, next to one table a stage and the
+       logs of the sessions
+
+Each session follows the pairs listed in the other stage's latest table, so
+the target runs four sessions in turn (placed, later, placed, later) and then
+prints the report from the two tables. It takes about 40 s at ``THREADS=4``.
+The later stage is timed in steps, in this order: ideal clocks with wires
+estimated from placement, then propagated clocks, then extracted wires (the
+stage as it stands), and last with the clock derates set to 1.0. The
+estimate is taken before the extraction, because in a trial session an
+estimate made after an extraction did not return to the slack of the first
+estimate. A step's change is the effect of what it adds, in that order.
+
+The target fails when a database is missing, when a stage has unplaced cells,
+when a named register or pin is not part of the loop, when a path report holds
+a line that it can't read or doesn't add up, and when the two tables don't
+describe the same pairs. ``make loop-compare-bad`` tries three of these (a
+register that does not exist, a missing database and the unplaced
+``2_floorplan``) and fails unless each of them fails with its message::
+
+    loop: u_rotator.no_such_register is no start register of the loop in 7_detail_place
+    loop: build/flow/12_no_such_stage.odb is missing
+    loop: 2_floorplan has 47914 unplaced cells
+    loop: the comparison fails on every bad input, as it must
+
+Where the 2.7 ns go
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Change of loop setup slack from ``7_detail_place`` to ``11_finish``, slow corner (ns)
+   :header-rows: 1
+
+   * - Pair
+     - Placed
+     - Cells and places
+     - Clock tree
+     - Extracted wires
+     - Routed
+     - Clock derates within these
+   * - Routed worst, ``head_tag[11]`` to ``head_addend[66]/DE``
+     - 6.375
+     - -3.036
+     - -0.226
+     - -0.303
+     - 2.810
+     - -0.224
+   * - Placed worst, ``head_tag[11]`` to ``coh_addr[34]/DE``
+     - 5.532
+     - +0.067
+     - -0.260
+     - -0.143
+     - 5.196
+     - -0.253
+   * - Largest loss of one end pin, out of 389 (each column its own pin)
+     -
+     - 3.036
+     - 0.330
+     - 0.309
+     -
+     - 0.256
+
+Almost all of the loss is a change of the netlist made by the setup repair
+that runs after the clock tree is built. At placement the grant reaches the
+``head_addend`` enables through a tree of inverters (``inv_2`` to ``inv_6``),
+and the enable of ``head_addend[66]`` arrives 4.540 ns after the clock edge.
+The repair rebuilt that tree and added eight cells on the path (``remap11853``
+and ``rebuffer10269`` to ``rebuffer10275``, six of them ``buf_2``). The last
+six buffers hang in series, each driving 9 to 11 enables and the next buffer,
+at 0.55 to 0.59 ns a stage. The cell delay of the path grows from 4.456 ns to
+8.172 ns. The clock stage's log shows no failing endpoint before that repair,
+which still removed 1,677 buffers and inserted 2,054 across the design. Timed
+with ideal clocks and estimated wires, the pair has the same 3.339 ns at
+``8_cts`` as at ``11_finish``, with the same cells on the path, so routing and
+its own repair added nothing to this part.
+
+The clock term is the on-chip variation derate. The launch clock reaches
+``head_tag[11]`` at 3.514 ns through eleven buffers, and the capture clock
+reaches ``head_addend[66]`` at 3.198 ns with the early derate. The two paths
+share three buffers, down to ``clkbuf_1_1_0_clk_root_out``, and 0.111 ns come
+back as reconvergence pessimism. With the derates at 1.0 the arrivals are
+3.346 ns and 3.366 ns, so the tree's own skew gains 0.020 ns on this pair.
+
+The extracted wires cost through the loads of the cells rather than through
+wire delay, which stays below 0.07 ns on the whole path. The routed nets of
+the path are 2,193 um long against 1,894 um of half perimeters. The extra
+length is on nets with many pins (the output of ``rebuffer5557``, with 21
+loads, is 250 um long against 142 um), and the long nets with two or three
+pins are within 2 % of their half perimeters, so no net detours round a macro.
+The registers at the ends of both pairs did not move between the stages, and
+no hold buffer lies on either path. The setup time of the ``head_addend[66]``
+enable is 0.340 ns shorter on the routed path, because the enable rises there
+where it falls at placement.
+
+The report's lines for the routed worst pair follow, without most rows of
+cells that both stages hold and without the rows of the placed path::
+
+    == worst at 11_finish: u_rotator.head_tag[11]$_DFFE_PP_ -> u_rotator.head_addend[66]$_DFFE_PP_/DE
+
+    11_finish, propagated clocks, extracted wires, slack 2.810
+      #  instance                               master     at 7_detail_place  moved   wire   cell  arrival  fo   load   slew   route    hpwl
+      3  _038522_                               a21o_2     same                 0.0  0.000  0.585    5.832   8  0.045  0.228   139.0   120.0
+      5  remap11853                             a31o_2     new                       0.000  0.528    6.636   3  0.025  0.241    45.1    42.8
+      8  rebuffer10269                          buf_2      new                       0.015  0.557    7.792   9  0.051  0.401    75.2    57.0
+     11  rebuffer10270                          buf_2      new                       0.009  0.561    8.929  10  0.052  0.404    99.1    68.1
+     12  rebuffer10271                          buf_2      new                       0.002  0.591    9.523  10  0.049  0.384    82.8    60.9
+     13  rebuffer10272                          buf_4      new                       0.004  0.552   10.079  11  0.072  0.321   226.2   201.6
+     14  rebuffer10273                          buf_2      new                       0.007  0.550   10.635   9  0.048  0.373    94.0    69.5
+     15  rebuffer10274                          buf_2      new                       0.003  0.552   11.190   9  0.044  0.349    88.7    75.3
+     16  rebuffer10275                          buf_2      new                       0.003  0.557   11.750   9  0.047  0.368    87.8    84.4
+     17  u_rotator.head_addend[66]$_DFFE_PP_    sedfxtp_1  same                 0.0  0.004          11.754             0.368
+         17 cells 8.172 ns, wires 0.068 ns, routed 2193 um over 1894 um of half perimeters; 8 cells absent from 7_detail_place, 0 of another size there, 4 moved over 10 um
+         clock: 11 buffers to the launch register, 10 to the capture register, 3 in common, the last of them clkbuf_1_1_0_clk_root_out
+
+    7_detail_place, ideal clocks, estimated wires, slack 6.375
+         12 cells 4.456 ns, wires 0.084 ns, 1774 um of half perimeters; 7 cells absent from 11_finish, 0 of another size there, 1 moved over 10 um
+
+                                       7_detail_place      11_finish   slack change
+    launch clock arrival                        0.000          3.514         -3.514
+    data path, cells                            4.456          8.172         -3.716
+    data path, wires                            0.084          0.068         +0.015
+    capture clock arrival                       0.000          3.198         +3.198
+    clock reconvergence pessimism               0.000          0.111         +0.111
+    clock uncertainty                           0.370          0.370         +0.000
+    library setup time                          0.933          0.593         +0.340
+    slack                                       6.375          2.810         -3.565
+
+    step                                                                      slack   change  what changed
+    7_detail_place, ideal clocks, estimated wires                             6.375
+    11_finish, ideal clocks, estimated wires                                  3.339   -3.036  cells and places
+    11_finish, propagated clocks, estimated wires                             3.113   -0.226  clock tree
+    11_finish, propagated clocks, extracted wires                             2.810   -0.303  extracted wires
+    11_finish, propagated clocks, extracted wires, no clock derate            3.035   +0.224  clock derates taken off
+
+    389 end pins, loop worst 5.532 ns at 7_detail_place and 2.810 ns at 11_finish, a drop of 2.721 ns
+    loss of one end pin: largest 3.565 ns, median 0.435 ns
+
+The figures come from ``make loop-compare THREADS=4``, run at commit
+``b4ea242`` on the build's ``7_detail_place`` and ``11_finish`` databases. The
+``8_cts`` figures come from ``make loop-compare LOOP_LATE_STAGE=8_cts
+LOOP_OUT=<folder> THREADS=4`` on the same build.
+
+Limits of the allowance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The 3.6 ns was measured on one build at the flow's fixed seed. The repair
+  after the clock tree decides the grant's buffering anew on every run, so a
+  changed loop can lose more or less than A0 does. Check the routed database
+  with ``make loop-report LOOP_STAGE=11_finish`` whenever there is one, and
+  rerun ``make loop-compare`` after any change to the clock tree or to the
+  repair steps.
+* Apart from the cells and places, the loss of one end pin was at most
+  0.330 ns from the clock tree and 0.309 ns from the extracted wires in A0. No
+  build without the repair's chain was made, so no smaller allowance is
+  derived here.
+* The split follows the order of the steps, and an effect that needs two
+  steps together is counted in the later one. The derates were taken off on
+  the extracted database only.
+* Only the slow corner and setup were compared, and hold was not.
+
 Functional equality
 -------------------
 
