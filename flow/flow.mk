@@ -149,6 +149,17 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	$(PYTHON) flow/check_clock.py --max-insertion 3.5 --max-skew 0.6 $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/clock_$(CLOCK_STAGE)_$(corner).rpt)
 .PHONY: clock-report
 
+# Path to the latest sink at the slow corner, and the worst clock slews at the typical one
+clock-paths: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@for corner in ss_100C_1v60 tt_025C_1v80; do \
+	  $(RCX_RULES_OF); \
+	  CLOCK_CORNER=$$corner CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	  $(PNR_RUN) flow/clock_paths.tcl > $(FLOW_DIR)/clock_paths_$(CLOCK_STAGE)_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/clock_paths_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  grep "^clock:" $(FLOW_DIR)/clock_paths_$(CLOCK_STAGE)_$$corner.log; \
+	done
+.PHONY: clock-paths
+
 # The clock check must fail on a report whose insertion is over the limit
 clock-check-bad:
 	@mkdir -p $(FLOW_DIR)/bad_clock

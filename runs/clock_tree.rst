@@ -91,3 +91,140 @@ These figures rest on placement parasitics, which later proved close to the
 extracted ones. The routed layouts that followed bounded the leaves' span and
 gave the gates branch buffers, to meet sign-off's clock slew. The record of
 the first routed layouts gives those changes and the routed figures.
+
+Routed tree of route-4, and attempts to widen its margins
+----------------------------------------------------------
+
+The routed A0 (route-4) keeps 47 ps of insertion margin at ss (3.453 ns
+against 3.5 ns) and 2 ps of clock-pin slew margin at tt (sign-off reads
+148 ps against 150 ps). ``make clock-paths CLOCK_STAGE=11_finish`` walks the
+latest sink's path back to the pin at ss and lists the clock nets with the
+worst slew at a sink's clock pin at tt, one corner a session, derates off,
+routed wires extracted with the kit's rules. Its lines on the route-4
+database of commit ``b4ea242`` (the timer's own extraction reads the worst
+slew as 151 ps, 3 ps above sign-off's):
+
+.. code-block:: text
+
+   latest sink: u_rotator.lane_q[2]$_DFFE_PP_/CLK at 3.453 ns
+   driver                             cell        place (um)  cell_ns wire_ns   um loads slew_ps arrival
+   acq_clk                            port                      0.000   0.043   16     1     68   0.043
+   clk_port/X                         clkbuf_16   (1108, 12)    0.362   0.021  993     1    256   0.426
+   clkbuf_0_clk_root_out/X            clkbuf_16   (1052, 937)   0.375   0.004  415     2    148   0.805
+   clkbuf_1_1_0_clk_root_out/X        clkbuf_16   (1177, 978)   0.307   0.003  334     2    120   1.114
+   clkbuf_3_4_0_clk_root_out/X        clkbuf_8     (956, 978)   0.235   0.000   10     1     61   1.350
+   clkbuf_4_8_0_clk_root_out/X        clkbuf_16    (957, 983)   0.307   0.006  520     2    175   1.663
+   clkbuf_5_10__f_clk_root_out/X      clkbuf_16   (798, 1076)   0.343   0.002  304     4    153   2.008
+   clkbuf_leaf_17_clk_root_out/X      clkbuf_16   (802, 1098)   0.325   0.003  324     3    142   2.337
+   clkbuf_7_29__f_clk_root_out/X      clkbuf_16   (926, 1092)   0.388   0.004  639     7    231   2.728
+   clkbuf_leaf_87_clk_root_out/X      clkbuf_16   (907, 1054)   0.395   0.003  293     7    186   3.127
+   clk_leaf_209/X                     clkbuf_16    (872, 972)   0.323   0.003  157    17    119   3.453
+
+   latest sink behind a clock gate: u_corr_array.g_group[0].sum_q[5]$_DFF_P_/CLK at 3.450 ns
+   ...
+   clkbuf_leaf_17_clk_root_out/X      clkbuf_16   (802, 1098)   0.325   0.005  324     3    142   2.338
+   u_corr_array.g_group[0].u_stage_gate.u_cell/GCLK  sdlclkp_4  (969, 1160)  0.458  0.002  167  2  228  2.799
+   clk_gate_..._stage_gate_u_cell_branch_1/X          clkbuf_16 (1024, 1070)  0.362  0.002  291  4  145  3.163
+   clk_gate_..._stage_gate_u_cell_leaf_1/X            clkbuf_16 (1009, 1013)  0.285  0.002  130  9   96  3.450
+
+   latest macro clock pin: u_coh2.u_sram/clk1 at 3.404 ns
+
+   net (driver)                                         slew_ps loads   um  worst sink
+   clk_gate_u_corr_array_g_group_0__u_acc_gate_u_cell_leaf_6    151.0    32  492  ...g_group[0].g_lane[6].u_lane.acc_i[2]/CLK
+   clk_gate_u_corr_array_g_group_10__u_acc_gate_u_cell_leaf_6   147.3    32  462  ...g_group[10].g_lane[3].u_lane.acc_q[3]/CLK
+   clk_gate_u_corr_array_g_group_4__u_acc_gate_u_cell_leaf_1    146.6    32  477  ...g_group[4].g_lane[0].u_lane.acc_i[0]/CLK
+   clk_gate_u_corr_array_g_group_4__u_acc_gate_u_cell_leaf_6    146.4    32  448  ...g_group[4].g_lane[7].u_lane.acc_q[4]/CLK
+   clk_gate_u_corr_array_g_group_2__u_acc_gate_u_cell_leaf_6    144.7    32  432  ...g_group[2].g_lane[7].u_lane.acc_q[7]/CLK
+   clk_gate_u_corr_array_g_group_6__u_acc_gate_u_cell_leaf_4    144.2    32  425  ...g_group[6].g_lane[0].u_lane.acc_q[0]/CLK
+   clk_gate_u_corr_array_g_group_11__u_acc_gate_u_cell_leaf_0   144.0    32  401  ...g_group[11].g_lane[7].u_lane.acc_q[8]/CLK
+   clk_gate_u_corr_array_g_group_10__u_chain_gate_u_cell_leaf_5 143.5    32  421  ...g_group[10].g_lane[4].u_lane.shadow_out[2]/CLK
+   clk_gate_u_corr_array_g_group_10__u_chain_gate_u_cell_leaf_7 143.0    32  426  ...g_group[10].g_lane[4].u_lane.shadow_out[1]/CLK
+   clk_gate_u_corr_array_g_group_6__u_chain_gate_u_cell_leaf_4  142.9    32  418  ...g_group[6].g_lane[1].u_lane.shadow_out[0]/CLK
+
+The tree is balanced, so the latest sinks of every kind lie within 50 ps of
+each other, and the macros are not the latest (3.404 ns). Each path crosses
+ten stages of about 0.3 to 0.46 ns. The builder's top levels have a fanout of
+one to four (it reports that it joins far cells in twos to fours), and it
+pads free leaves with short-wired buffers (``clkbuf_3_4_0``, 10 um) up to the
+depth of the gated branches, which add a gate and a branch buffer below the
+level where a free leaf sits. Tapping the south row's macro pins from the
+trunk near the pin would therefore make them earlier than the registers and
+widen skew, without shortening the latest path.
+
+The worst slews are on the leaves below the clock gates, each driving 32
+registers over 400 to 500 um of wire.
+
+Seven changes to the clock stage were tried from the same placed database
+(``7_detail_place`` of the route-4 build), each from a changed copy of
+``flow/cts.tcl`` and its settings outside the repository, and judged with
+``make clock-report`` and ``make clock-paths`` at ``8_cts`` on placement
+parasitics. On route-4's own ``8_cts`` these read 3.499 ns of insertion and
+157 ps of slew, against 3.453 ns and 151 ps routed, so the estimate is a
+little pessimistic.
+
+.. list-table:: Clock stage tries, ``8_cts``, placement parasitics
+   :header-rows: 1
+
+   * - Try
+     - Change from route-4
+     - Insertion at ss (ns)
+     - Skew at ss (ns)
+     - Worst clock-pin slew at tt (ps), and where
+   * - route-4
+     - none
+     - 3.499
+     - 0.236
+     - 157, gate leaves
+   * - 1
+     - gate leaves of 24 sinks within 160 um, branch buffers beside the gate,
+       free leaves joined under branches of seven
+     - 3.604
+     - 0.252
+     - 239, the builder's leaves at the gates' clock pins
+   * - 2
+     - gate leaves of 24 within 160 um, each gate copied once for every six
+       leaves in place of branch buffers
+     - 3.452
+     - 0.182
+     - 156, the builder's leaves at the gates' clock pins
+   * - 3
+     - as 2, the builder's clusters of ten within 300 um
+     - 3.674
+     - 0.148
+     - 176, same
+   * - 4
+     - as 2, the builder's clusters within 200 um
+     - 3.452
+     - 0.182
+     - 156 (the same tree as 2)
+   * - 5
+     - as 2, the builder aiming at 0.2 ns of slew at its sinks
+     - 3.625
+     - 0.186
+     - 173, same
+   * - 6
+     - gate leaves of 24 within 160 um only
+     - 3.458
+     - 0.227
+     - 147, the builder's leaves at the gates' clock pins
+   * - 7
+     - as 6, branch buffers beside the gate
+     - 3.426
+     - 0.257
+     - 154, same
+
+Smaller gate leaves (tries 6 and 7) take the gate leaves' slew down to about
+110 ps, and a branch buffer beside its gate cuts the gate's own stage, which
+drove 358 um at 0.69 ns in try 6. But in every try the builder then reaches
+the gates' clock pins with leaves of four to seven gates over 550 to 700 um,
+and those pins become the worst at 146 to 239 ps. The insertion moved by
+−73 to +175 ps, and by no more than the builder's own spread from one input
+to the next, because the builder's binary top levels set the depth. No try
+reached the aims of 150 ps of insertion margin (3.35 ns) and 15 ps of slew
+margin (135 ps), so none was routed, and route-4's tree stays in A0 and
+under B1. Both margins stay open in the README.
+
+A tree whose top two levels are built by script, with a fanout of six to
+eight at regional centres and one padding buffer on free branches in place of
+the gate stage, would take about two stages (0.6 ns) off the latest path by
+this record's stage delays. It was not tried.
