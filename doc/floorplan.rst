@@ -27,13 +27,13 @@ ratio of 1.4.
    * - Macro area, six ``sky130_sram_2kbyte_1rw1r_32x512_8`` at 683.1 by 416.54 um
      - 1,707,231 um2
    * - Synthesized cell area
-     - about 504,000 um2
+     - 504,827 um2
    * - Core at 46 %
-     - 2,594.40 by 1,852.32 um
+     - 2,594.86 by 1,852.32 um
    * - Die, with a 10 um margin
-     - 2,614.64 by 1,874.08 um
-   * - Utilization after fill, repair and the clock tree
-     - see the run table
+     - 2,615.10 by 1,874.08 um (4,900,907 um2)
+   * - Utilization after repair and the clock tree, before fill
+     - 49.9 % (sign-off figure ``utilisation_pct`` of run make-signoff-1)
 
 Macros
 ------

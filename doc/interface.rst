@@ -464,7 +464,9 @@ the west link in steady state from the sample word that starts the search's
 second millisecond to its last sample word, where the queue is full at both
 ends. The first words of a search fill the queue faster than that. The search then
 needs a fixed overhead for its final drain, its last dump and the result packet,
-about 1,300 cycles from its last sample word to its last result word.
+from its last sample word to its last result word. The plan estimated about
+1,300 cycles. The testbench's ``workload`` run measures 1,210 cycles at 104
+lanes with 10 ms windows (sign-off run make-signoff-1).
 
 With 1 ms windows the dump of each window needs 832 slots of a bank while a
 millisecond leaves 816, so the dumps fall slowly behind. After several tens of

@@ -444,8 +444,10 @@ that make still rebuilds A0 from the frozen RTL.
 Cell count
 ----------
 
-At 104 lanes sign-off counts 47,413 cells in the synthesized netlist, against
-the plan's estimate of about 38,000. The two units that the plan
+At 104 lanes sign-off counts 47,914 cells in the synthesized netlist (figure
+``synth_cells`` of run make-signoff-1), against the plan's estimate of about
+38,000. The synthesis stage's count by unit gives 47,920, because it counts
+the six macros too. The two units that the plan
 underestimated most are the correlator array (28,862 cells, where about 240 a
 lane gives 25,000) and the rotator (9,490 against 5,000). The synthesis stage writes the count by unit
 (``1_synth_units.rpt``). 104 lanes is the lowest count that the plan accepts,
