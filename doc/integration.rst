@@ -43,9 +43,126 @@ database.
        the clock propagated; the sources are ``constraints/func.sdc`` and
        ``constraints/shift.sdc``
 
-The timing views of the SRAM macros are typical only, so every path through a
-macro is an estimate at the slow and fast corners. The constraints add a 10 %
-derate on the macros for that reason.
+
+SRAM timing at the slow and fast corners
+----------------------------------------
+
+The six SRAM macros (``u_coh0`` to ``u_coh3``, ``u_nc0``, ``u_nc1``) come with
+a typical view only (TT, 1.8 V, 25 C). Sign-off times every path through them
+at ss and ff with that view and the extra 10 % macro derate of the
+constraints. The kit's own cells slow by far more than 10 % from tt to ss, so
+you should not read the sign-off slack at the macro pins as a corner figure.
+
+``make sram-margin`` gives you an estimate instead. It measures how much the
+kit's cells slow down or speed up at each corner, scales the macro's view by
+that ratio and times the routed database again. The ratio is interpolated in
+the kit's Liberty tables at the block's median input slew and output load.
+These medians were read once from the A0 layout in a timing session at tt
+with nominal RC, over every ``clkbuf_16`` and one ``sdfxtp_1`` in ten, and are
+set in ``flow/flow.mk`` (``SRAM_RATIO_CELLS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Arc
+     - Slew, load
+     - ss/tt rise, fall
+     - ff/tt rise, fall
+   * - ``sky130_fd_sc_hd__clkbuf_16``
+     - A to X
+     - 0.09 ns, 57 fF
+     - 1.626, 1.602
+     - 0.717, 0.740
+   * - ``sky130_fd_sc_hd__sdfxtp_1``
+     - CLK to Q
+     - 0.13 ns, 13 fF
+     - 1.913, 1.862
+     - 0.653, 0.657
+
+The slow view takes the largest ratio (1.913, from the scan flop) and the fast
+view the smallest (0.653, also from the scan flop). Each run lists the
+medians of the layout it times at ss and ff. For A0 they are 0.145 ns and
+60 fF for ``clkbuf_16`` and 0.205 ns and 14 fF for ``sdfxtp_1`` at ss, and
+the ss ratio read at those values would be 1.886, so the choice of slew and
+load moves the ratio by less than 2 %.
+
+Clock-to-output delays and output transitions are multiplied by the ratio.
+Each setup, hold, pulse width and period check takes the larger of its
+typical and its scaled value, because a larger check is always the
+pessimistic side. At ss this raises the setup time from 0.103 ns to
+0.197 ns. At ff the clock-to-output delay is 35 % shorter, and the hold check
+moves from -0.056 ns to -0.037 ns. Both changes shrink hold slack, so scaling
+them together is pessimistic at ff. The scaled views are written into
+``build/flow/sram_margin/`` on each run.
+
+Each corner is timed in a session of its own, with the kit's cell view of that
+corner, extraction with the maximum RC rules at ss and the minimum at ff, and
+propagated clocks in mode ``func``. The constraints' derates are kept as they
+are, including the extra 10 % on the macros, so the macro delays carry the
+ratio and the derate together. Setup is reported at ss and hold at ff. The
+groups are the checks at the macro inputs, taken over all six macros, and the
+paths launched from ``dout1`` to the read registers. The target fails if any
+group has negative slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup at ss, scaled / typical (ns)
+     - Worst setup path
+     - Hold at ff, scaled / typical (ns)
+     - Worst hold path
+   * - ``addr0``
+     - 8.854 / 8.948
+     - ``u_coh_slice3.mem_waddr[1]$_DFFE_PP_`` to ``u_coh3.u_sram/addr0[1]``
+     - 0.258 / 0.278
+     - ``u_coh_slice1.mem_waddr[8]$_DFFE_PP_`` to ``u_coh1.u_sram/addr0[8]``
+   * - ``din0``
+     - 8.233 / 8.328
+     - ``u_nc_slice1.mem_wdata[12]$_DFFE_PP_`` to ``u_nc1.u_sram/din0[12]``
+     - 0.269 / 0.288
+     - ``u_coh_slice3.mem_wdata[0]$_DFFE_PP_`` to ``u_coh3.u_sram/din0[0]``
+   * - ``wmask0``
+     - 7.485 / 7.579
+     - ``u_coh_slice1.mem_wmask[3]$_DFFE_PP_`` to ``u_coh1.u_sram/wmask0[3]``
+     - 0.357 / 0.376
+     - ``u_coh_slice3.mem_wmask[3]$_DFFE_PP_`` to ``u_coh3.u_sram/wmask0[3]``
+   * - ``csb0``, ``web0``
+     - 10.031 / 10.125
+     - ``u_coh_slice2.mem_we$_DFF_PP0_`` to ``u_coh2.u_sram/csb0``
+     - 0.261 / 0.280
+     - ``u_coh_slice1.mem_we$_DFF_PP0_`` to ``u_coh1.u_sram/csb0``
+   * - ``addr1``
+     - 8.901 / 8.995
+     - ``u_bank_sched.coh_addr[11]$_DFFE_PP_`` to ``u_coh1.u_sram/addr1[2]``
+     - 0.225 / 0.244
+     - ``u_bank_sched.coh_addr[1]$_DFFE_PP_`` to ``u_coh0.u_sram/addr1[1]``
+   * - ``csb1``
+     - 9.811 / 9.905
+     - ``u_bank_sched.nc_valid[1]$_DFF_PP0_`` to ``u_nc1.u_sram/csb1``
+     - 0.239 / 0.258
+     - ``u_bank_sched.coh_valid[0]$_DFF_PP0_`` to ``u_coh0.u_sram/csb1``
+   * - ``dout1``
+     - 4.178 / 4.602
+     - ``u_coh2.u_sram/dout1[0]`` to ``u_coh_slice2.read_data[0]$_DFF_P_``
+     - 6.233 / 6.363
+     - ``u_coh1.u_sram/dout1[3]`` to ``u_coh_slice1.read_data[3]$_DFF_P_``
+
+The figures come from ``make sram-margin`` on the routed database of the A0
+layout at commit a98542e, and the report is ``build/flow/sram_margin.rpt``.
+Every group passes with the scaled view. The read data are the tightest at
+ss, because the macro drives ``dout1`` after the falling edge and leaves the
+read registers half a cycle. There the macro's clock-to-output delay grows
+from 0.46 ns to 0.89 ns, and the slack drops by 0.42 ns. The checks at the
+macro inputs lose only the 0.09 ns of the larger setup time. At ff the input
+hold slacks drop by 0.02 ns, and the worst is 0.225 ns on ``addr1``.
+
+These figures are estimates on a scaled typical view, not a characterization
+of the macro. The ratio comes from logic cells, and the macro's sense
+amplifiers and bit lines may not scale by the same factor at 1.6 V and 100 C.
+Mode ``shift`` was not timed this way. ``make sram-margin-bad`` checks that the
+target fails on a view slowed 20 times, where ``dout1`` ends at -4.455 ns.
 
 Clock
 -----

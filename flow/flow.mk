@@ -169,6 +169,56 @@ clock-check-bad:
 	@echo "flow: the clock check fails on an insertion over the limit, as it must"
 .PHONY: clock-check-bad
 
+# SRAM margins at ss and ff on the routed database as it stands: the macro's typical view scaled
+# by the corner's delay ratio of the kit's own cells, and the unscaled view for comparison.
+# The ratio is read at the block's median slew and load (ns:pF): tree buffers and scan flops.
+SRAM_MARGIN_DIR ?= $(FLOW_DIR)/sram_margin
+SRAM_MARGIN_REPORT ?= $(FLOW_DIR)/sram_margin.rpt
+SRAM_MARGIN_CORNERS := ss_100C_1v60 ff_n40C_1v95
+SRAM_RATIO_CELLS := sky130_fd_sc_hd__clkbuf_16:A:X:0.09:0.057 sky130_fd_sc_hd__sdfxtp_1:CLK:Q:0.13:0.013
+SRAM_RATIO ?=
+sram-margin:
+	@for input in $(FLOW_DIR)/11_finish.odb $(FLOW_MACRO_LIB); do \
+	  test -f $$input || { echo "sram: $$input is missing"; exit 1; }; \
+	done
+	@mkdir -p $(SRAM_MARGIN_DIR)
+	@rm -f $(SRAM_MARGIN_DIR)/margin_* $(SRAM_MARGIN_DIR)/view_* $(SRAM_MARGIN_REPORT)
+	@for corner in $(SRAM_MARGIN_CORNERS); do \
+	  case $$corner in ss*) pick=max ;; *) pick=min ;; esac; \
+	  $(PYTHON) flow/sram_corner_view.py --macro-lib $(FLOW_MACRO_LIB) --corner $$corner --pick $$pick \
+	    --typical-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib --corner-lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	    $(addprefix --cell ,$(SRAM_RATIO_CELLS)) $(if $(SRAM_RATIO),--ratio $(SRAM_RATIO)) \
+	    --out $(SRAM_MARGIN_DIR)/$(SRAM)_$${corner}_scaled.lib > $(SRAM_MARGIN_DIR)/view_$$corner.log \
+	    || { cat $(SRAM_MARGIN_DIR)/view_$$corner.log; exit 1; }; \
+	  grep ": ratio " $(SRAM_MARGIN_DIR)/view_$$corner.log; \
+	  $(RCX_RULES_OF); \
+	  for view in scaled typical; do \
+	    case $$view in scaled) macro_lib=$(SRAM_MARGIN_DIR)/$(SRAM)_$${corner}_scaled.lib ;; *) macro_lib=$(FLOW_MACRO_LIB) ;; esac; \
+	    MARGIN_CORNER=$$corner MARGIN_VIEW=$$view MARGIN_DB=$(FLOW_DIR)/11_finish.odb MARGIN_CELLS="$(SRAM_RATIO_CELLS)" \
+	    MARGIN_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib MARGIN_MACRO_LIB=$$macro_lib \
+	    MARGIN_REPORT=$(SRAM_MARGIN_DIR)/margin_$${corner}_$$view.rpt \
+	    $(PNR_RUN) flow/sram_margin.tcl > $(SRAM_MARGIN_DIR)/margin_$${corner}_$$view.log 2>&1 \
+	      || { tail -20 $(SRAM_MARGIN_DIR)/margin_$${corner}_$$view.log; exit 1; }; \
+	    grep "^sram:" $(SRAM_MARGIN_DIR)/margin_$${corner}_$$view.log; \
+	  done; \
+	done
+	$(PYTHON) flow/check_sram_margin.py --macros 6 --out $(SRAM_MARGIN_REPORT) \
+	  $(foreach corner,$(SRAM_MARGIN_CORNERS),--view $(SRAM_MARGIN_DIR)/view_$(corner).log) \
+	  $(foreach corner,$(SRAM_MARGIN_CORNERS),$(SRAM_MARGIN_DIR)/margin_$(corner)_scaled.rpt $(SRAM_MARGIN_DIR)/margin_$(corner)_typical.rpt)
+.PHONY: sram-margin
+
+# The margin check must fail on a macro view slowed far past any corner
+BAD_SRAM_DIR := $(FLOW_DIR)/bad_sram
+sram-margin-bad:
+	@mkdir -p $(BAD_SRAM_DIR)
+	@echo "sram: bad input: the macro view slowed 20 times, expecting sram-margin to fail"
+	@if $(MAKE) --no-print-directory sram-margin SRAM_RATIO=20 SRAM_MARGIN_DIR=$(BAD_SRAM_DIR) \
+	    SRAM_MARGIN_REPORT=$(BAD_SRAM_DIR)/sram_margin.rpt > $(BAD_SRAM_DIR)/run.log 2>&1; then \
+	  echo "sram: the margin check passed a view slowed 20 times"; exit 1; fi
+	grep "^FAIL  ss_100C_1v60 scaled dout1 setup" $(BAD_SRAM_DIR)/sram_margin.rpt
+	@echo "sram: the margin check fails on a view slowed 20 times, as it must"
+.PHONY: sram-margin-bad
+
 # GDS: the routed DEF merged with the cells' and the SRAM's layouts
 GDS_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
