@@ -212,19 +212,37 @@ little pessimistic.
      - 3.426
      - 0.257
      - 154, same
+   * - 8
+     - as 7 but gate leaves of 32, and no builder: regions of eight free
+       leaves, zones of eight regions, trunks of six over zones and gates, a
+       root at the trunks' middle
+     - 3.467
+     - 0.978
+     - 253, a trunk at five gates' clock pins over 1,164 um
+   * - 9
+     - as 6, the builder's skew bound at 0.35 ns
+     - 3.768
+     - 0.203
+     - 146, the builder's leaves at the gates' clock pins
 
 Smaller gate leaves (tries 6 and 7) take the gate leaves' slew down to about
 110 ps, and a branch buffer beside its gate cuts the gate's own stage, which
-drove 358 um at 0.69 ns in try 6. But in every try the builder then reaches
-the gates' clock pins with leaves of four to seven gates over 550 to 700 um,
-and those pins become the worst at 146 to 239 ps. The insertion moved by
-−73 to +175 ps, and by no more than the builder's own spread from one input
-to the next, because the builder's binary top levels set the depth. No try
-reached the aims of 150 ps of insertion margin (3.35 ns) and 15 ps of slew
-margin (135 ps), so none was routed, and route-4's tree stays in A0 and
-under B1. Both margins stay open in the README.
+drove 358 um at 0.69 ns in try 6. But in every try with the builder, it then
+reaches the gates' clock pins with leaves of four to seven gates over 550 to
+700 um, and those pins become the worst at 146 to 239 ps. The insertion moved
+by −73 to +309 ps, and by no more than the builder's own spread from one input
+to the next.
 
-A tree whose top two levels are built by script, with a fanout of six to
-eight at regional centres and one padding buffer on free branches in place of
-the gate stage, would take about two stages (0.6 ns) off the latest path by
-this record's stage delays. It was not tried.
+Try 8 takes the builder out. Its four upper stages each drive 900 to
+1,574 um of wire and cost 0.52 to 0.75 ns (the root, with eight trunks over
+1,574 um, takes 0.75 ns with a 633 ps output slew at ss), so the latest path
+(3.467 ns through six stages) is no shorter than the builder's ten stages of
+0.24 to 0.40 ns. The gates hang one level higher than the free leaves and came
+0.43 ns early, which put the skew at 0.978 ns. The insertion is therefore set
+by the wire from the pin on the south edge to the far corners (about 2.2 mm)
+as much as by the depth: a stage that drives a longer wire is slower by about
+as much as the stage it saves.
+
+No try reached the aims of 150 ps of insertion margin (3.35 ns) and 15 ps of
+slew margin (135 ps), so none was routed, and route-4's tree stays in A0 and
+under B1. Both margins stay open in the README.
