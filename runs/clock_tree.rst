@@ -154,7 +154,7 @@ widen skew, without shortening the latest path.
 The worst slews are on the leaves below the clock gates, each driving 32
 registers over 400 to 500 um of wire.
 
-Seven changes to the clock stage were tried from the same placed database
+Ten changes to the clock stage were tried from the same placed database
 (``7_detail_place`` of the route-4 build), each from a changed copy of
 ``flow/cts.tcl`` and its settings outside the repository, and judged with
 ``make clock-report`` and ``make clock-paths`` at ``8_cts`` on placement
@@ -224,6 +224,11 @@ little pessimistic.
      - 3.768
      - 0.203
      - 146, the builder's leaves at the gates' clock pins
+   * - 10
+     - as 6, the builder given ``clkbuf_16`` alone
+     - 3.512
+     - 0.245
+     - 183, same
 
 Smaller gate leaves (tries 6 and 7) take the gate leaves' slew down to about
 110 ps, and a branch buffer beside its gate cuts the gate's own stage, which
