@@ -72,8 +72,11 @@ Every target writes into ``build/b1``. The ECO target reads
    * - ``b1-equiv``
      - proves ``build/b1/final.v`` equal to the patched RTL, in functional mode
    * - ``b1-equiv-bad``
-     - runs the same proof on a copy of the ECO netlist in which one gate of
-       the count is changed, and fails unless the proof fails
+     - runs the same proof on a copy of the ECO netlist in which the starve
+       gate is changed, and fails unless the proof ends in a counterexample
+   * - ``b1-equiv-bad-count``
+     - runs it on a copy in which one gate of the count is changed, and fails
+       if the proof passes or the equivalence checker can't run
    * - ``b1-signoff-partial``
      - runs sign-off's ``lock``, ``design``, ``frozen``, ``equiv`` and
        ``slack`` checks with ``signoff/chinaberry_acq-b1.toml``
@@ -119,7 +122,7 @@ Results
 -------
 
 The figures below come from
-``make -o build/flow/11_finish.odb b1-rtl b1 b1-synth b1-equiv b1-equiv-bad``,
+``make -o build/flow/11_finish.odb b1-rtl b1 b1-synth b1-equiv``,
 on an A0 database of the current RTL that make was told to take as it was. The
 ECO script times setup at the slow corner and hold at both corners, on its own
 extraction. Sign-off times every mode and corner with its own extraction and
@@ -190,13 +193,62 @@ and a wait count of 1,355, where the specification gives 1,035 for A0. B1
 does not shorten the correlator's waits in that search, because the dumps
 still need more slots than a millisecond leaves.
 
-``make b1-equiv-bad`` changes the count's saturation gate from ``a21oi`` to
-``o21ai``, so that a count of four steps to one. The proof then fails, but as
-no answer after about 13 minutes, not as a counterexample, although the log
-points at the changed gate. A proof of an earlier A0 netlist against the
-patched RTL also ended with no answer, after 15 minutes. A failed proof of
-this design must therefore be read in the equivalence log, because the exit
-status alone does not tell a difference from a search that ran out.
+Bad inputs of the proof
+-----------------------
+
+Two copies of the ECO netlist, each with one gate changed by ``sed``, show
+whether the proof rejects a wrong ECO. A failed proof ends either in a
+counterexample (``equiv: FAIL, not equivalent``) or with no answer, which is
+also how a search that runs out of time ends. Only a counterexample shows that
+the proof tells a wrong netlist from a right one, so ``b1-equiv-bad`` passes on
+that line alone, and fails on no answer, on a pass and on a checker that can't
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Gate changed
+     - Effect on the scheduler
+     - Result
+     - Proof time
+   * - ``b1-equiv-bad``
+     - ``u_bank_sched.b1_starve_gate``, ``a21o_2`` to ``o21a_2``
+     - the slot is granted in every cycle in which no dump runs, and a starved
+       dump is no longer served first
+     - not equivalent
+     - 109 s
+   * - ``b1-equiv-bad-count``
+     - ``u_bank_sched.b1_hold2_gate``, ``a21oi_1`` to ``o21ai_1``
+     - a count of four steps to one, not five
+     - no answer
+     - 748 s
+
+The figures come from
+``make -o build/flow/11_finish.odb -o build/b1/11_finish.odb -o build/b1/synth/chinaberry_acq.v b1-equiv-bad``
+and the same command for ``b1-equiv-bad-count``, at four threads, on the B1
+database of the results above.
+
+The starve gate drives the inverted grant, which reaches the D input of
+``u_bank_sched.coh_acc[1]`` through two gates. The equivalence checker found
+a difference at the chip select of the first coherent bank's SRAM
+(``u_coh0.u_sram.csb1``) in the fifth frame, and named the starve gate as the
+suspect.
+
+The count's fault changes the grant only after a running dump has been refused
+five times in a row, the fifth time for a sweep, and then only once the sweep
+has ended while an accumulate request is pending. The checker named the
+changed gate and the ``lost[2]`` register as suspects, but found no run into a
+state in which the designs part, and ended with no answer.
+``b1-equiv-bad-count`` therefore passes on no answer as well as on a
+counterexample, and shows only that this netlist is not accepted. A proof of
+an earlier A0 netlist against the patched RTL also ended with no answer, after
+15 minutes.
+
+The judging of the result line was seen to fail twice, with
+``b1-equiv-bad-run`` called directly. An unchanged copy of the ECO netlist
+passed the proof in 32 s, and the target failed. The count copy ended with no
+answer when that result was not accepted, and the target failed.
 
 Not checked
 -----------
@@ -214,5 +266,12 @@ Not checked
 * The ECO ran on one A0 database. The script handles a grant gate of either
   polarity, but only the branch for an inverted grant (``a21o``) has run. The
   other (``a21boi``) is proved only when an A0 database needs it.
+  ``b1-equiv-bad`` changes only the ``a21o``, so on such a database its
+  ``grep`` stops the target.
+* The proof has never rejected the count's fault with a counterexample
+  (``b1-equiv-bad-count`` ends with no answer), so a wrong ECO whose fault
+  needs several cycles of the count to show may be reported only as no answer.
+* The counterexample of ``b1-equiv-bad`` was not replayed in the simulator,
+  and the equivalence checker reports its witness as incomplete.
 * In this A0 database one leaf (``clk_leaf_285``) had room for all three
   flops. If no leaf of the scheduler has room, the script stops.

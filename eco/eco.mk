@@ -102,22 +102,43 @@ b1-equiv: $(B1_DIR)/11_finish.odb $(B1_DIR)/synth/$(TOP).v
 b1-equiv-run:
 	$(call equiv_run,$(B1_DIR)/final.v,$(B1_DIR)/equiv,$(B1_DIR)/synth/stages)
 
-# The proof must fail on the ECO netlist with one gate of the count changed: the saturation term
-# a21oi becomes an o21ai, so that a count of four steps to one
+# Bad inputs of the proof, each a copy of the ECO netlist with one gate changed. A proof that runs
+# out of search also fails, so the grant case must end in a counterexample to pass.
 B1_BAD_DIR := $(B1_DIR)/equiv_bad
-b1-equiv-bad: $(B1_DIR)/11_finish.odb $(B1_DIR)/synth/$(TOP).v
-	@mkdir -p $(B1_BAD_DIR)/netlist
-	sed -e 's/sky130_fd_sc_hd__a21oi_1 \\u_bank_sched.b1_hold2_gate /sky130_fd_sc_hd__o21ai_1 \\u_bank_sched.b1_hold2_gate /' \
-	  $(B1_DIR)/final.v > $(B1_BAD_DIR)/netlist/final.v
-	grep -q 'sky130_fd_sc_hd__o21ai_1 \\u_bank_sched.b1_hold2_gate ' $(B1_BAD_DIR)/netlist/final.v
-	$(MAKE) --no-print-directory b1-equiv-bad-run RTL_FILES="$(B1_RTL_FILES)" THREADS=$(B1_THREADS)
+B1_BAD_RUN = $(MAKE) --no-print-directory b1-equiv-bad-run RTL_FILES="$(B1_RTL_FILES)" THREADS=$(B1_THREADS)
 
+# Change the starve gate from a21o to o21a, which grants the slot whenever no dump runs
+b1-equiv-bad: $(B1_DIR)/11_finish.odb $(B1_DIR)/synth/$(TOP).v
+	@mkdir -p $(B1_BAD_DIR)/grant
+	sed -e 's/sky130_fd_sc_hd__a21o_2 \\u_bank_sched.b1_starve_gate /sky130_fd_sc_hd__o21a_2 \\u_bank_sched.b1_starve_gate /' \
+	  $(B1_DIR)/final.v > $(B1_BAD_DIR)/grant/final.v
+	grep -q 'sky130_fd_sc_hd__o21a_2 \\u_bank_sched.b1_starve_gate ' $(B1_BAD_DIR)/grant/final.v
+	$(B1_BAD_RUN) BAD_CASE=grant
+
+# Change the saturation gate from a21oi to o21ai, so that a count of four steps to one.
+# Its proof has ended with no answer, which shows only that the netlist is not accepted.
+b1-equiv-bad-count: $(B1_DIR)/11_finish.odb $(B1_DIR)/synth/$(TOP).v
+	@mkdir -p $(B1_BAD_DIR)/count
+	sed -e 's/sky130_fd_sc_hd__a21oi_1 \\u_bank_sched.b1_hold2_gate /sky130_fd_sc_hd__o21ai_1 \\u_bank_sched.b1_hold2_gate /' \
+	  $(B1_DIR)/final.v > $(B1_BAD_DIR)/count/final.v
+	grep -q 'sky130_fd_sc_hd__o21ai_1 \\u_bank_sched.b1_hold2_gate ' $(B1_BAD_DIR)/count/final.v
+	$(B1_BAD_RUN) BAD_CASE=count BAD_NO_ANSWER=accept
+
+# Prove one bad netlist and judge its result line
 b1-equiv-bad-run:
-	@if $(call equiv_run,$(B1_BAD_DIR)/netlist/final.v,$(B1_BAD_DIR)/work,$(B1_DIR)/synth/stages) > $(B1_BAD_DIR)/equiv.log 2>&1; then \
-	  cat $(B1_BAD_DIR)/equiv.log; echo "b1: the changed netlist passed against the patched RTL"; exit 1; fi; \
-	grep "^equiv: " $(B1_BAD_DIR)/equiv.log
-	@echo "b1: the changed netlist fails against the patched RTL, as it must"
-.PHONY: b1-equiv-run b1-equiv-bad-run
+	@log=$(B1_BAD_DIR)/$(BAD_CASE)/equiv.log; start=$$(date +%s); \
+	echo "b1: proving the $(BAD_CASE) netlist against the patched RTL, log $$log"; \
+	$(call equiv_run,$(B1_BAD_DIR)/$(BAD_CASE)/final.v,$(B1_BAD_DIR)/$(BAD_CASE)/work,$(B1_DIR)/synth/stages) > $$log 2>&1 || true; \
+	echo "b1: the proof of the $(BAD_CASE) netlist took $$(( $$(date +%s) - start )) s"; \
+	grep "^equiv: " $$log || true; \
+	if grep -qx "equiv: FAIL, not equivalent" $$log; then \
+	  echo "b1: the $(BAD_CASE) netlist differs from the patched RTL, as it must"; \
+	elif [ "$(BAD_NO_ANSWER)" = accept ] && grep -qx "equiv: FAIL, no answer (exit 2)" $$log; then \
+	  echo "b1: the $(BAD_CASE) netlist is not accepted, but the proof ended with no answer, not a counterexample"; \
+	else \
+	  tail -20 $$log; echo "b1: the proof of the $(BAD_CASE) netlist did not end in a counterexample"; exit 1; \
+	fi
+.PHONY: b1-equiv-run b1-equiv-bad-count b1-equiv-bad-run
 
 # Sign-off of the ECO's own checks, while the A0 layout is still open
 b1-signoff-partial: b1 b1-synth
