@@ -32,9 +32,10 @@ ci-function:
 .PHONY: signoff signoff-own
 signoff: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
-	$(MAKE) b1-signoff b1-own
+	$(MAKE) b1-signoff b1-own b1-equiv-bad
 	$(MAKE) signoff-own
 
 signoff-own: gds
-	$(MAKE) clock-report clock-check-bad CLOCK_STAGE=11_finish
+	$(MAKE) clock-report clock-check-bad clock-paths CLOCK_STAGE=11_finish
 	$(MAKE) flow-check-final scan-sim scan-sim-bad xcheck-netlist xcheck-netlist-bad
+	$(MAKE) sram-margin sram-margin-bad loop-report LOOP_STAGE=11_finish
