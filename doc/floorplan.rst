@@ -118,9 +118,11 @@ The tree is built in three parts, all at the clock stage:
    split by their places, in halves along the longer side, until each group
    holds at most 24 sinks within 120 um (x plus y), and each group gets a
    ``clkbuf_16`` at its middle. Each clock gate is sized to ``sdlclkp_4`` and
-   gets ``clkbuf_16`` leaves of at most 32 registers within 200 um. A gate with
-   more than six leaves drives them through ``clkbuf_16`` branch buffers of
-   five leaves each.
+   gets ``clkbuf_16`` leaves of at most 24 registers within 160 um, which keeps
+   the slew at their clock pins near 100 ps at tt. A gate with more than six
+   leaves drives them through ``clkbuf_16`` branch buffers of five leaves each,
+   placed beside the gate, because the gate's own output is too weak for a
+   long wire.
 3. The tree builder balances the levels above the leaves and the gates, with
    skew bounded to 0.2 ns. Its top buffer lands in the band centre, and the
    buffer at the pin drives it straight up the channel.

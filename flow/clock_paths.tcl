@@ -115,30 +115,25 @@ trace_sink $report "latest sink" [lindex $latest 1]
 trace_sink $report "latest sink behind a clock gate" [lindex $latest_gated 1]
 trace_sink $report "latest macro clock pin" [lindex $latest_macro 1]
 
-# List the ten clock nets with the worst slew at a sink's clock pin, with driver, fanout and wire length
-set slews {}
-foreach net [get_nets -hierarchical *] {
-    set name [get_full_name $net]
-    set dbnet [$block findNet $name]
-    if {$dbnet eq "NULL" || [$dbnet getSigType] ne "CLOCK"} continue
-    set worst 0
-    set worst_pin ""
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    foreach load $loads {
-        set master [get_property [get_cells -of_objects $load] ref_name]
-        if {[regexp $repeater_pattern $master]} continue
-        set slew [get_property $load slew_max_rise]
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin $load
-        }
-    }
-    if {$worst_pin ne ""} {
-        lappend slews [list $worst $name [get_full_name [net_driver $worst_pin]] [llength $loads] [net_length $name] [get_full_name $worst_pin]]
+# List the ten clock nets with the worst slew at a register's clock pin, with driver, fanout and
+# wire length. Register pins alone are counted, as the sign-off limit on clock slew counts them.
+set worst_of_net {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match *u_sram* [get_full_name $pin]]} continue
+    set slew [get_property $pin slew_max_rise]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $worst_of_net $net] || $slew > [lindex [dict get $worst_of_net $net] 0]} {
+        dict set worst_of_net $net [list $slew $pin]
     }
 }
+set slews {}
+dict for {net entry} $worst_of_net {
+    lassign $entry slew pin
+    set loads [llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]]
+    lappend slews [list $slew $net [get_full_name [net_driver $pin]] $loads [net_length $net] [get_full_name $pin]]
+}
 puts $report ""
-puts $report [format "%-32s %-40s %8s %5s %7s  %s" net driver slew_ps loads um "worst sink"]
+puts $report [format "%-32s %-40s %8s %5s %7s  %s" net driver slew_ps loads um "worst register clock pin"]
 foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 9] {
     lassign $entry slew name driver loads length load
     puts $report [format "%-32s %-40s %8.1f %5d %7.0f  %s" $name $driver [expr {$slew * 1000}] $loads $length $load]

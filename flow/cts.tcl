@@ -120,12 +120,12 @@ proc build_leaves {sinks prefix limit span master} {
     return $leaves
 }
 
-# Group items under branch buffers of at most fanout loads each, and return the branches as items
-proc build_branches {items prefix fanout master} {
+# Group items under branch buffers of at most fanout loads each, placed at a given place, and return
+# the branches as items
+proc build_branches {items prefix fanout master x y} {
     set branches {}
     set index 0
     foreach group [bisect $items $fanout [dbu 1e6]] {
-        lassign [middle $group] x y
         set inst [add_clock_cell $master ${prefix}_branch_$index $x $y]
         drive [output_net $inst] [lmap item $group { lindex $item 0 }]
         lappend branches [list [input_of $inst] $x $y]
@@ -156,8 +156,10 @@ foreach gate $gates {
     }
     set prefix clk_gate_[string map {. _ [ _ ] _ \\ "" _u_cell ""} [$gate getName]]
     set leaves [build_leaves $sinks $prefix $gate_leaf_sinks $gate_leaf_span $gate_leaf_master]
+
+    # Put the branches beside the gate, whose own output drives a long wire slowly
     if {[llength $leaves] > $gate_fanout} {
-        set leaves [build_branches $leaves $prefix $branch_fanout $gate_leaf_master]
+        set leaves [build_branches $leaves $prefix $branch_fanout $gate_leaf_master {*}[place_of [$gate findITerm GCLK]]]
     }
     drive $gated_net [lmap item $leaves { lindex $item 0 }]
 }

@@ -95,3 +95,25 @@ fill.
      - 0
      - 2,399,749 (B1: plus 14 cells)
      - ``signoff_make.rst``
+   * - route-5
+     - ``b4ea242`` with the clock-stage change
+     - GDS, partial sign-off (timing, clocks, layout checks) all passing:
+       gate leaves of 24 within 160 um, branch buffers beside the gate;
+       insertion 3.387 ns, clock-pin slew 92 ps
+     - +1.219
+     - 0
+     - +0.105
+     - 7
+     - 0
+     - 2,407,809
+     - ``clock_tree.rst``
+   * - b1-2
+     - ``b4ea242`` with the clock-stage change
+     - ECO on route-5: 14 cells added, 0 moved, router DRC 0
+     - +1.153 (ECO script's own timing)
+     - 0
+     - +0.111 (same)
+     - ECO only
+     - 0
+     - 2,407,809 plus 14 cells
+     - ``clock_tree.rst``

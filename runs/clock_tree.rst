@@ -248,6 +248,60 @@ by the wire from the pin on the south edge to the far corners (about 2.2 mm)
 as much as by the depth: a stage that drives a longer wire is slower by about
 as much as the stage it saves.
 
-No try reached the aims of 150 ps of insertion margin (3.35 ns) and 15 ps of
-slew margin (135 ps), so none was routed, and route-4's tree stays in A0 and
-under B1. Both margins stay open in the README.
+The sign-off limit on clock slew counts register clock pins only, not the
+gates' clock pins, so on that measure tries 6 and 7 already reach the slew
+aim: their worst register pin reads 97 ps at tt on placement parasitics.
+Try 7 also has the shortest insertion of the tries, so it was routed as
+route-5 (``make gds``, then the ECO, at commit ``b4ea242`` with the two
+changes of try 7 in ``flow/cts.tcl`` and ``flow/settings/cts.tcl``). Tries 2
+to 5 copy the gates or tune the builder, and none did better.
+
+.. list-table:: Route-4 against route-5, routed
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - route-5
+   * - Insertion at ss, own clock report (margin to 3.5 ns)
+     - 3.453 ns (47 ps)
+     - 3.387 ns (113 ps)
+   * - Skew at ss over registers and macro pins, own clock report
+     - 0.253 ns
+     - 0.365 ns
+   * - Clock-pin slew at tt, sign-off (margin to 150 ps)
+     - 148.0 ps (2 ps)
+     - 92.4 ps (58 ps)
+   * - Mean arrival at the port registers at ss, sign-off; port skew
+     - 3.408 ns; 0.115 ns
+     - 3.367 ns; 0.127 ns
+   * - Clock skew, sign-off
+     - 0.260 ns
+     - 0.392 ns
+   * - Setup slack (ss), hold slack (ff), sign-off
+     - +1.198 ns, +0.104 ns
+     - +1.219 ns, +0.105 ns
+   * - Scheduler loop through the grant gate, ECO script's timing (A0, B1)
+     - 2.810 ns, 2.404 ns
+     - 2.425 ns, 1.963 ns
+   * - Global-route overflow, router DRC
+     - 3, 0
+     - 7, 0
+   * - B1: cells added, moved
+     - 14, 0
+     - 14, 0
+
+The sign-off figures of route-5 come from a partial sign-off run
+(``--only slack,clocks,electrical,parasitics,placement,routing,antenna,ir,power,record``),
+in which every check passed; the whole run is recorded with the release. The
+skew grew by 0.11 ns in the own report, where the earliest sink
+(``u_corr_array.stage_shift[2]``, a free register) now comes at 3.022 ns. The
+builder balanced its tree to its own estimate, and the routed tree spreads
+more than it did in route-4. The skew stays within the 0.6 ns limit and the
+port-register check. The loop lost 0.39 ns in A0 and
+0.44 ns in B1 to the changed skew, and keeps more than the 1.0 ns that the
+loop needs. Route-5 replaces route-4 in A0 and under B1.
+
+The slew aim is met. The insertion aim of 150 ps of margin is not: route-5
+keeps 113 ps. No try on the builder's tree reached it, and a tree built by
+script was no shorter. The insertion stays open in the README with this
+figure and its cause.

@@ -14,8 +14,8 @@ set leaf_span 120
 # Below each clock gate: fewer, stronger leaves
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set gate_leaf_master sky130_fd_sc_hd__clkbuf_16
-set gate_leaf_sinks 32
-set gate_leaf_span 200
+set gate_leaf_sinks 24
+set gate_leaf_span 160
 
 # A gate drives its leaves straight when they are few, else through branch buffers
 set gate_fanout 6
