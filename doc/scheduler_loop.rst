@@ -4,7 +4,7 @@ Scheduler loop timing
 The bank scheduler's one-cycle loop keeps 5.655 ns of setup slack at detailed
 placement in its straightforward form ("before") and 5.532 ns in the A0 RTL
 ("after"), at the slow corner (ss_100C_1v60) with the flow's constraints. On
-the routed A0 database it keeps 2.810 ns. Every form meets the required 1.0 ns
+the routed A0 database (route-5) it keeps 2.425 ns. Every form meets the required 1.0 ns
 with room to spare, and neither restructuring in the A0 RTL moves the loop's
 slack by more than the spread between builds.
 
@@ -32,15 +32,21 @@ slack by more than the spread between builds.
      - ``u_rotator.head_tag[11]`` to ``u_bank_sched.coh_addr[34]/DE``
      - 0.831
    * - after (A0)
-     - ``11_finish``, routed
+     - ``11_finish``, routed (route-4)
      - 2.810
      - ``u_rotator.head_tag[11]`` to ``u_rotator.head_addend[66]/DE``
      - 0.924
+   * - after (A0)
+     - ``11_finish``, routed (route-5)
+     - 2.425
+     - ``u_bank_sched.sweep_run`` to ``u_rotator.head_addend[67]/DE``
+     - 1.153
 
 The figures come from ``make flow`` and ``make loop-report`` at ``THREADS=4``.
 The "after" RTL is that of commit ``785e355``, unchanged up to ``56940c2``. Its
 placed database is identical, byte for byte, to the one of the project's own
-build, and the routed figure was taken on the project's ``11_finish`` database.
+build, and the routed figures were taken on the project's ``11_finish``
+databases of route-4 (commit ``b4ea242``) and route-5 (commit ``1299db3``).
 
 The loop
 --------
@@ -197,7 +203,7 @@ any variant:
      - 5.589
      - 5.571
      - 5.532
-   * - after, routed
+   * - after, routed (route-4)
      - 6.191 (``dump_high``), 6.386 (``dump_low``)
      - 2.883
      - 2.842
@@ -224,43 +230,31 @@ of this size between variants can't be put down to the RTL.
 Routed A0
 ---------
 
-On the routed database the loop loses 2.7 ns against placement. The worst path
-leaves the grant gate at 5.832 ns, and the ``head_addend`` enables are fed by
-a chain of repeaters that each drive 9 to 11 loads, so the enable of
-``head_addend[66]`` arrives at 11.754 ns. These are output pins of the path in
-the routed report, with the inverters and gates between them left out::
-
-    8    0.045    0.228    0.585    5.832 v _038522_/X (sky130_fd_sc_hd__a21o_2)
-    9    0.051    0.401    0.557    7.792 ^ rebuffer10269/X (sky130_fd_sc_hd__buf_2)
-   10    0.052    0.404    0.561    8.929 ^ rebuffer10270/X (sky130_fd_sc_hd__buf_2)
-   10    0.049    0.384    0.591    9.523 ^ rebuffer10271/X (sky130_fd_sc_hd__buf_2)
-   11    0.072    0.321    0.552   10.079 ^ rebuffer10272/X (sky130_fd_sc_hd__buf_4)
-    9    0.048    0.373    0.550   10.635 ^ rebuffer10273/X (sky130_fd_sc_hd__buf_2)
-    9    0.044    0.349    0.552   11.190 ^ rebuffer10274/X (sky130_fd_sc_hd__buf_2)
-    9    0.047    0.368    0.557   11.750 ^ rebuffer10275/X (sky130_fd_sc_hd__buf_2)
-
-The launch clock reaches ``head_tag[11]`` at 3.514 ns and the capture clock
-reaches ``head_addend[66]`` at 3.198 ns (early derate), and 0.111 ns of that
-comes back as clock reconvergence pessimism. The chain is already there after
-the clock tree stage, where ``make loop-report LOOP_STAGE=8_cts`` gives 3.113
-ns on the project's database with the same end register. If revision B1 needs
-more room on this loop, that repeater chain is where you should look first. The log of the
-B1 ECO run on the same database gives the same 2.810 ns for the A0 loop through
-the grant gate.
+On the routed database of route-5 the loop loses 3.1 ns against placement
+(2.7 ns on route-4). The worst path leaves the grant gate at 5.944 ns, and the
+``head_addend`` enables are fed by a chain of repeaters that each drive 8 to
+15 loads, so the enable of ``head_addend[67]`` arrives at 12.084 ns. The
+chain comes from the setup repair after the clock tree, as the next section
+shows, and ``make loop-report LOOP_STAGE=8_cts`` already sees it. If revision
+B1 needs more room on this loop, that repeater chain is where you should look
+first. The ECO script's own timing gives 2.425 ns for the A0 loop through the
+grant gate and 1.963 ns for B1's loop through its starve gate, on route-5.
 
 Allowance at placement
 ----------------------
 
-Judge a change to the loop at placement against 1.0 ns plus 3.6 ns, that is,
-the loop must keep 4.6 ns of setup slack at ``7_detail_place``. The 3.6 ns is
+Judge a change to the loop at placement against 1.0 ns plus 4.0 ns, that is,
+the loop must keep 5.0 ns of setup slack at ``7_detail_place``. The 4.0 ns is
 the largest loss of any loop end pin between the placed and the routed A0
-databases (3.565 ns, at the enable of ``head_addend[66]``), rounded up. The
-routed slack of every end pin is its placed slack less its own loss, so a
-placed loop slack of 4.6 ns keeps each end pin above 1.0 ns after routing for
-as long as no end pin loses more than it does in A0. The drop of the loop's
-worst slack (5.532 to 2.810 ns, 2.721 ns) is not a safe allowance, because the
-routed worst end pin is not the placed worst one. A0 meets the allowance with
-5.532 ns.
+databases (3.950 ns on route-5, at the enable of ``head_addend[67]``), rounded
+up. The routed slack of every end pin is its placed slack less its own loss,
+so a placed loop slack of 5.0 ns keeps each end pin above 1.0 ns after
+routing for as long as no end pin loses more than it does in A0. The drop of
+the loop's worst slack (5.532 to 2.425 ns, 3.107 ns) is not a safe allowance,
+because the routed worst end pin is not the placed worst one. A0 meets the
+allowance with 5.532 ns. On the earlier layout route-4 the largest loss was
+3.565 ns, so the allowance moves with the clock tree and the repair after it,
+by 0.4 ns between these two layouts.
 
 Comparing the two databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,10 +321,10 @@ register that does not exist, a missing database and the unplaced
     loop: 2_floorplan has 47914 unplaced cells
     loop: the comparison fails on every bad input, as it must
 
-Where the 2.7 ns go
+Where the 3.1 ns go
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Change of loop setup slack from ``7_detail_place`` to ``11_finish``, slow corner (ns)
+.. list-table:: Change of loop setup slack from ``7_detail_place`` to ``11_finish`` of route-5, slow corner (ns)
    :header-rows: 1
 
    * - Pair
@@ -340,119 +334,107 @@ Where the 2.7 ns go
      - Extracted wires
      - Routed
      - Clock derates within these
-   * - Routed worst, ``head_tag[11]`` to ``head_addend[66]/DE``
-     - 6.375
-     - -3.036
-     - -0.226
-     - -0.303
-     - 2.810
-     - -0.224
+   * - Routed worst, ``sweep_run`` to ``head_addend[67]/DE``
+     - 7.031
+     - -4.019
+     - -0.212
+     - -0.376
+     - 2.425
+     - -0.192
    * - Placed worst, ``head_tag[11]`` to ``coh_addr[34]/DE``
      - 5.532
-     - +0.067
-     - -0.260
-     - -0.143
-     - 5.196
-     - -0.253
+     - +0.028
+     - -0.238
+     - -0.319
+     - 5.003
+     - -0.232
    * - Largest loss of one end pin, out of 389 (each column its own pin)
      -
-     - 3.036
-     - 0.330
-     - 0.309
+     - 3.362
+     - 0.391
+     - 0.380
      -
-     - 0.256
+     - 0.238
 
 Almost all of the loss is a change of the netlist made by the setup repair
 that runs after the clock tree is built. At placement the grant reaches the
 ``head_addend`` enables through a tree of inverters (``inv_2`` to ``inv_6``),
-and the enable of ``head_addend[66]`` arrives 4.540 ns after the clock edge.
-The repair rebuilt that tree and added eight cells on the path (``remap11853``
-and ``rebuffer10269`` to ``rebuffer10275``, six of them ``buf_2``). The last
-six buffers hang in series, each driving 9 to 11 enables and the next buffer,
-at 0.55 to 0.59 ns a stage. The cell delay of the path grows from 4.456 ns to
-8.172 ns. The clock stage's log shows no failing endpoint before that repair,
-which still removed 1,677 buffers and inserted 2,054 across the design. Timed
-with ideal clocks and estimated wires, the pair has the same 3.339 ns at
-``8_cts`` as at ``11_finish``, with the same cells on the path, so routing and
-its own repair added nothing to this part.
+and the enable of ``head_addend[67]`` arrives 3.884 ns after the clock edge.
+The repair rebuilt that tree and added eight cells on the path
+(``remap11927``, ``rebuffer9647`` and ``rebuffer10250`` to
+``rebuffer10255``, most of them ``buf_2``). The last buffers hang in series,
+each driving 8 to 15 enables and the next buffer, at 0.52 to 0.56 ns a stage.
+The cell delay of the path grows from 3.800 ns to 8.534 ns. The clock stage's
+log shows no failing endpoint before that repair. Timed with ideal clocks and
+estimated wires, the pair has 3.013 ns at ``11_finish`` against 7.031 ns at
+placement, so the repair, not routing, took the 4.0 ns.
 
-The clock term is the on-chip variation derate. The launch clock reaches
-``head_tag[11]`` at 3.514 ns through eleven buffers, and the capture clock
-reaches ``head_addend[66]`` at 3.198 ns with the early derate. The two paths
-share three buffers, down to ``clkbuf_1_1_0_clk_root_out``, and 0.111 ns come
-back as reconvergence pessimism. With the derates at 1.0 the arrivals are
-3.346 ns and 3.366 ns, so the tree's own skew gains 0.020 ns on this pair.
+The clock term is the on-chip variation derate and the tree's skew. The launch
+clock reaches ``sweep_run`` at 3.461 ns through eight buffers, and the capture
+clock reaches ``head_addend[67]`` at 3.116 ns with the early derate. The two
+paths share three buffers, and 0.136 ns come back as reconvergence pessimism.
 
 The extracted wires cost through the loads of the cells rather than through
-wire delay, which stays below 0.07 ns on the whole path. The routed nets of
-the path are 2,193 um long against 1,894 um of half perimeters. The extra
-length is on nets with many pins (the output of ``rebuffer5557``, with 21
-loads, is 250 um long against 142 um), and the long nets with two or three
+wire delay, which stays below 0.09 ns on the whole path. The routed nets of
+the path are 2,232 um long against 1,910 um of half perimeters. The extra
+length is on nets with many pins (the output of ``rebuffer5557``, with 22
+loads, is 264 um long against 142 um), and the long nets with two or three
 pins are within 2 % of their half perimeters, so no net detours round a macro.
-The registers at the ends of both pairs did not move between the stages, and
-no hold buffer lies on either path. The setup time of the ``head_addend[66]``
+No hold buffer lies on either path. The setup time of the ``head_addend[67]``
 enable is 0.340 ns shorter on the routed path, because the enable rises there
 where it falls at placement.
 
 The report's lines for the routed worst pair follow, without most rows of
 cells that both stages hold and without the rows of the placed path::
 
-    == worst at 11_finish: u_rotator.head_tag[11]$_DFFE_PP_ -> u_rotator.head_addend[66]$_DFFE_PP_/DE
+    == worst at 11_finish: u_bank_sched.sweep_run$_DFF_PP0_ -> u_rotator.head_addend[67]$_DFFE_PP_/DE
 
-    11_finish, propagated clocks, extracted wires, slack 2.810
+    11_finish, propagated clocks, extracted wires, slack 2.425
       #  instance                               master     at 7_detail_place  moved   wire   cell  arrival  fo   load   slew   route    hpwl
-      3  _038522_                               a21o_2     same                 0.0  0.000  0.585    5.832   8  0.045  0.228   139.0   120.0
-      5  remap11853                             a31o_2     new                       0.000  0.528    6.636   3  0.025  0.241    45.1    42.8
-      8  rebuffer10269                          buf_2      new                       0.015  0.557    7.792   9  0.051  0.401    75.2    57.0
-     11  rebuffer10270                          buf_2      new                       0.009  0.561    8.929  10  0.052  0.404    99.1    68.1
-     12  rebuffer10271                          buf_2      new                       0.002  0.591    9.523  10  0.049  0.384    82.8    60.9
-     13  rebuffer10272                          buf_4      new                       0.004  0.552   10.079  11  0.072  0.321   226.2   201.6
-     14  rebuffer10273                          buf_2      new                       0.007  0.550   10.635   9  0.048  0.373    94.0    69.5
-     15  rebuffer10274                          buf_2      new                       0.003  0.552   11.190   9  0.044  0.349    88.7    75.3
-     16  rebuffer10275                          buf_2      new                       0.003  0.557   11.750   9  0.047  0.368    87.8    84.4
-     17  u_rotator.head_addend[66]$_DFFE_PP_    sedfxtp_1  same                 0.0  0.004          11.754             0.368
-         17 cells 8.172 ns, wires 0.068 ns, routed 2193 um over 1894 um of half perimeters; 8 cells absent from 7_detail_place, 0 of another size there, 4 moved over 10 um
-         clock: 11 buffers to the launch register, 10 to the capture register, 3 in common, the last of them clkbuf_1_1_0_clk_root_out
+      0  u_bank_sched.sweep_run$_DFF_PP0_       sdfrtp_1   same                 0.0  0.000  0.834    4.295   4  0.015  0.176    39.0    38.0
+      1  rebuffer9647                           buf_1      new                       0.000  0.385    4.681   6  0.022  0.253    42.6    30.6
+      4  _038522_                               a21o_2     same                 0.0  0.000  0.595    5.944   8  0.044  0.225   135.8   120.4
+      6  remap11927                             a31o_2     new                       0.000  0.532    6.751   3  0.025  0.247    43.1    40.7
+      9  rebuffer10250                          buf_2      new                       0.017  0.550    7.939   8  0.050  0.387    63.8    51.6
+     12  rebuffer10251                          buf_4      new                       0.003  0.561    9.122  15  0.076  0.338   136.3    96.0
+     13  rebuffer10252                          buf_2      new                       0.008  0.561    9.690  10  0.048  0.378    87.7    66.5
+     16  rebuffer10253                          buf_2      new                       0.001  0.523   10.963   9  0.045  0.353    97.3    71.8
+     17  rebuffer10254                          buf_2      new                       0.003  0.548   11.514   9  0.045  0.353    88.7    76.0
+     18  rebuffer10255                          buf_2      new                       0.003  0.562   12.078   9  0.048  0.373    90.1    84.4
+     19  u_rotator.head_addend[67]$_DFFE_PP_    sedfxtp_1  same                 0.0  0.005          12.084             0.373
+         19 cells 8.534 ns, wires 0.089 ns, routed 2232 um over 1910 um of half perimeters; 8 cells absent from 7_detail_place, 1 of another size there, 6 moved over 10 um
+         clock: 8 buffers to the launch register, 8 to the capture register, 3 in common, the last of them clkbuf_1_0_0_clk_root_out
 
-    7_detail_place, ideal clocks, estimated wires, slack 6.375
-         12 cells 4.456 ns, wires 0.084 ns, 1774 um of half perimeters; 7 cells absent from 11_finish, 0 of another size there, 1 moved over 10 um
+    7_detail_place, ideal clocks, estimated wires, slack 7.031
+         13 cells 3.800 ns, wires 0.084 ns, 1711 um of half perimeters; 8 cells absent from 11_finish, 0 of another size there, 1 moved over 10 um
 
                                        7_detail_place      11_finish   slack change
-    launch clock arrival                        0.000          3.514         -3.514
-    data path, cells                            4.456          8.172         -3.716
-    data path, wires                            0.084          0.068         +0.015
-    capture clock arrival                       0.000          3.198         +3.198
-    clock reconvergence pessimism               0.000          0.111         +0.111
+    launch clock arrival                        0.000          3.461         -3.461
+    data path, cells                            3.800          8.534         -4.734
+    data path, wires                            0.084          0.089         -0.005
+    capture clock arrival                       0.000          3.116         +3.116
+    clock reconvergence pessimism               0.000          0.136         +0.136
     clock uncertainty                           0.370          0.370         +0.000
     library setup time                          0.933          0.593         +0.340
-    slack                                       6.375          2.810         -3.565
+    slack                                       7.031          2.425         -4.607
 
-    step                                                                      slack   change  what changed
-    7_detail_place, ideal clocks, estimated wires                             6.375
-    11_finish, ideal clocks, estimated wires                                  3.339   -3.036  cells and places
-    11_finish, propagated clocks, estimated wires                             3.113   -0.226  clock tree
-    11_finish, propagated clocks, extracted wires                             2.810   -0.303  extracted wires
-    11_finish, propagated clocks, extracted wires, no clock derate            3.035   +0.224  clock derates taken off
+    389 end pins, loop worst 5.532 ns at 7_detail_place and 2.425 ns at 11_finish, a drop of 3.107 ns
+    loss of one end pin: largest 3.950 ns, median 0.665 ns
 
-    389 end pins, loop worst 5.532 ns at 7_detail_place and 2.810 ns at 11_finish, a drop of 2.721 ns
-    loss of one end pin: largest 3.565 ns, median 0.435 ns
-
-The figures come from ``make loop-compare THREADS=4``, run at commit
-``b4ea242`` on the build's ``7_detail_place`` and ``11_finish`` databases. The
-``8_cts`` figures come from ``make loop-compare LOOP_LATE_STAGE=8_cts
-LOOP_OUT=<folder> THREADS=4`` on the same build.
+The figures come from ``make loop-compare THREADS=4`` on the ``7_detail_place``
+and ``11_finish`` databases of route-5 (commit ``1299db3``).
 
 Limits of the allowance
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* The 3.6 ns was measured on one build at the flow's fixed seed. The repair
+* The 4.0 ns was measured on one build at the flow's fixed seed. The repair
   after the clock tree decides the grant's buffering anew on every run, so a
   changed loop can lose more or less than A0 does. Check the routed database
   with ``make loop-report LOOP_STAGE=11_finish`` whenever there is one, and
   rerun ``make loop-compare`` after any change to the clock tree or to the
   repair steps.
 * Apart from the cells and places, the loss of one end pin was at most
-  0.330 ns from the clock tree and 0.309 ns from the extracted wires in A0. No
+  0.391 ns from the clock tree and 0.380 ns from the extracted wires in A0. No
   build without the repair's chain was made, so no smaller allowance is
   derived here.
 * The split follows the order of the steps, and an effect that needs two

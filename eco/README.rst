@@ -123,10 +123,10 @@ Results
 
 The figures below come from
 ``make -o build/flow/11_finish.odb b1-rtl b1 b1-synth b1-equiv``,
-on an A0 database of the current RTL that make was told to take as it was. The
-ECO script times setup at the slow corner and hold at both corners, on its own
-extraction. Sign-off times every mode and corner with its own extraction and
-5 % OCV.
+on the A0 database of route-5 (run b1-2 in ``runs/``), which make was told to
+take as it was. The ECO script times setup at the slow corner and hold at both
+corners, on its own extraction. Sign-off times every mode and corner with its
+own extraction and 5 % OCV, and its figures stand in the release record.
 
 .. list-table::
    :header-rows: 1
@@ -140,38 +140,36 @@ extraction. Sign-off times every mode and corner with its own extraction and
    * - Existing cells moved
      - 
      - 0
-   * - Fill cells removed and placed again
+   * - Fill cells removed within 15.2 um of the new cells, and placed again
      - 
-     - 56 removed, 46 placed
+     - 57 removed, 44 placed
    * - Nets routed by the ECO
      - 
-     - 23 (sign-off counts 33 nets rerouted)
+     - 23
    * - Router DRC count, antenna violations
      - 
      - 0, 0
    * - Worst setup slack, slow corner (ECO script)
-     - 0.924 ns
-     - 0.924 ns
+     - 1.153 ns
+     - 1.153 ns
    * - Worst hold slack, slow and fast corners (ECO script)
-     - 0.523 ns, 0.104 ns
-     - 0.523 ns, 0.104 ns
+     - 0.494 ns, 0.111 ns
+     - 0.494 ns, 0.111 ns
    * - Setup slack of the scheduler loop through the grant (ECO script)
-     - 2.810 ns
-     - 2.404 ns
-   * - Worst setup and hold slack, all modes (sign-off)
-     - 
-     - 1.198 ns, 0.104 ns
+     - 2.425 ns
+     - 1.963 ns
    * - Equivalence with the patched RTL
      - 
      - equal (``b1-equiv``)
 
-The new gate costs the loop 0.41 ns, because it now drives the eight loads
-that the A0 gate drove. The loop's worst path runs from the scheduler's copy of
-``search_abort`` through the grant to the rotator's addend register, and it
-is not the design's worst path, so the worst slack is unchanged.
+The new gate costs the loop 0.46 ns, because it now drives the eight loads
+that the A0 gate drove. The loop's worst path runs from the scheduler's
+``sweep_run`` register through the grant to the rotator's addend register, and
+it is not the design's worst path, so the worst slack is unchanged.
 
-The partial sign-off (``make -o build/flow/11_finish.odb b1-signoff-partial``)
-ended with these lines::
+On the earlier A0 layout route-4 (run b1-1), the partial sign-off
+(``make -o build/flow/11_finish.odb b1-signoff-partial``) ended with these
+lines::
 
    PASS  lock         1 of 1 items passed, 0 s
    PASS  design       14 of 14 items passed, 4 s
