@@ -8,6 +8,10 @@ synth = "build/b1/synth/chinaberry_acq.v"
 def = "build/b1/final.def"
 gds = "build/b1/final.gds"
 
+# The kit's density rules as well
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -7,6 +7,10 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# The kit's density rules as well
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
