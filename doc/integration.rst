@@ -6,11 +6,59 @@ note lists what the top must provide and what it gets. The ports and the
 packet formats are in the interface document; the floorplan, clock tree and
 power grid are in the floorplan document.
 
+Revisions
+---------
+
+Two revisions share one outline, one pin list and one clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off name
+     - Built by
+     - Difference
+   * - A0
+     - ``chinaberry_acq``
+     - ``make gds`` from the frozen RTL
+     - none
+   * - B1
+     - ``chinaberry_acq-b1``
+     - ``make b1``, an ECO on A0's routed database
+     - the bank scheduler's anti-starvation rule: a dump operation that has
+       lost the shared slot on four consecutive conflicts wins the next one
+
+B1 adds 14 cells to ``u_bank_sched`` (11 gates and the three flops of the
+conflict count, ``lost[0]`` to ``lost[2]``) and moves none. The new flops hang
+on an existing clock leaf and join scan chain 7. The pins, the outline, the
+power grid and the clock tree are A0's, so a top level built for A0 takes B1
+without change to its floorplan, grid or clock balancing. The rule and its
+patch are described in ``eco/README.rst``.
+
 Views
 -----
 
-``make handoff`` writes the views into ``build/flow/handoff/`` from the routed
-database.
+Each revision is handed off as a set of views of its own, written by the same
+script from that revision's routed database, one corner a session. Both sets
+are named for the top module, ``chinaberry_acq``, because the B1 ECO leaves
+the pins and the outline as they are in A0. You tell the revisions apart by
+their folder and their manifest, not by the file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Command
+     - Written from
+     - Folder
+   * - A0
+     - ``make handoff``
+     - ``build/flow/11_finish.odb``, ``build/flow/final.gds``
+     - ``build/flow/handoff/``
+   * - B1
+     - ``make b1-handoff``
+     - ``build/b1/11_finish.odb``, ``build/b1/final.gds``
+     - ``build/b1/handoff/``
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +90,156 @@ database.
      - modes ``func`` and ``shift`` as written on the routed database, with
        the clock propagated; the sources are ``constraints/func.sdc`` and
        ``constraints/shift.sdc``
+   * - Manifest
+     - ``manifest.txt``
+     - the eleven files above with their sha256 checksums and sizes in bytes,
+       generated and not committed
 
+Each corner's log warns that the constraints' driving cell holds the ports
+against ``set_drive 0``. The warning does not reach the views: a tt view of
+A0 written from the constraints without ``set_driving_cell`` came out
+byte-identical, in Liberty and SPEF, to the handed-off one (one session at
+4 threads). The slow and fast views were not tried this way.
+
+Rebuilding the views
+~~~~~~~~~~~~~~~~~~~~
+
+Either command writes its views again when the database, the GDS,
+``flow/handoff.tcl`` or a constraint file changes. Each command
+takes about 1.5 minutes with its check. On route-4, A0's views written at 4
+threads came out byte-identical to those written at 8 threads, so the views do
+not depend on the thread count. If make wants to rebuild layout stages first, for example after a checkout has
+renewed the files' times, name the databases with ``-o`` so that the views
+come from the ones you have::
+
+   make -o build/flow/11_finish.odb -o build/flow/final.gds handoff
+   make -o build/b1/11_finish.odb -o build/b1/final.gds b1-handoff
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+Before the manifest is written, every view is read back and compared with the
+design it came from. ``make handoff-check`` and ``make b1-handoff-check`` run
+the same check alone. It fails on any mismatch, and on any line of a view that
+it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Compared with
+     - Must match
+   * - LEF
+     - the revision's routed DEF, ``final.def``
+     - pin names, directions, uses, layers and shape boxes, and ``SIZE``
+       against ``DIEAREA``
+   * - Liberty, each corner
+     - the hand-off netlist
+     - port names, directions and bus ranges (the supply pins are not
+       compared, because the netlist has none)
+   * - Netlist
+     - the revision's ``final.v``
+     - every line, once comment lines are removed
+   * - SPEF, each corner
+     - the hand-off netlist
+     - every ``*D_NET`` names a net or port, and every net with two pins or
+       more has a ``*D_NET``
+
+``build/flow/final.v`` and ``build/b1/final.v`` are the netlists that the
+layout flow and the ECO wrote beside their databases. The equivalence proof
+of each revision reads the same file (``make flow-equiv-final``,
+``make b1-equiv``) through a copy in which ``scan_out`` becomes a wire. The
+view check does not read the proof's result.
+
+These figures come from ``make handoff`` and ``make b1-handoff`` at 4 threads
+on route-5 and its ECO (commit ``1299db3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - A0
+     - B1
+   * - LEF pins equal to the DEF's
+     - 107 of 107, 167 shapes
+     - 107 of 107, 167 shapes
+   * - ``SIZE`` and ``DIEAREA``
+     - 2615.100 x 1874.080 um
+     - 2615.100 x 1874.080 um
+   * - Ports matched in each corner's Liberty
+     - 13 of 13 (4 buses, 105 bits)
+     - 13 of 13 (4 buses, 105 bits)
+   * - Netlist lines equal to ``final.v``
+     - 528,028
+     - 528,083
+   * - ``*D_NET`` entries at each corner, all named in the netlist
+     - 59,325
+     - 59,339
+   * - Nets with two pins or more that have a ``*D_NET``
+     - 59,325 of 59,325
+     - 59,339 of 59,339
+
+The 201 nets of either revision that have a single pin get no ``*D_NET``,
+and the check does not ask for one.
+
+``make handoff-check-bad`` shows each check failing once. It links A0's
+views into a scratch folder under ``build/flow/bad_views/``, replaces one of
+them with a changed copy, and expects that view's check to fail with the
+message below. It passed in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change to the copy
+     - Message expected
+   * - LEF
+     - pin ``done`` renamed ``done_renamed``
+     - ``pins in the LEF but not in the DEF: done_renamed``
+   * - Liberty
+     - pin ``in_valid`` removed from the ff view
+     - ``ff_n40C_1v95: netlist ports without a pin: in_valid``
+   * - Netlist
+     - ``ANTENNA_1`` connected to ``_000044_`` instead of ``_000043_``
+     - ``differs (one of 1)``
+   * - SPEF
+     - net ``_000033_`` renamed ``no_such_net`` in the ss view
+     - ``D_NETs that are not a net or port of the netlist: no_such_net``
+
+Differences between A0 and B1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two sets of route-5 were compared file by file. The LEF, pin antenna
+figures included, and both SDC files are byte-identical, so a top built on
+A0's abstract and constraints takes B1 without change. The other views differ
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference in B1
+   * - Netlist
+     - 14 cells added in ``u_bank_sched``: 11 gates
+       (``u_bank_sched.b1_*_gate``) and the scan flops ``lost[0]`` to
+       ``lost[2]``. The grant gate drives the new starve gate, and the scan
+       input of ``sweep_addr[7]`` comes from ``lost[2]``. Fill cells next to
+       the new cells are replaced (57 removed, 44 placed).
+   * - Scan
+     - chain 7 holds 724 flops against A0's 721, because the three new flops
+       stand in it (``make scan-sim`` on each revision's netlist)
+   * - Parasitics
+     - 14 new nets, all of them the scheduler's, and none removed. The nets
+       that the ECO routed and their neighbours carry new figures.
+   * - Timing
+     - area 1.252 um2 larger at every corner. The minimum period of
+       ``acq_clk`` is longer at tt (5.766 ns against 5.655 ns) and ff
+       (3.664 ns against 3.599 ns), because of the B1 loop, and equal at ss
+       (11.065 ns). Every port arc is equal.
+   * - Layout
+     - the same cells but the ECO's, the same outline and pin shapes. Cells
+       and wires differ only round the scheduler, near (1,350, 1,245) um,
+       where the ECO placed its cells.
 
 SRAM timing at the slow and fast corners
 ----------------------------------------
@@ -82,8 +279,8 @@ set in ``flow/flow.mk`` (``SRAM_RATIO_CELLS``).
 
 The slow view takes the largest ratio (1.913, from the scan flop) and the fast
 view the smallest (0.653, also from the scan flop). Each run lists the
-medians of the layout it times at ss and ff. For A0 they are 0.145 ns and
-60 fF for ``clkbuf_16`` and 0.205 ns and 14 fF for ``sdfxtp_1`` at ss, and
+medians of the layout it times at ss and ff. For route-4 they were 0.145 ns
+and 60 fF for ``clkbuf_16`` and 0.205 ns and 14 fF for ``sdfxtp_1`` at ss, and
 the ss ratio read at those values would be 1.886, so the choice of slew and
 load moves the ratio by less than 2 %.
 
@@ -114,49 +311,50 @@ group has negative slack.
      - Hold at ff, scaled / typical (ns)
      - Worst hold path
    * - ``addr0``
-     - 8.854 / 8.948
-     - ``u_coh_slice3.mem_waddr[1]$_DFFE_PP_`` to ``u_coh3.u_sram/addr0[1]``
-     - 0.258 / 0.278
-     - ``u_coh_slice1.mem_waddr[8]$_DFFE_PP_`` to ``u_coh1.u_sram/addr0[8]``
+     - 8.390 / 8.484
+     - ``u_coh_slice3.mem_waddr[0]$_DFFE_PP_`` to ``u_coh3.u_sram/addr0[0]``
+     - 0.266 / 0.285
+     - ``u_coh_slice3.mem_waddr[6]$_DFFE_PP_`` to ``u_coh3.u_sram/addr0[6]``
    * - ``din0``
-     - 8.233 / 8.328
-     - ``u_nc_slice1.mem_wdata[12]$_DFFE_PP_`` to ``u_nc1.u_sram/din0[12]``
-     - 0.269 / 0.288
-     - ``u_coh_slice3.mem_wdata[0]$_DFFE_PP_`` to ``u_coh3.u_sram/din0[0]``
+     - 8.377 / 8.471
+     - ``u_nc_slice1.mem_wdata[6]$_DFFE_PP_`` to ``u_nc1.u_sram/din0[6]``
+     - 0.290 / 0.309
+     - ``u_coh_slice1.mem_wdata[16]$_DFFE_PP_`` to ``u_coh1.u_sram/din0[16]``
    * - ``wmask0``
-     - 7.485 / 7.579
-     - ``u_coh_slice1.mem_wmask[3]$_DFFE_PP_`` to ``u_coh1.u_sram/wmask0[3]``
-     - 0.357 / 0.376
-     - ``u_coh_slice3.mem_wmask[3]$_DFFE_PP_`` to ``u_coh3.u_sram/wmask0[3]``
+     - 7.726 / 7.820
+     - ``u_coh_slice1.mem_wmask[0]$_DFFE_PP_`` to ``u_coh1.u_sram/wmask0[0]``
+     - 0.344 / 0.364
+     - ``u_nc_slice0.mem_wmask[2]$_DFFE_PP_`` to ``u_nc0.u_sram/wmask0[2]``
    * - ``csb0``, ``web0``
-     - 10.031 / 10.125
+     - 9.995 / 10.089
      - ``u_coh_slice2.mem_we$_DFF_PP0_`` to ``u_coh2.u_sram/csb0``
-     - 0.261 / 0.280
-     - ``u_coh_slice1.mem_we$_DFF_PP0_`` to ``u_coh1.u_sram/csb0``
+     - 0.302 / 0.322
+     - ``u_nc_slice1.mem_we$_DFF_PP0_`` to ``u_nc1.u_sram/csb0``
    * - ``addr1``
-     - 8.901 / 8.995
-     - ``u_bank_sched.coh_addr[11]$_DFFE_PP_`` to ``u_coh1.u_sram/addr1[2]``
-     - 0.225 / 0.244
+     - 8.941 / 9.035
+     - ``u_bank_sched.nc_addr[17]$_DFFE_PP_`` to ``u_nc1.u_sram/addr1[8]``
+     - 0.222 / 0.241
      - ``u_bank_sched.coh_addr[1]$_DFFE_PP_`` to ``u_coh0.u_sram/addr1[1]``
    * - ``csb1``
-     - 9.811 / 9.905
+     - 9.705 / 9.799
      - ``u_bank_sched.nc_valid[1]$_DFF_PP0_`` to ``u_nc1.u_sram/csb1``
-     - 0.239 / 0.258
+     - 0.257 / 0.276
      - ``u_bank_sched.coh_valid[0]$_DFF_PP0_`` to ``u_coh0.u_sram/csb1``
    * - ``dout1``
-     - 4.178 / 4.602
+     - 4.274 / 4.699
      - ``u_coh2.u_sram/dout1[0]`` to ``u_coh_slice2.read_data[0]$_DFF_P_``
-     - 6.233 / 6.363
-     - ``u_coh1.u_sram/dout1[3]`` to ``u_coh_slice1.read_data[3]$_DFF_P_``
+     - 6.126 / 6.255
+     - ``u_coh3.u_sram/dout1[17]`` to ``u_coh_slice3.read_data[17]$_DFF_P_``
 
 The figures come from ``make sram-margin`` on the routed database of the A0
-layout at commit a98542e, and the report is ``build/flow/sram_margin.rpt``.
-Every group passes with the scaled view. The read data are the tightest at
-ss, because the macro drives ``dout1`` after the falling edge and leaves the
-read registers half a cycle. There the macro's clock-to-output delay grows
-from 0.46 ns to 0.89 ns, and the slack drops by 0.42 ns. The checks at the
-macro inputs lose only the 0.09 ns of the larger setup time. At ff the input
-hold slacks drop by 0.02 ns, and the worst is 0.225 ns on ``addr1``.
+layout route-5 (commit ``1299db3``), and the report is
+``build/flow/sram_margin.rpt``. Every group passes with the scaled view. The
+read data are the tightest at ss, because the macro drives ``dout1`` after the
+falling edge and leaves the read registers half a cycle. There the macro's
+clock-to-output delay grows from 0.46 ns to 0.89 ns, and the slack drops by
+0.43 ns. The checks at the macro inputs lose only the 0.09 ns of the larger
+setup time. At ff the input hold slacks drop by 0.02 ns, and the worst is
+0.222 ns on ``addr1``. ``make signoff`` runs the target on every build.
 
 These figures are estimates on a scaled typical view, not a characterization
 of the macro. The ratio comes from logic cells, and the macro's sense
@@ -167,13 +365,116 @@ target fails on a view slowed 20 times, where ``dout1`` ends at -4.455 ns.
 Clock
 -----
 
-``acq_clk`` enters on the south edge. The block's own tree reaches every
-register and macro clock pin within the specification's 3.5 ns of insertion
-and 0.6 ns of skew, so the capture memory and the tracking block can meet the
-west and north links in one cycle when their own trees are balanced to the
-same insertion. The latest measured figures stand in the README with their
-run. In mode ``shift`` the same pin carries the 20 MHz scan clock, and the
-two clocks never run together.
+``acq_clk`` enters on the south edge, between ``u_coh2`` and ``u_coh3``. The
+block's own tree reaches every register and macro clock pin within the
+specification's 3.5 ns of insertion and 0.6 ns of skew. The capture memory
+and the tracking block meet the west and north links in one cycle only when
+their own trees are balanced to the block's arrival at its port registers,
+which the link budgets count from. Balance your trees to the mean arrival
+below at each corner.
+
+.. list-table:: Clock arrival inside the block, A0 and B1 alike
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the port registers (ns)
+     - Latest register or macro pin (ns)
+     - Skew over every register and macro pin (ns)
+   * - ss_100C_1v60
+     - 3.367
+     - 3.387
+     - 0.365
+   * - tt_025C_1v80
+     - 1.887
+     - 1.876
+     - 0.203
+   * - ff_n40C_1v95
+     - 1.264
+     - 1.254
+     - 0.135
+
+The mean arrivals are sign-off's figures ``clock_arrival_acq_clk_func_*``,
+with sign-off's extraction and derates. The other columns come from
+``make clock-report CLOCK_STAGE=11_finish``, with the derates off. All are
+taken on route-5 (commit ``1299db3``). B1's clock report gives the same
+figures over its three more registers. The timing views carry the tree as
+``max_clock_tree_path`` and ``min_clock_tree_path`` on ``acq_clk``.
+
+The insertion at ss keeps 113 ps of margin to the specification's 3.5 ns. The
+record of the clock tree in ``runs/`` shows why a shorter tree was not
+reached, so a change at the top that needs a shorter insertion must be raised
+with the block first. In mode ``shift`` the same pin carries the 20 MHz scan
+clock, and the two clocks never run together.
+
+Port timing
+-----------
+
+The timing views give the port arcs below, relative to ``acq_clk`` at the
+pin. The figures are the least and the most over every bit of a bus and every
+entry of the view's tables (input slews up to 0.75 ns, loads up to 1.2 pF
+on the outputs), printed by ``make handoff-ports`` from A0's views of
+route-5 (commit ``1299db3``). Inputs need a positive hold time at the pin
+because the block's clock arrives about 3.4 ns after the pin at ss. Their setup time is negative for the same
+reason.
+
+.. list-table:: Port arcs of A0's views on route-5 (ns)
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``in_data``
+     - setup / hold
+     - −2.320 to −1.593 / 2.220 to 2.844
+     - −1.297 to −0.828 / 1.148 to 1.568
+     - −0.842 to −0.535 / 0.736 to 1.014
+   * - ``in_valid``
+     - setup / hold
+     - −2.288 to −1.418 / 2.113 to 2.804
+     - −1.276 to −0.747 / 1.107 to 1.555
+     - −0.828 to −0.495 / 0.717 to 1.005
+   * - ``res_ready``
+     - setup / hold
+     - −0.367 to 0.274 / 1.578 to 2.366
+     - −0.345 to 0.142 / 0.924 to 1.379
+     - −0.275 to 0.063 / 0.607 to 0.909
+   * - ``rst_n``
+     - recovery (setup)
+     - −2.790 to −2.259
+     - −1.537 to −1.280
+     - −0.992 to −0.894
+   * - ``in_ready``
+     - clock to output
+     - 4.825 to 8.614
+     - 2.579 to 3.791
+     - 1.697 to 2.779
+   * - ``res_data``
+     - clock to output
+     - 4.003 to 8.818
+     - 2.192 to 3.904
+     - 1.457 to 2.863
+   * - ``res_valid``
+     - clock to output
+     - 4.744 to 8.485
+     - 2.566 to 3.768
+     - 1.699 to 2.780
+   * - ``done``
+     - clock to output
+     - 4.518 to 8.303
+     - 2.453 to 3.651
+     - 1.627 to 2.703
+   * - ``acq_clk``
+     - clock tree path, least to most
+     - 2.832 to 3.619
+     - 1.574 to 2.052
+     - 1.066 to 1.442
+
+``res_ready`` has the least room at the pin, because it drives the load enable
+of the north output registers through a mux (the interface document gives
+the reason). The scan ports' arcs are in the views too. B1's views give the
+same port arcs.
 
 Links
 -----
@@ -209,7 +510,8 @@ tester drives every register reset from ``rst_n``, bounded to 15 ns. Tie
 ``scan_en`` and ``test_mode`` low in mission mode.
 
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 720 or 721
-flops each, in phase, with ``scan_en`` high for the whole load and unload.
+flops each in A0, in phase, with ``scan_en`` high for the whole load and
+unload. In B1 chain 7 holds 724 flops, because the ECO's three flops join it.
 
 Power
 -----
@@ -217,6 +519,11 @@ Power
 The supply pins are the met5 stripes of ``VPWR`` and ``VGND``, 3 um wide at a
 61.2 um pitch across the block. The top's grid must land on them. The static
 drop was judged with the feeds at both ends of every stripe and each SRAM at
-3 mW, and held to the specification's 3 % a rail. The chip grid's own drop
-adds to it, so the top level must keep its share of the drop apart from the
-block's.
+3 mW, and held to the specification's 3 % a rail.
+
+The chip grid's drop adds to the block's, so the 3 % is shared between the
+two levels. The block takes 1 % (18 mV of 1.8 V) and leaves 2 % to the chip
+grid up to the stripes' ends. Its measured drop is 0.38 % (6.9 mV, sign-off's
+``ir_drop_pct`` on route-5), so the block's share holds with room. Your grid
+must keep the stripes' ends within 2 % of the supply at the block's power,
+110.7 mW in the workload run at tt.

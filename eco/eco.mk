@@ -163,3 +163,25 @@ b1-clock-report: $(B1_DIR)/11_finish.odb
 b1-own: b1-clock-report
 	$(MAKE) scan-sim xcheck-netlist NETLIST=$(B1_DIR)/final.v CHECKS_BUILD=$(B1_DIR)/checks
 .PHONY: b1-clock-report b1-own
+
+# Hand-off views of B1, written by A0's script and named for the same top, whose pins and outline
+# the ECO leaves as they are
+B1_HANDOFF_DIR := $(B1_DIR)/handoff
+$(B1_HANDOFF_DIR)/.done: $(B1_DIR)/11_finish.odb $(B1_DIR)/final.gds flow/handoff.tcl $(SDC_FILES)
+	$(call handoff_views,$(B1_DIR)/11_finish.odb,$(B1_DIR)/final.gds,$(B1_HANDOFF_DIR))
+	touch $@
+
+$(B1_HANDOFF_DIR)/manifest.txt: $(B1_HANDOFF_DIR)/.done flow/check_views.py
+	@rm -f $@
+	$(call views_check,$(B1_HANDOFF_DIR),$(B1_DIR)/final.def,$(B1_DIR)/final.v)
+	$(call views_manifest,$(B1_HANDOFF_DIR),B1,$(B1_DIR)/11_finish.odb,$(B1_DIR)/final.gds)
+b1-handoff: $(B1_HANDOFF_DIR)/manifest.txt
+
+b1-handoff-check: $(B1_HANDOFF_DIR)/.done
+	$(call views_check,$(B1_HANDOFF_DIR),$(B1_DIR)/final.def,$(B1_DIR)/final.v)
+.PHONY: b1-handoff b1-handoff-check
+
+# Worst paths of B1 from its sign-off reports and its routed database, which are only read
+b1-paths-report:
+	$(call paths_report,$(B1_DIR)/11_finish.odb,$(B1_DIR)/final.def,$(or $(SIGNOFF_OUT),$(BUILD)/signoff/$(B1_NAME)),B1,$(or $(PATHS_OUT),$(B1_DIR)))
+.PHONY: b1-paths-report

@@ -231,23 +231,82 @@ gds: $(FLOW_DIR)/final.gds
 .PHONY: gds
 
 # Hand-off views: GDS, LEF, Liberty at each corner (one corner a session), netlist, SPEF and SDC
+# of both modes, from one routed database: $(call handoff_views,DATABASE,GDS,FOLDER)
 HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_LEF_CORNER := tt_025C_1v80
 SDC_SHIFT := constraints/shift.sdc
-$(HANDOFF_DIR)/.done: $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(SDC_SHIFT)
-	@mkdir -p $(HANDOFF_DIR)
+define handoff_views
+	@mkdir -p $(3)
 	@for corner in $(CLOCK_CORNERS); do \
 	  $(RCX_RULES_OF); \
-	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib HANDOFF_LEF_CORNER=tt_025C_1v80 \
-	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	  grep "^handoff:" $(HANDOFF_DIR)/$$corner.log; \
+	  HANDOFF_DB=$(1) HANDOFF_OUT=$(3) HANDOFF_CORNER=$$corner HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	  HANDOFF_LEF_CORNER=$(HANDOFF_LEF_CORNER) \
+	  $(PNR_RUN) flow/handoff.tcl > $(3)/$$corner.log 2>&1 || { tail -20 $(3)/$$corner.log; exit 1; }; \
+	  grep "^handoff:" $(3)/$$corner.log; \
 	done
-	HANDOFF_MODE=shift FLOW_SDC=$(SDC_SHIFT) HANDOFF_CORNER=tt_025C_1v80 HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/shift.log 2>&1 || { tail -20 $(HANDOFF_DIR)/shift.log; exit 1; }
-	@grep "^handoff:" $(HANDOFF_DIR)/shift.log
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	HANDOFF_DB=$(1) HANDOFF_OUT=$(3) HANDOFF_MODE=shift FLOW_SDC=$(SDC_SHIFT) \
+	  HANDOFF_CORNER=$(HANDOFF_LEF_CORNER) HANDOFF_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(HANDOFF_LEF_CORNER).lib \
+	  $(PNR_RUN) flow/handoff.tcl > $(3)/shift.log 2>&1 || { tail -20 $(3)/shift.log; exit 1; }
+	@grep "^handoff:" $(3)/shift.log
+	cp $(2) $(3)/$(TOP).gds
+endef
+
+# Read the views back against the routed DEF and the signed-off netlist: $(call views_check,FOLDER,DEF,NETLIST)
+views_check = $(PYTHON) flow/check_views.py check --top $(TOP) --corners "$(CLOCK_CORNERS)" --views $(1) --def $(2) --netlist $(3)
+
+# List the view files with sizes and checksums: $(call views_manifest,FOLDER,REVISION,DATABASE,GDS)
+views_manifest = $(PYTHON) flow/check_views.py manifest --top $(TOP) --corners "$(CLOCK_CORNERS)" --modes "$(HANDOFF_MODES)" \
+	--views $(1) --revision $(2) --source $(3) --source $(4)
+
+$(HANDOFF_DIR)/.done: $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/final.gds flow/handoff.tcl $(SDC_FILES)
+	$(call handoff_views,$(FLOW_DIR)/11_finish.odb,$(FLOW_DIR)/final.gds,$(HANDOFF_DIR))
 	touch $@
-handoff: $(HANDOFF_DIR)/.done
-.PHONY: handoff
+
+# The manifest is written only once the views pass their check
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/.done flow/check_views.py
+	@rm -f $@
+	$(call views_check,$(HANDOFF_DIR),$(FLOW_DIR)/final.def,$(FLOW_DIR)/final.v)
+	$(call views_manifest,$(HANDOFF_DIR),A0,$(FLOW_DIR)/11_finish.odb,$(FLOW_DIR)/final.gds)
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+# Port arcs of the timing views, for the integration notes
+handoff-ports: $(HANDOFF_DIR)/.done
+	@for corner in $(CLOCK_CORNERS); do \
+	  $(PYTHON) flow/liberty_ports.py $(HANDOFF_DIR)/$(TOP)_$$corner.lib || exit 1; \
+	done
+.PHONY: handoff-ports
+
+handoff-check: $(HANDOFF_DIR)/.done
+	$(call views_check,$(HANDOFF_DIR),$(FLOW_DIR)/final.def,$(FLOW_DIR)/final.v)
+.PHONY: handoff handoff-check
+
+# The view check must fail on each corrupted view. Each case links the A0 views into a scratch
+# folder, replaces one by a changed copy and runs that view's check alone:
+# $(call view_fault,CASE,CHECK,FILE,SED_SCRIPT,MESSAGE)
+BAD_VIEWS_DIR := $(FLOW_DIR)/bad_views
+define view_fault
+	@echo "views: bad input $(1): $(3) changed, expecting the $(2) check to fail"
+	@rm -rf $(BAD_VIEWS_DIR)/$(1) && mkdir -p $(BAD_VIEWS_DIR)/$(1)
+	@ln -s $(abspath $(HANDOFF_DIR))/$(TOP)* $(BAD_VIEWS_DIR)/$(1)/
+	@rm $(BAD_VIEWS_DIR)/$(1)/$(3) && sed $(4) $(HANDOFF_DIR)/$(3) > $(BAD_VIEWS_DIR)/$(1)/$(3)
+	@! cmp -s $(HANDOFF_DIR)/$(3) $(BAD_VIEWS_DIR)/$(1)/$(3) || { echo "views: bad input $(1): the copy of $(3) is unchanged"; exit 1; }
+	@if $(call views_check,$(BAD_VIEWS_DIR)/$(1),$(FLOW_DIR)/final.def,$(FLOW_DIR)/final.v) --only $(2) > $(BAD_VIEWS_DIR)/$(1)/check.log 2>&1; then \
+	  cat $(BAD_VIEWS_DIR)/$(1)/check.log; echo "views: bad input $(1) passed the $(2) check"; exit 1; fi
+	@grep -F "$(5)" $(BAD_VIEWS_DIR)/$(1)/check.log || { tail -5 $(BAD_VIEWS_DIR)/$(1)/check.log; echo "views: bad input $(1) failed without the expected message"; exit 1; }
+	@echo "views: bad input $(1) fails the $(2) check, as it must"
+endef
+BAD_LEF_SED := -e 's/^  PIN done$$/  PIN done_renamed/' -e 's/^  END done$$/  END done_renamed/'
+BAD_LIBERTY_SED := -e '/^    pin("in_valid") {/,/^    }/d'
+BAD_NETLIST_SED := -e 's/ ANTENNA_1 (.DIODE(_000043_));/ ANTENNA_1 (.DIODE(_000044_));/'
+BAD_SPEF_SED := -e 's/^\*33 _000033_$$/*33 no_such_net/'
+handoff-check-bad: $(HANDOFF_DIR)/.done
+	$(call view_fault,lef,lef,$(TOP).lef,$(BAD_LEF_SED),FAIL pins in the LEF but not in the DEF: done_renamed)
+	$(call view_fault,liberty,liberty,$(TOP)_ff_n40C_1v95.lib,$(BAD_LIBERTY_SED),FAIL ff_n40C_1v95: netlist ports without a pin: in_valid)
+	$(call view_fault,netlist,netlist,$(TOP).v,$(BAD_NETLIST_SED),differs (one of 1): 'sky130_fd_sc_hd__diode_2 ANTENNA_1 (.DIODE(_000044_));')
+	$(call view_fault,spef,spef,$(TOP)_ss_100C_1v60.spef,$(BAD_SPEF_SED),FAIL ss_100C_1v60: D_NETs that are not a net or port of the netlist: no_such_net)
+	@echo "views: every corrupted view fails its check, as it must"
+.PHONY: handoff-check-bad
 
 # Small picture of the routed layout for the README
 runs/layout.png: $(FLOW_DIR)/11_finish.odb flow/image.tcl
@@ -277,3 +336,53 @@ flow-checks-bad: $(FLOW_DIR)/2_floorplan.odb
 	$(call expect_stop,supply,PROBE_DB=$(FLOW_DIR)/2_floorplan.odb FLOW_OUT=$(BAD_DIR)/supply $(PNR_RUN) flow/supply_probe.tcl,supplies: )
 	@echo "flow: every bad input was stopped, as it must be"
 .PHONY: flow-checks-bad
+
+# Worst paths of a revision: sign-off's worst paths from its reports, and the worst setup endpoints of
+# each group from a session of the project's own at ss. The database and the reports are only read:
+# $(call paths_report,DATABASE,DEF,SIGNOFF_FOLDER,REVISION,FOLDER)
+PATHS_CORNER := ss_100C_1v60
+PATHS_COUNT := 5
+define paths_report
+	@for input in $(1) $(2) $(FLOW_MACRO_LIB); do \
+	  test -f $$input || { echo "paths: $$input is missing"; exit 1; }; \
+	done
+	@mkdir -p $(5)/paths
+	@rm -f $(5)/paths.rpt $(5)/paths/endpoints.rpt
+	@corner=$(PATHS_CORNER); $(RCX_RULES_OF); \
+	ENDPOINTS_CORNER=$$corner ENDPOINTS_DB=$(1) ENDPOINTS_COUNT=$(PATHS_COUNT) ENDPOINTS_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	ENDPOINTS_REPORT=$(5)/paths/endpoints.rpt $(PNR_RUN) flow/worst_endpoints.tcl > $(5)/paths/endpoints.log 2>&1 \
+	  || { grep "^endpoints:\|rror" $(5)/paths/endpoints.log | tail -5; exit 1; }
+	@grep "^endpoints:" $(5)/paths/endpoints.log
+	$(PYTHON) flow/worst_paths.py --signoff $(3) --revision $(4) --endpoints $(5)/paths/endpoints.rpt \
+	  --count $(PATHS_COUNT) --def $(2) --out $(5)/paths.rpt
+	@cat $(5)/paths.rpt
+endef
+
+paths-report:
+	$(call paths_report,$(FLOW_DIR)/11_finish.odb,$(FLOW_DIR)/final.def,$(or $(SIGNOFF_OUT),$(BUILD)/signoff/$(TOP)),A0,$(or $(PATHS_OUT),$(FLOW_DIR)))
+
+# The report must fail on a missing sign-off report, on a truncated one and on a group with fewer
+# endpoints than asked, each in a scratch copy of the A0 sign-off reports:
+# $(call paths_fault,CASE,SHELL_COMMAND,MESSAGE,MAKE_ARGUMENTS)
+BAD_PATHS_DIR := $(FLOW_DIR)/bad_paths
+PATHS_SIGNOFF_FILES := report.json timing/func/ss_100C_1v60/setup.rpt timing/func/ff_n40C_1v95/hold.rpt timing/shift/ss_100C_1v60/setup.rpt
+define paths_fault
+	@echo "paths: bad input $(1): expecting paths-report to fail"
+	@rm -rf $(BAD_PATHS_DIR)/$(1)
+	@for file in $(PATHS_SIGNOFF_FILES); do \
+	  mkdir -p $$(dirname $(BAD_PATHS_DIR)/$(1)/signoff/$$file) && cp $(BUILD)/signoff/$(TOP)/$$file $(BAD_PATHS_DIR)/$(1)/signoff/$$file || exit 1; \
+	done
+	@cd $(BAD_PATHS_DIR)/$(1)/signoff && $(2)
+	@if $(MAKE) --no-print-directory paths-report SIGNOFF_OUT=$(BAD_PATHS_DIR)/$(1)/signoff PATHS_OUT=$(BAD_PATHS_DIR)/$(1) $(4) \
+	    > $(BAD_PATHS_DIR)/$(1)/run.log 2>&1; then \
+	  echo "paths: bad input $(1) passed"; exit 1; fi
+	@grep -F "$(3)" $(BAD_PATHS_DIR)/$(1)/run.log || { tail -5 $(BAD_PATHS_DIR)/$(1)/run.log; echo "paths: bad input $(1) failed without the expected message"; exit 1; }
+	@echo "paths: bad input $(1) fails, as it must"
+endef
+PATHS_WHOLE_REPORT := $(abspath $(BUILD))/signoff/$(TOP)/timing/func/ss_100C_1v60/setup.rpt
+paths-report-bad:
+	$(call paths_fault,missing,rm timing/func/ff_n40C_1v95/hold.rpt,paths: FAIL $(BAD_PATHS_DIR)/missing/signoff/timing/func/ff_n40C_1v95/hold.rpt is missing)
+	$(call paths_fault,truncated,head -n $$(( $$(wc -l < $(PATHS_WHOLE_REPORT)) / 2 )) $(PATHS_WHOLE_REPORT) > timing/func/ss_100C_1v60/setup.rpt,setup.rpt ends inside the path that starts at line)
+	$(call paths_fault,short,true,endpoints: group output has 51 timed setup endpoints,PATHS_COUNT=60)
+	@echo "paths: the report fails on every bad input, as it must"
+.PHONY: paths-report paths-report-bad

@@ -2,14 +2,17 @@
 
 source flow/common.tcl
 
+# Pick the database and the output folder, A0's unless the environment names others
+set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$out/11_finish.odb"}]
+set views [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "$out/handoff"}]
+file mkdir $views
+
 # Load one corner only, so that its view holds that corner's delays alone
 set corner $::env(HANDOFF_CORNER)
-set views $out/handoff
-file mkdir $views
 define_corners $corner
 read_liberty -corner $corner $::env(HANDOFF_LIB)
 read_liberty -corner $corner $::env(FLOW_MACRO_LIB)
-read_db $out/11_finish.odb
+read_db $database
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -17,7 +20,7 @@ set_propagated_clock [all_clocks]
 # Write only the constraints for another mode, as they apply to the built tree
 if {[info exists ::env(HANDOFF_MODE)]} {
     write_sdc $views/${top}_$::env(HANDOFF_MODE).sdc
-    puts "handoff: $::env(HANDOFF_MODE) constraints written"
+    puts "handoff: $::env(HANDOFF_MODE) constraints written from $database"
     exit
 }
 
@@ -33,4 +36,4 @@ if {$corner eq $::env(HANDOFF_LEF_CORNER)} {
     write_verilog $views/$top.v
     write_sdc $views/${top}_func.sdc
 }
-puts "handoff: $corner views written"
+puts "handoff: $corner views written from $database"
