@@ -1,31 +1,31 @@
 name,figure,value
 chinaberry_acq,bench_cycles_per_ms,1024
 chinaberry_acq,bench_search_overhead_cycles,1210
-chinaberry_acq,cell_area_um2,642549
+chinaberry_acq,cell_area_um2,650624
 chinaberry_acq,core_area_um2,4.80651e+06
 chinaberry_acq,die_area_um2,4.90091e+06
 chinaberry_acq,excepted_endpoints,816
 chinaberry_acq,exceptions,6
-chinaberry_acq,hold_slack_ns,0.104291
+chinaberry_acq,hold_slack_ns,0.104923
 chinaberry_acq,max_delays_ns,20
 chinaberry_acq,period_ns,12.218
-chinaberry_acq,power_mw,109.777
-chinaberry_acq,setup_slack_ns,1.19773
+chinaberry_acq,power_mw,110.714
+chinaberry_acq,setup_slack_ns,1.21882
 chinaberry_acq,synth_cells,47914
 chinaberry_acq,timed_endpoints,52257
-chinaberry_acq,wire_length_um,2.52017e+06
+chinaberry_acq,wire_length_um,2.54312e+06
 chinaberry_acq-b1,bench_cycles_per_ms,1024
 chinaberry_acq-b1,bench_search_overhead_cycles,1210
-chinaberry_acq-b1,cell_area_um2,642704
+chinaberry_acq-b1,cell_area_um2,650779
 chinaberry_acq-b1,core_area_um2,4.80651e+06
 chinaberry_acq-b1,die_area_um2,4.90091e+06
 chinaberry_acq-b1,excepted_endpoints,822
 chinaberry_acq-b1,exceptions,6
-chinaberry_acq-b1,hold_slack_ns,0.104311
+chinaberry_acq-b1,hold_slack_ns,0.104923
 chinaberry_acq-b1,max_delays_ns,20
 chinaberry_acq-b1,period_ns,12.218
-chinaberry_acq-b1,power_mw,109.799
-chinaberry_acq-b1,setup_slack_ns,1.19773
+chinaberry_acq-b1,power_mw,110.736
+chinaberry_acq-b1,setup_slack_ns,1.21882
 chinaberry_acq-b1,synth_cells,47525
 chinaberry_acq-b1,timed_endpoints,52275
-chinaberry_acq-b1,wire_length_um,2.52067e+06
+chinaberry_acq-b1,wire_length_um,2.54365e+06
