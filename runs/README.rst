@@ -117,3 +117,13 @@ fill.
      - 0
      - 2,407,809 plus 14 cells
      - ``clock_tree.rst``
+   * - density-1
+     - ``b4ea242``
+     - ``drc`` with the kit's density rules on route-4's GDS: passed
+     - not run
+     - not run
+     - not run
+     - as route-4
+     - 0
+     - as route-4
+     - ``density.rst``
