@@ -66,7 +66,7 @@ The last column names the test or run that covers each case. A bench run
      - Each slice sits on its macro's ``dout1`` span; rotator and scheduler sit
        between the slice strips.
      - floorplan check in CI (read registers within 100 um of ``dout1``);
-       sign-off ``electrical`` (passed on run route-4)
+       sign-off ``electrical`` (passed on runs route-4 and release-1)
    * - R7
      - Back-to-back searches give about 1,031 cycles a millisecond from the
        fixed overhead of each search.

@@ -360,7 +360,7 @@ These figures are estimates on a scaled typical view, not a characterization
 of the macro. The ratio comes from logic cells, and the macro's sense
 amplifiers and bit lines may not scale by the same factor at 1.6 V and 100 C.
 Mode ``shift`` was not timed this way. ``make sram-margin-bad`` checks that the
-target fails on a view slowed 20 times, where ``dout1`` ends at -4.455 ns.
+target fails on a view slowed 20 times, where ``dout1`` ends at -4.369 ns.
 
 Clock
 -----

@@ -127,3 +127,15 @@ fill.
      - 0
      - as route-4
      - ``density.rst``
+   * - release-1
+     - ``df37a17`` (``v1.0``)
+     - ``make signoff`` from a clean clone: A0 and B1 rebuilt byte for byte as
+       route-5 and b1-2, both ``SIGNOFF PASS`` with the density rules, own
+       checks pass; views of both revisions written and checked
+     - +1.219
+     - 0
+     - +0.105
+     - 7
+     - 0
+     - 2,407,809 (B1: plus 14 cells)
+     - ``release_1_0.rst``
