@@ -301,6 +301,50 @@ port-register check. The loop lost 0.39 ns in A0 and
 0.44 ns in B1 to the changed skew, and keeps more than the 1.0 ns that the
 loop needs. Route-5 replaces route-4 in A0 and under B1.
 
+``make clock-paths CLOCK_STAGE=11_finish`` on route-5, in the release run
+(release-1, commit ``df37a17``):
+
+.. code-block:: text
+
+   latest sink: u_coh3.u_sram/clk0 at 3.387 ns
+   driver                             cell        place (um)  cell_ns wire_ns   um loads slew_ps arrival
+   acq_clk                            port                      0.000   0.043   16     1     69   0.043
+   clk_port/X                         clkbuf_16   (1108, 12)    0.387   0.030 1237     1    298   0.460
+   clkbuf_0_clk_root_out/X            clkbuf_16   (1328, 1032)  0.445   0.007  752     2    219   0.912
+   clkbuf_1_0_0_clk_root_out/X        clkbuf_16   (1003, 964)   0.452   0.009  840     3    271   1.373
+   clkbuf_2_1_0_clk_root_out/X        clkbuf_16    (731, 850)   0.418   0.006  615     2    197   1.797
+   clkbuf_3_3_0_clk_root_out/X        clkbuf_16    (950, 741)   0.424   0.008  889     3    247   2.229
+   clkbuf_4_10__f_clk_root_out/X      clkbuf_16   (1151, 540)   0.385   0.002  341     4    164   2.616
+   clkbuf_leaf_46_clk_root_out/X      clkbuf_8    (1128, 494)   0.455   0.006  539     3    310   3.077
+   clk_leaf_168/X                     clkbuf_16   (1129, 102)   0.309   0.000    6     1     71   3.387
+
+   latest sink behind a clock gate: u_corr_array.g_group[0].g_lane[3].u_lane.shadow_out[4]$_DFF_P_/CLK at 3.380 ns
+   ...
+   clkbuf_leaf_0_clk_root_out/X       clkbuf_16   (972, 1152)   0.404   0.009  658     6    221   2.207
+   u_corr_array.g_group[0].u_chain_gate.u_cell/GCLK  sdlclkp_4  (1137, 962)  0.464  0.001  22  4  197  2.673
+   clk_gate_..._chain_gate_u_cell_branch_2/X          clkbuf_16 (1137, 951)   0.359  0.005 341  4  161  3.037
+   clk_gate_..._chain_gate_u_cell_leaf_10/X           clkbuf_16 (1004, 1019)  0.339  0.003 311 16  155  3.380
+
+   net (driver)                                         slew_ps loads   um  worst register clock pin
+   clk_gate_u_corr_array_g_group_0__u_chain_gate_u_cell_leaf_10   96.4    16  311  ...g_group[0].g_lane[3].u_lane.shadow_out[4]/CLK
+   clk_leaf_240                                                   91.7    18  205  u_wipeoff.phase_even[17]/CLK
+   clk_gate_u_corr_array_g_group_12__u_stage_gate_u_cell_leaf_1   91.7    18  243  u_corr_array.g_group[12].last/CLK
+   clk_gate_u_corr_array_g_group_12__u_acc_gate_u_cell_leaf_12    90.2    16  262  ...g_group[12].g_lane[6].u_lane.acc_i[0]/CLK
+   clk_leaf_98                                                    89.7    18  191  u_stream_port.queue_word[3][3]/CLK
+   clk_gate_u_corr_array_g_group_4__u_acc_gate_u_cell_leaf_12     89.2    16  254  ...g_group[4].g_lane[4].u_lane.acc_q[0]/CLK
+   clk_leaf_241                                                   88.7    17  222  u_code_replica.seek_left[5]/CLK
+   clk_gate_u_corr_array_g_group_0__u_chain_gate_u_cell_leaf_11   88.6    16  267  ...g_group[0].g_lane[7].u_lane.shadow_out[1]/CLK
+   clk_gate_u_corr_array_g_group_4__u_acc_gate_u_cell_leaf_3      88.6    16  260  ...g_group[4].g_lane[2].u_lane.acc_i[6]/CLK
+   clk_leaf_383                                                   88.5    18  161  u_stream_port.stat_discards[5]/CLK
+
+On route-5 the latest sink is ``u_coh3``'s write clock, on the south face,
+90 um from the buffer at the pin, which the tree reaches through the band
+centre and back. A leaf tapped from the trunk near it would reach it about
+2.5 ns earlier, far outside the 0.6 ns skew limit, unless it carried about as
+much delay again. The next latest sink, behind a clock gate, comes only 7 ps
+before the macro pin, so such a leaf would shorten the insertion by 7 ps at
+most.
+
 The slew aim is met. The insertion aim of 150 ps of margin is not: route-5
 keeps 113 ps. No try on the builder's tree reached it, and a tree built by
 script was no shorter. The insertion stays open in the README with this
