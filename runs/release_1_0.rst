@@ -16,6 +16,10 @@ and reports after another 198 s. The run started at 02:59 UTC.
 The routed DEF files of A0 and B1 are identical byte for byte to those of
 route-5 and b1-2 (``runs/clock_tree.rst``).
 
+``.ci/run`` passed in a clean clone with an empty ``HOME`` on the release
+commit (``ci: PASS``, 562 s) and again on commit ``edb0ba0``, which adds only
+this record and the documents (477 s).
+
 A0
 --
 
