@@ -57,6 +57,18 @@ def read_pins(path, prefix):
     return pins
 
 
+def read_goals(path):
+    """Goals of a sign-off configuration and the limits file that it includes, by figure."""
+    config = tomllib.loads(Path(path).read_text())
+    goals = {}
+    included = config.get("include")
+    if included:
+        goals.update(read_goals(included))
+    for goal in config.get("goal", []):
+        goals[goal["figure"]] = goal
+    return goals
+
+
 def section(text, name):
     match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
     return match.group(1) if match else ""
@@ -110,6 +122,9 @@ def main():
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--floorplan-log")
     parser.add_argument("--config")
+    parser.add_argument("--start-utilization", type=float, help="the outline's starting utilization, per cent")
+    parser.add_argument("--aspect", type=float, help="the core's width over height")
+    parser.add_argument("--max-utilization", type=float, required=True, help="most placed utilization, per cent")
     parser.add_argument("--routed", action="store_true",
                         help="a routed DEF: no blockages are written, and fill is left out of the utilization")
     args = parser.parse_args()
@@ -121,10 +136,24 @@ def main():
     check = Check()
     number = lambda name: float(settings[name])
 
-    # Settings of the outline
+    # Settings and size of the outline
     die = design["die"]
-    check.expect(abs(number("core_utilization") - 0.46) < 1e-9, f"start utilization setting {settings['core_utilization']} is the plan's 0.46")
-    check.expect(abs(number("core_aspect") - 1.4) < 1e-9, f"aspect setting {settings['core_aspect']} is the plan's 1.4")
+    if args.start_utilization is not None:
+        check.expect(not settings.get("core_size") and abs(number("core_utilization") * 100 - args.start_utilization) < 1e-6,
+                     f"outline from the utilization setting {settings['core_utilization']} (target {args.start_utilization:g} %)")
+    if args.aspect is not None:
+        check.expect(abs(number("core_aspect") - args.aspect) < 1e-9, f"aspect setting {settings['core_aspect']} (target {args.aspect:g})")
+    die_w, die_h = die[2] - die[0], die[3] - die[1]
+    goals = read_goals(args.config) if args.config else {}
+    if "die_area_um2" in goals:
+        limit = goals["die_area_um2"].get("max")
+        check.expect(limit is not None and die_w * die_h <= limit, f"die {die_w:.2f} x {die_h:.2f} um, {die_w * die_h:,.0f} um2 against the limit's goal (at most {limit:,.0f})")
+    if "die_aspect" in goals:
+        low, high = goals["die_aspect"].get("min"), goals["die_aspect"].get("max")
+        check.expect(low is not None and high is not None and low <= die_w / die_h <= high,
+                     f"die width over height {die_w / die_h:.4f} against the limit's goal (from {low} to {high})")
+    if args.start_utilization is None and "die_area_um2" not in goals:
+        check.expect(False, "the outline has a target: --start-utilization or the configuration's die_area_um2 goal")
 
     # Macros: rows, orientation, spacing and top edges
     master = settings["macro_master"]
@@ -154,7 +183,12 @@ def main():
     core_ux = max(row[2] for row in design["rows"])
     core_uy = max(row[1] for row in design["rows"]) + row_height
     core_w, core_h = core_ux - core_lx, core_uy - core_ly
-    check.expect(abs(core_w / core_h - 1.4) < 0.03, f"core {core_w:.1f} x {core_h:.1f} um, aspect {core_w / core_h:.3f}")
+    if args.aspect is not None:
+        check.expect(abs(core_w / core_h - args.aspect) < 0.03, f"core {core_w:.1f} x {core_h:.1f} um, aspect {core_w / core_h:.3f}")
+    if settings.get("core_size"):
+        want_w, want_h = map(float, settings["core_size"].split())
+        check.expect(abs(core_w - want_w) < 0.5 and abs(core_h - want_h) < 0.5,
+                     f"core {core_w:.2f} x {core_h:.2f} um (setting {want_w:.2f} x {want_h:.2f})")
 
     inset = number("row_inset")
     for row, wrappers in rows.items():
@@ -195,11 +229,15 @@ def main():
     area = sum(sizes[m][0] * sizes[m][1] for m, _, _, _ in components.values()
                if m in sizes and not (args.routed and filler.search(m)))
     utilization = 100.0 * area / (core_w * core_h)
-    check.expect(utilization <= 60.0, f"placed utilization {utilization:.1f} % (cells, taps and macros; at most 60 %)")
+    check.expect(utilization <= args.max_utilization,
+                 f"placed utilization {utilization:.1f} % (cells, taps and macros; at most {args.max_utilization:g} %)")
     if args.floorplan_log:
         match = re.search(r"at ([\d.]+) % utilization", Path(args.floorplan_log).read_text())
         start = float(match.group(1)) if match else -1
-        check.expect(abs(start - 46.0) < 0.5, f"start utilization {start:.1f} % (synthesized cells and macros)")
+        if args.start_utilization is not None:
+            check.expect(abs(start - args.start_utilization) < 0.5, f"start utilization {start:.1f} % (synthesized cells and macros)")
+        else:
+            check.expect(0 < start <= args.max_utilization, f"start utilization {start:.1f} % (synthesized cells and macros)")
 
     # Pins: sides, channels and layers
     pins = design["pins"]
@@ -244,9 +282,15 @@ def main():
     clock_x = (boxes[rows["south"][0]][2], boxes[rows["south"][1]][0])
     check.expect("acq_clk" in signal_pins and side("acq_clk") == "south" and clock_x[0] <= centre("acq_clk")[0] <= clock_x[1],
                  f"acq_clk on the south edge between {rows['south'][0]} and {rows['south'][1]}")
-    strip = boxes[rows["south"][0]][0]
-    check.expect(len(scan) == 34 and all(side(n) == "south" and centre(n)[0] < strip for n in scan),
-                 f"{len(scan)} scan pins on the south edge in the west strip")
+    channel = settings.get("scan_channel", "").split()
+    if channel:
+        span = (boxes[channel[0]][2], boxes[channel[1]][0])
+        where = f"between {channel[0]} and {channel[1]}"
+    else:
+        span = (die[0], boxes[rows["south"][0]][0])
+        where = "in the west strip"
+    check.expect(len(scan) == 34 and all(side(n) == "south" and span[0] <= centre(n)[0] <= span[1] for n in scan),
+                 f"{len(scan)} scan pins on the south edge {where}")
 
     # Scan chains, traced through buffers from each scan_in to its scan_out
     nets = design["nets"]

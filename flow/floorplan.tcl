@@ -38,9 +38,14 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site_object getWidth]]
 set row_height [um [$site_object getHeight]]
 proc snap {value step} { expr {round($value / $step) * $step} }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
-set core_height [snap [expr {$core_width / $core_aspect}] $row_height]
+if {[llength $core_size]} {
+    set core_width [snap [lindex $core_size 0] $site_width]
+    set core_height [snap [lindex $core_size 1] $row_height]
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
+    set core_height [snap [expr {$core_width / $core_aspect}] $row_height]
+}
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_ux [expr {$core_x + $core_width}]
@@ -158,12 +163,20 @@ set_io_pin_constraint -pin_names [port_names $west_ports] -group -order
 set_io_pin_constraint -pin_names [port_names $north_ports] -region top:$north_from-$north_to
 set_io_pin_constraint -pin_names [port_names $north_ports] -group -order
 
-# Put the scan ports on the south edge, in the west strip, each chain's pair side by side
+# Put the scan ports on the south edge, in the west strip or the named channel, each chain's pair side by side
 set scan_pins [port_names $scan_control_ports]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend scan_pins $scan_in_port\[$chain\] $scan_out_port\[$chain\]
 }
-set_io_pin_constraint -pin_names $scan_pins -region bottom:[expr {$core_x + $macro_keepout}]-[expr {$scan_to - $macro_keepout}]
+if {[llength $scan_channel]} {
+    lassign [edges [lindex $scan_channel 0]] - scan_from
+    lassign [edges [lindex $scan_channel 1]] scan_to -
+} else {
+    set scan_from [expr {$core_x + $macro_keepout}]
+    set scan_to [expr {$scan_to - $macro_keepout}]
+}
+puts [format "floorplan: scan pins from x %.1f to %.1f um" $scan_from $scan_to]
+set_io_pin_constraint -pin_names $scan_pins -region bottom:$scan_from-$scan_to
 set_io_pin_constraint -pin_names $scan_pins -group -order
 
 # Bring the clock in at the middle of the channel between the first and second south macros

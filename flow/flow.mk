@@ -3,6 +3,11 @@
 FLOW_DIR := $(BUILD)/flow
 DESIGN_JSON ?= design.json
 
+# A derivative level reads its own settings after the block's, from flow/settings/LEVEL
+FLOW_LEVEL ?=
+export FLOW_LEVEL
+LEVEL_SETTINGS := $(if $(FLOW_LEVEL),$(sort $(wildcard flow/settings/$(FLOW_LEVEL)/*.tcl)))
+
 # Kit views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -32,7 +37,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC_FUNC)
 export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
 
-FLOW_COMMON := flow/common.tcl flow/settings/common.tcl $(SDC_FILES) $(FLOW_MACRO_LEF) $(FLOW_MACRO_LIB)
+FLOW_COMMON := flow/common.tcl flow/settings/common.tcl $(SDC_FILES) $(FLOW_MACRO_LEF) $(FLOW_MACRO_LIB) $(LEVEL_SETTINGS)
 STOP_LIST := tools/stop_messages.txt
 
 .PHONY: synth floorplan pdn scan_replace place scan_stitch detail_place cts global_route detail_route finish flow flow-check flow-image units FORCE
@@ -87,9 +92,11 @@ $(FLOW_DIR)/7_detail_place.png: $(FLOW_DIR)/7_detail_place.odb flow/image.tcl
 	IMAGE_DEF=$(FLOW_DIR)/7_detail_place.def IMAGE_OUT=$@ IMAGE_WIDTH=2400 $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/7_detail_place_image.log 2>&1 || { tail -20 $(FLOW_DIR)/7_detail_place_image.log; exit 1; }
 flow-image: $(FLOW_DIR)/7_detail_place.png
 
-# Floorplan and scan check of the placed design
-FLOOR_CHECK = $(PYTHON) flow/check_floorplan.py --lef $(FLOW_CELL_LEF) --lef $(FLOW_MACRO_LEF) \
-	--settings flow/settings/common.tcl --settings flow/settings/floorplan.tcl --settings flow/settings/scan_stitch.tcl
+# Floorplan and scan check of the placed design, against the outline targets of the level
+FLOOR_TARGETS ?= --start-utilization 46 --aspect 1.4 --max-utilization 60
+FLOOR_CHECK = $(PYTHON) flow/check_floorplan.py --lef $(FLOW_CELL_LEF) --lef $(FLOW_MACRO_LEF) $(FLOOR_TARGETS) \
+	--settings flow/settings/common.tcl --settings flow/settings/floorplan.tcl --settings flow/settings/scan_stitch.tcl \
+	$(foreach stage,floorplan scan_stitch,$(addprefix --settings ,$(filter %/$(stage).tcl,$(LEVEL_SETTINGS))))
 flow-check: $(FLOW_DIR)/7_detail_place.odb
 	$(FLOOR_CHECK) --def $(FLOW_DIR)/7_detail_place.def --floorplan-log $(FLOW_DIR)/2_floorplan.log --config $(SIGNOFF_CONFIG)
 
@@ -115,11 +122,17 @@ flow-check-bad: $(FLOW_DIR)/7_detail_place.odb
 		echo "flow: the floorplan check passed a turned macro"; exit 1; fi
 	grep "FAIL  u_coh0.u_sram is R0 in the north row" $(FLOW_DIR)/bad_floorplan.log
 	@echo "flow: the floorplan check fails on the turned macro, as it must"
+	awk '/^DIEAREA/ { $$7 = int($$7 * 1.1); $$8 = int($$8 * 1.1) } { print }' $(FLOW_DIR)/7_detail_place.def > $(FLOW_DIR)/bad_outline.def
+	if $(FLOOR_CHECK) --def $(FLOW_DIR)/bad_outline.def --config $(SIGNOFF_CONFIG) > $(FLOW_DIR)/bad_outline.log; then \
+		echo "flow: the floorplan check passed a die 10 % wider and taller"; exit 1; fi
+	grep "FAIL  die .* against the limit's goal" $(FLOW_DIR)/bad_outline.log
+	@echo "flow: the floorplan check fails on the larger die, as it must"
 
 # Early sign-off of the constraints and taps on the placed DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+EARLY_OUT ?= $(BUILD)/ci/early
 flow-early: $(FLOW_DIR)/7_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out $(BUILD)/ci/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out $(EARLY_OUT)
 
 # What CI runs: the flow through detailed placement with scan, its checks, early sign-off and equivalence
 flow-ci: flow flow-check flow-check-bad flow-checks-bad flow-early flow-equiv
@@ -233,6 +246,7 @@ gds: $(FLOW_DIR)/final.gds
 # Hand-off views: GDS, LEF, Liberty at each corner (one corner a session), netlist, SPEF and SDC
 # of both modes, from one routed database: $(call handoff_views,DATABASE,GDS,FOLDER)
 HANDOFF_DIR := $(FLOW_DIR)/handoff
+REVISION ?= A0
 HANDOFF_MODES := func shift
 HANDOFF_LEF_CORNER := tt_025C_1v80
 SDC_SHIFT := constraints/shift.sdc
@@ -267,7 +281,7 @@ $(HANDOFF_DIR)/.done: $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/final.gds flow/hando
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/.done flow/check_views.py
 	@rm -f $@
 	$(call views_check,$(HANDOFF_DIR),$(FLOW_DIR)/final.def,$(FLOW_DIR)/final.v)
-	$(call views_manifest,$(HANDOFF_DIR),A0,$(FLOW_DIR)/11_finish.odb,$(FLOW_DIR)/final.gds)
+	$(call views_manifest,$(HANDOFF_DIR),$(REVISION),$(FLOW_DIR)/11_finish.odb,$(FLOW_DIR)/final.gds)
 handoff: $(HANDOFF_DIR)/manifest.txt
 
 # Port arcs of the timing views, for the integration notes

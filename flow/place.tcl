@@ -59,7 +59,11 @@ foreach cell [get_cells -filter "ref_name == $macro_master" *] {
         [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] [$macro getName]]
 }
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+set place_options [list -timing_driven -density $place_density -random_seed $place_seed]
+if {$place_routability} {
+    lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 
 # Pull each read register in front of its data pin, just past the keep-out, with any buffers before it
 proc path_to_register {net} {

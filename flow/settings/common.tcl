@@ -16,3 +16,17 @@ set repeater_pattern {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv)_\d+$}
 
 # Test inputs, held by case analysis in both modes, whose nets still need slew and load repair
 set test_inputs {scan_en test_mode}
+
+# A derivative level's own values, read after the block's from flow/settings/LEVEL
+proc level_settings {stage} {
+    if {![info exists ::env(FLOW_LEVEL)] || $::env(FLOW_LEVEL) eq ""} {
+        return
+    }
+    set folder flow/settings/$::env(FLOW_LEVEL)
+    if {![file isdirectory $folder]} {
+        error "settings: level $::env(FLOW_LEVEL) has no folder $folder"
+    }
+    if {[file exists $folder/$stage.tcl]} {
+        uplevel 1 [list source $folder/$stage.tcl]
+    }
+}

@@ -32,3 +32,5 @@ set clock_wire_layer met4
 set setup_margin 0.05
 set hold_margin 0.10
 set max_buffer_percent 10
+
+level_settings cts

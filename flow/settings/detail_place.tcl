@@ -12,3 +12,5 @@ set macro_power 0.003
 set feed_layer met5
 set feed_size 3.0
 set supply_voltage 1.60
+
+level_settings detail_place

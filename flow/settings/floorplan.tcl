@@ -8,6 +8,9 @@ if {[info exists ::env(CORE_UTILIZATION)]} {
 set core_aspect 1.4
 set core_margin 10.0
 
+# Core width and height in um, where an outline is given instead of a utilization
+set core_size {}
+
 # Macro rows, by wrapper instance from west to east
 set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
 set north_row {u_coh0 u_coh1 u_nc0}
@@ -42,3 +45,8 @@ set west_ports {in_data* in_valid in_ready rst_n}
 set north_ports {res_data* res_valid res_ready done}
 set clock_port acq_clk
 set scan_control_ports {scan_en test_mode}
+
+# South macros whose channel holds the scan pins; none puts them in the west strip
+set scan_channel {}
+
+level_settings floorplan

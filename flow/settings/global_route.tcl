@@ -11,3 +11,5 @@ set antenna_iterations 5
 # Repair on the global routes
 set setup_margin 0.05
 set hold_margin 0.10
+
+level_settings global_route

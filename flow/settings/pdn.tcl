@@ -16,3 +16,5 @@ set stripe_offset 30.6
 # SRAM rings: vccd1 and vssd1 on met4, joined to the stripes above them
 set macro_supplies {vccd1 vssd1}
 set macro_halo 4.0
+
+level_settings pdn

@@ -9,3 +9,5 @@ set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set scan_enable_port scan_en
 set scan_enable_pin SCE
 set scan_data_pin SCD
+
+level_settings scan_replace

@@ -9,3 +9,5 @@ set scan_output_pin Q
 # Raw reset port: flops reset straight from it are the synchronizer's
 set reset_port rst_n
 set reset_pins {RESET_B SET_B}
+
+level_settings scan_stitch
