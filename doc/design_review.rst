@@ -148,3 +148,119 @@ The last column names the test or run that covers each case. A bench run
      - medium
      - The coherent addition saturates I and Q separately.
      - bench runs ``saturate`` and ``coherent_limits`` (all four limits)
+
+Compact derivative
+------------------
+
+The derivative's plan (the section "Compact derivative" of the floorplan
+document) was reviewed twice, each time by a reviewer given only the
+requirements and the plan. The first review took a draft outline, near square
+and at most 3.6 mm2, with the noncoherent macros turned by 90 degrees in the
+east corners, and raised D1 to D4; the outline and the plan were changed as
+below. The second review took the plan as now written, before the first
+layout, worked the outline, areas, pin spans, channels, clock, loop wires and
+supply through it, and raised N1 to N7, which were settled in the plan before
+the layout started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A turned noncoherent macro's ``dout1`` face (32 pins over 387 um)
+       points west or east. Facing west, 20 pins lie more than 100 um from any
+       legal site, the worst 268 um away: about 38 fF of wire and pin against
+       the 27.6 fF limit.
+     - high
+     - No macro is turned. The outline keeps A0's shape (1.3 to 1.5), so two
+       rows of three fit with A0's orientations and every read face looks
+       into the band.
+     - floorplan check of the derivative (``make compact-flow-check``: macro
+       orientations, read registers within 100 um of their pins); sign-off
+       ``electrical`` on the ``dout1`` nets
+   * - D2
+     - A turned macro's met4 ring bars run parallel to the met5 stripes, so a
+       via needs a stripe within 0.28 um of a bar, and on the 61.2 um pitch
+       one supply of each turned macro stays unconnected.
+     - high
+     - No macro is turned (D1).
+     - the power grid stage's stop on an open supply and on a split net;
+       sign-off ``grid``
+   * - D3
+     - The placeable area falls from about 2.6 to about 1.4 mm2. A0's region
+       map would put the correlator (57 % of the cell area) into the west part
+       of the band at over 80 % density while the east stays near 25 %.
+     - medium
+     - Regions are derived by area in the floorplan document, each capped
+       near 60 % by the placer's target density, with the drain's head
+       beside the rotator.
+     - placement density map and global-route congestion in the derivative's
+       run record; its worst path from the shadow chain into the rotator
+   * - D4
+     - At most 3.6 mm2 of die means at least 62.8 % starting utilization, and
+       the requirements' 1.4:1 lay outside the draft's 1.0 to 1.2.
+     - low
+     - The derivative's outline goals replace A0's 46 % and 1.4:1 for this
+       level only: die at most 3,750,000 um2, width over height 1.3 to 1.5.
+       The plan's die is 3,725,073 um2 at 1.399:1, 60.7 % at the start.
+     - sign-off ``goals`` of the derivative; the floorplan check's die lines
+   * - N1
+     - The plan's read spans were 44.6 um west of the LEF's ``dout1`` pins. A
+       strip drawn over them would leave ``dout1[28]`` to ``dout1[31]``
+       outside, and the register of ``dout1[31]`` could land 113 um from its
+       pin.
+     - medium
+     - The spans are restated from the LEF (x = 206.0 to 593.3, 949.4 to
+       1,336.7 and 1,692.8 to 2,080.1 um). The placement script draws each
+       strip from the pin boxes by query, as for A0.
+     - floorplan check of the derivative (read registers within 100 um)
+   * - N2
+     - The plan said the shorter met5 stripes lower the drop. With the
+       logic's power in 55 % of A0's placeable area, the stripe drop rises
+       about 1.4 times and the rail drop about 1.8 times.
+     - medium
+     - The plan scales A0's signed-off 0.384 % by 1.8 and expects under
+       0.7 %, against the 3 % limit.
+     - sign-off ``ir`` of the derivative
+   * - N3
+     - The unit ranges left out the slice strips inside them: the correlator
+       needs about 984 um of band, not 930, and the rotator with the
+       scheduler about 302 um, not 290.
+     - low
+     - The widths include the strips; the ranges are moved east.
+     - placement density map in the derivative's run record
+   * - N4
+     - The north row stands 47.12 um inside the core, not 50 um, and the
+       outer faces carry mostly the write port's pins, not the read address.
+     - low
+     - The text gives both insets and the pins of the outer faces. The
+       routes fit, so the outline is not changed.
+     - floorplan check (row insets); sign-off ``routing``
+   * - N5
+     - The reason given for moving the scan pins (no room clear of the
+       keep-out) holds for the chosen channel too, which has no width clear
+       of its keep-outs.
+     - low
+     - The reason is restated: the west strip has 12.4 um clear of its
+       keep-out, less than 34 pins need on the met2 pitch, while the channel
+       holds no cells, so its pins need no clearance.
+     - floorplan check (scan pins between ``u_coh3`` and ``u_nc1``)
+   * - N6
+     - The width sum in the outline text (60 um gaps, 40 um east) did not
+       match the table's 52.44 um west strip.
+     - low
+     - The text uses the placed 60.26 um gaps and 40.02 um east clearance.
+     - floorplan stage log of the derivative
+   * - N7
+     - A register placed in the rows north of the north macro row would lie
+       about 3.1 mm of wire from the clock pin, not 2.6 mm.
+     - low
+     - Not changed. Those rows are 7 um deep outside the keep-out, and the
+       clock limit counts every register wherever it lands.
+     - clock report of the derivative at each corner (``make
+       compact-clock-report``)

@@ -169,3 +169,154 @@ The met5 stripes also cross the macros and drop onto their vccd1 and vssd1
 rings on met4. Signals are routed on met1 to met4 only. The static drop is
 judged by the sign-off command with feeds at both ends of every met5 stripe,
 where the chip grid lands, and each SRAM drawing 3 mW.
+
+Compact derivative
+------------------
+
+The compact derivative, level ``chinaberry_acq-compact``, carries the B1
+function in a slot of A0's shape and about a quarter smaller: a die of at most
+3,750,000 um2, with width over height between 1.3 and 1.5. It is synthesized
+afresh from the patched RTL and laid out by the same scripts, which read the
+derivative's own values from ``flow/settings/compact/``. The figures below
+were derived from A0's synthesis by unit (47,920 cells, 504,827 um2) before the
+first layout. The derivative's own runs are listed in ``runs/``.
+
+Outline
+~~~~~~~
+
+The die is set directly, because the area goal binds before any utilization
+does. A core of 4,918 sites by 592 rows is 2,262.28 by 1,610.24 um, and with the
+10 um margin the die is 2,282.52 by 1,632.00 um: 3,725,073 um2 (0.7 % under the
+goal) at 1.399:1. The starting utilization is then 60.7 % (cells at synthesis
+plus macros over the core).
+
+The width is fixed by the macro rows. Three macros, two gaps of 60.26 um (60 um
+rounded up to the site grid) and the 40.02 um east clearance take 2,209.84 um,
+which leaves a west strip of 52.44 um, enough for the 40 um channel in front of
+the west faces. The rows keep A0's distance from the core edge (47.12 um in the
+north and 49.48 um in the south, after the top edges are put on their grid),
+because the outer faces carry the write port's data, mask and low address pins
+and two read address pins. No macro is turned (see findings D1 and D2 of the
+design review), so the rows keep A0's orientations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros, west to east, lower-left x
+     - Orientation
+     - Top edge
+   * - North
+     - ``u_coh0`` 62.56, ``u_coh1`` 805.92, ``u_nc0`` 1,549.28 um
+     - MX
+     - 1,574.00 um
+   * - South
+     - ``u_coh2`` 62.56, ``u_coh3`` 805.92, ``u_nc1`` 1,549.28 um
+     - R0
+     - 476.90 um
+
+The band between the rows is 680.6 um high, 600.6 um of it outside the 40 um
+keep-outs. The keep-outs, the 6.9 um grid of the top edges and the slice strips
+are as in A0. The ``dout1`` pins lie 143.5 to 530.8 um from each macro's west
+edge, so the read spans are x = 206.0 to 593.3 um (``u_coh0``, ``u_coh2``),
+949.4 to 1,336.7 um (``u_coh1``, ``u_coh3``) and 1,692.8 to 2,080.1 um
+(``u_nc0``, ``u_nc1``). The placement script draws each slice strip from the
+pin boxes by query.
+
+Regions
+~~~~~~~
+
+The placeable area is about 1.41 mm2 (the band outside the keep-outs and the
+few rows west of and outside the macros), against about 2.6 mm2 in A0, so each
+unit's share of the band is sized by area. The table takes each unit's cell
+area at synthesis, adds its registers' growth at scan replacement (6.26 um2 a
+flop, ``sdfxtp_1`` over ``dfxtp_1``), and spreads the sum at 60 % density over
+the 600.6 um of band height. The slice strips inside a unit's range are added
+to its width. Taps add about 3 % everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Area with scan
+     - Band width at 60 %
+     - Place in the band
+   * - Stream port, wipe-off, code replica
+     - 76,904 um2
+     - 213 um
+     - west end, x up to about 230 um, at the link pins
+   * - Correlator array with drain
+     - 334,163 um2
+     - 984 um
+     - x from about 230 to 1,215 um, around the slice strips of ``u_coh0`` and
+       ``u_coh2``, with the drain's head at its east end
+   * - Rotator and bank scheduler
+     - 102,485 um2
+     - 302 um
+     - x from about 1,215 to 1,520 um, over the east end of the read span of
+       ``u_coh1`` and ``u_coh3``, beside the drain's head
+   * - Dump unit and noncoherent slices
+     - 39,117 um2
+     - 109 um
+     - x from about 1,690 to 2,080 um, over the noncoherent read span
+   * - Coherent slices
+     - 24,174 um2
+     - in their strips
+     - 70 um before each read face, over its read span
+
+The units take about 1,610 um of the 2,262 um band, which leaves room for the
+repair buffers and the clock tree. Unlike A0, the rotator cannot stand between
+the coherent read spans, since the correlator needs the band west of it, so
+the bank buses to ``u_coh0`` and ``u_coh2`` are about 650 um long, against
+about 300 um in A0. As in A0, only the slices are held by placement regions.
+The others follow from timing-driven placement, and the placer's target
+density of 0.60 caps every part of the band near 60 %. The run record checks
+where each unit landed, the density map and the global route's congestion
+where the drain meets the bank buses.
+
+Pins and clock
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+   * - ``in_data``, ``in_valid``, ``in_ready``, ``rst_n``
+     - west
+     - across the band, 40 um clear of the macro rows
+   * - ``res_data``, ``res_valid``, ``res_ready``, ``done``
+     - north
+     - the channel between ``u_coh1`` and ``u_nc0`` (x = 1,489.0 to 1,549.3 um)
+   * - ``acq_clk``
+     - south
+     - the middle of the channel between ``u_coh2`` and ``u_coh3`` (x = 775.8 um)
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - the channel between ``u_coh3`` and ``u_nc1`` (x = 1,489.0 to 1,549.3 um),
+       each chain's input and output side by side
+
+In A0 the scan pins sit in the west strip, clear of the keep-outs. Here the
+strip has only 12.4 um clear of its keep-out, less than 34 pins need on met2's
+0.46 um pitch, so the scan pins take the second south channel, apart from the
+clock. Their wires then rise through the channel, which holds no cells. Each
+chain's two ends face the south edge, and their wires run along the band's
+south side to that channel.
+
+The clock tree has A0's structure: a ``clkbuf_16`` at the pin, leaves and gate
+leaves built by script, and a balanced trunk whose top buffer stands in the
+band centre above the pin (y = 817 um). The farthest registers, at the band's
+east end, lie about 2.6 mm of wire from the pin, against 2.9 mm in A0.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps A0's layers, widths and pitches, and the sign-off configuration
+feeds both ends of every met5 stripe, as for A0. The stripes are shorter
+(2,282 um instead of 2,615 um), but the logic's power is packed into about
+55 % of A0's placeable area, so the drop rises where the logic stands. A
+one-dimensional model of the stripes gives about 1.4 times A0's stripe drop,
+and the rail drop between straps scales with the power density, about 1.8
+times. From A0's signed-off 0.384 % the derivative should stay under 0.7 %,
+well inside the 3 % limit, and the sign-off ``ir`` check measures it.
