@@ -14,6 +14,7 @@ include tb/checks.mk
 include model/model.mk
 include model/murphi/murphi.mk
 include eco/eco.mk
+include flow/compact.mk
 
 SIGNOFF := signoff
 
@@ -21,7 +22,7 @@ SIGNOFF := signoff
 # with its own checks, equivalence and early sign-off, the scheduler bench, the model's tests
 # and the four-state check
 .PHONY: ci ci-function
-ci: ci-function flow-ci sim-sched model-test xcheck xcheck-bad
+ci: ci-function flow-ci compact-ci sim-sched model-test xcheck xcheck-bad
 	@echo "ci: PASS"
 
 ci-function:
