@@ -28,13 +28,15 @@ ci: ci-function flow-ci compact-ci sim-sched model-test xcheck xcheck-bad
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-# Full sign-off of A0 and of revision B1 from the committed files, one run at a time,
-# then the project's own checks
+# Full sign-off of A0, of revision B1 and of the compact derivative from the committed files, one
+# run at a time, each followed by the project's own checks on its database
 .PHONY: signoff signoff-own
 signoff: gds
+	$(MAKE) rebuild-check rebuild-check-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) b1-signoff b1-own b1-equiv-bad
 	$(MAKE) signoff-own
+	$(MAKE) compact-signoff
 
 signoff-own: gds
 	$(MAKE) clock-report clock-check-bad clock-paths CLOCK_STAGE=11_finish

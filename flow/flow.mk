@@ -323,9 +323,16 @@ handoff-check-bad: $(HANDOFF_DIR)/.done
 .PHONY: handoff-check-bad
 
 # Small picture of the routed layout for the README
-runs/layout.png: $(FLOW_DIR)/11_finish.odb flow/image.tcl
+LAYOUT_IMAGE ?= runs/layout.png
+$(LAYOUT_IMAGE): $(FLOW_DIR)/11_finish.odb flow/image.tcl
 	IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_OUT=$@ IMAGE_WIDTH=800 $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/final_image.log 2>&1 || { tail -20 $(FLOW_DIR)/final_image.log; exit 1; }
-layout-image: runs/layout.png
+layout-image: $(LAYOUT_IMAGE)
+
+# Density of the placed design by tile, and where each unit landed, with pictures
+density-map: $(FLOW_DIR)/7_detail_place.odb flow/density_map.py
+	$(PYTHON) flow/density_map.py --def $(FLOW_DIR)/7_detail_place.def --lef $(FLOW_MACRO_LEF) --lef $(FLOW_CELL_LEF) \
+	  --density-png $(FLOW_DIR)/density.png --units-png $(FLOW_DIR)/units.png | tee $(FLOW_DIR)/density.rpt
+.PHONY: density-map
 .PHONY: layout-image
 
 # The flow must stop on each fault that CI relies on it to find. Each case runs a stage on a bad
