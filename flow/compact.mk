@@ -6,7 +6,7 @@ COMPACT_CONFIG := signoff/$(COMPACT_NAME).toml
 
 # The A0 flow's rules, run on the patched RTL with the derivative's settings, folder and targets
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_LEVEL=compact FLOW_DIR=$(COMPACT_DIR) \
-	DESIGN_JSON=designs/$(COMPACT_NAME).json SIGNOFF_CONFIG=$(COMPACT_CONFIG) REVISION=compact \
+	DESIGN_JSON=designs/$(COMPACT_NAME).json SIGNOFF_CONFIG=$(COMPACT_CONFIG) REVISION=compact SIGNOFF_NAME=$(COMPACT_NAME) \
 	EARLY_OUT=$(BUILD)/ci/compact_early FLOOR_TARGETS="--max-utilization 70" \
 	LAYOUT_IMAGE=runs/compact_layout.png NETLIST=$(COMPACT_DIR)/final.v CHECKS_BUILD=$(COMPACT_DIR)/checks
 

@@ -130,6 +130,7 @@ flow-check-bad: $(FLOW_DIR)/7_detail_place.odb
 
 # Early sign-off of the constraints and taps on the placed DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_NAME ?= $(TOP)
 EARLY_OUT ?= $(BUILD)/ci/early
 flow-early: $(FLOW_DIR)/7_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out $(EARLY_OUT)
@@ -380,7 +381,7 @@ define paths_report
 endef
 
 paths-report:
-	$(call paths_report,$(FLOW_DIR)/11_finish.odb,$(FLOW_DIR)/final.def,$(or $(SIGNOFF_OUT),$(BUILD)/signoff/$(TOP)),A0,$(or $(PATHS_OUT),$(FLOW_DIR)))
+	$(call paths_report,$(FLOW_DIR)/11_finish.odb,$(FLOW_DIR)/final.def,$(or $(SIGNOFF_OUT),$(BUILD)/signoff/$(SIGNOFF_NAME)),$(REVISION),$(or $(PATHS_OUT),$(FLOW_DIR)))
 
 # The report must fail on a missing sign-off report, on a truncated one and on a group with fewer
 # endpoints than asked, each in a scratch copy of the A0 sign-off reports:
