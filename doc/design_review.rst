@@ -196,9 +196,10 @@ the layout started.
        map would put the correlator (57 % of the cell area) into the west part
        of the band at over 80 % density while the east stays near 25 %.
      - medium
-     - Regions are derived by area in the floorplan document, each capped
-       near 60 % by the placer's target density, with the drain's head
-       beside the rotator.
+     - Regions are derived by area in the floorplan document, and the
+       placer's target density caps every part of the band: 0.60 in the first
+       layout, whose global route overflowed around the packed rotator, then
+       0.50 with routability-driven placement (highest tile 0.56).
      - placement density map and global-route congestion in the derivative's
        run record; its worst path from the shadow chain into the rotator
    * - D4

@@ -264,15 +264,50 @@ to its width. Taps add about 3 % everywhere.
      - in their strips
      - 70 um before each read face, over its read span
 
-The units take about 1,610 um of the 2,262 um band, which leaves room for the
-repair buffers and the clock tree. Unlike A0, the rotator cannot stand between
-the coherent read spans, since the correlator needs the band west of it, so
-the bank buses to ``u_coh0`` and ``u_coh2`` are about 650 um long, against
-about 300 um in A0. As in A0, only the slices are held by placement regions.
-The others follow from timing-driven placement, and the placer's target
-density of 0.60 caps every part of the band near 60 %. The run record checks
-where each unit landed, the density map and the global route's congestion
-where the drain meets the bank buses.
+The units take about 1,610 um of the 2,262 um band at 60 %, which leaves room
+for the repair buffers and the clock tree. As in A0, only the slices are held
+by placement regions, and the other units follow from timing-driven placement.
+
+The first layout (run compact-1 in ``runs/``) used a target density of 0.60.
+Its global route ended with 25 gcell edges over capacity, most of them where
+the placer had packed the rotator's multipliers to 0.66. The derivative
+therefore places at a target density of 0.50, about what the band needs on
+average, with routability-driven placement, which swells cells where routes
+still crowd. The global route then ends with no overflow (run compact-2).
+
+The placer orders the units otherwise than the table. It puts the rotator at
+the west end of the band, over the read span of ``u_coh0`` and ``u_coh2``, the
+stream port beside it at the link pins, and the correlator across the middle
+and the east of the band, with the dump among the correlator's east lanes.
+This order meets timing with margin and keeps every tile under 0.57, so it is
+kept. The figures, from ``make compact-density-map`` on run compact-2, give the
+span along the band that holds the middle 80 % of each unit's cell area
+(cells without a unit in their name take their neighbours' unit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cell area
+     - x span, 10 % to 90 % of the area
+   * - Correlator array
+     - 347,745 um2
+     - 721 to 2,139 um
+   * - Rotator
+     - 103,414 um2
+     - 53 to 381 um
+   * - Stream port
+     - 73,350 um2
+     - 472 to 1,089 um
+   * - Dump unit
+     - 31,137 um2
+     - 1,006 to 1,625 um
+   * - Bank scheduler
+     - 7,637 um2
+     - 771 to 1,879 um
+
+Of the 852 tiles of 50 um with rows, the median density is 0.42, the 95th
+percentile 0.52 and the highest 0.56.
 
 Pins and clock
 ~~~~~~~~~~~~~~
