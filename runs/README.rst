@@ -139,3 +139,50 @@ fill.
      - 0
      - 2,407,809 (B1: plus 14 cells)
      - ``release_1_0.rst``
+   * - rebuild-1
+     - ``9f70777`` and ``de5ee7c`` (flow as ``df37a17``)
+     - A0 and B1 rebuilt to GDS from an empty build folder on a new machine:
+       routed DEF SHA-256 equal to the release's (``rebuild_def.sha256``), GDS
+       digests without dates in ``rebuild_gds.digest``
+     - as route-5
+     - as route-5
+     - as route-5
+     - as route-5
+     - as route-5
+     - as route-5
+     - ``compact.rst``
+   * - compact-1
+     - ``668c0f8`` with the plan's density of 0.60, without routability, in
+       ``flow/settings/compact/place.tcl``
+     - global route of the compact derivative: 25 edges over capacity around
+       the packed rotator (tiles at 0.66 to 0.68)
+     - +1.014 (flow, ss, global route)
+     - 0
+     - not timed
+     - 25
+     - not routed
+     - 2,381,397
+     - ``compact.rst``
+   * - compact-gr-1 to compact-gr-4
+     - as compact-1, density 0.55 and 0.50, with and without routability-driven
+       placement
+     - global route: 6 to 11 edges over capacity, 3 to 6 after repair
+     - +0.733 to +1.031 (flow, ss, global route)
+     - 0
+     - not timed
+     - 6 to 11
+     - not routed
+     - 2,381,449 to 2,393,977
+     - ``compact.rst``
+   * - compact-2
+     - ``31bee79``
+     - GDS of the compact derivative, density 0.50 with routability-driven
+       placement; whole sign-off run passed every check but ``record`` (no
+       row yet), then a partial ``--record`` run wrote its figures
+     - +0.718
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 2,384,663
+     - ``compact.rst``

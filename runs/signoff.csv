@@ -29,3 +29,19 @@ chinaberry_acq-b1,setup_slack_ns,1.21882
 chinaberry_acq-b1,synth_cells,47525
 chinaberry_acq-b1,timed_endpoints,52275
 chinaberry_acq-b1,wire_length_um,2.54365e+06
+chinaberry_acq-compact,bench_cycles_per_ms,1024
+chinaberry_acq-compact,bench_search_overhead_cycles,1210
+chinaberry_acq-compact,cell_area_um2,647148
+chinaberry_acq-compact,core_area_um2,3.64281e+06
+chinaberry_acq-compact,die_area_um2,3.72507e+06
+chinaberry_acq-compact,die_aspect,1.3986
+chinaberry_acq-compact,excepted_endpoints,822
+chinaberry_acq-compact,exceptions,6
+chinaberry_acq-compact,hold_slack_ns,0.091029
+chinaberry_acq-compact,max_delays_ns,20
+chinaberry_acq-compact,period_ns,12.218
+chinaberry_acq-compact,power_mw,109.689
+chinaberry_acq-compact,setup_slack_ns,0.717657
+chinaberry_acq-compact,synth_cells,47525
+chinaberry_acq-compact,timed_endpoints,52275
+chinaberry_acq-compact,wire_length_um,2.55888e+06
