@@ -527,3 +527,115 @@ grid up to the stripes' ends. Its measured drop is 0.38 % (6.9 mV, sign-off's
 ``ir_drop_pct`` on route-5), so the block's share holds with room. Your grid
 must keep the stripes' ends within 2 % of the supply at the block's power,
 110.7 mW in the workload run at tt.
+
+Compact derivative
+------------------
+
+The compact derivative, ``chinaberry_acq-compact``, has B1's function and
+ports but its own outline, pin places, clock tree and views. A top level built
+for A0 or B1 must be floorplanned again for it. Its views are written by ``make
+compact-handoff`` into ``build/compact/handoff/``, with the same file names and
+the same checks as A0's, and a manifest whose revision is ``compact``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0 and B1
+     - Compact derivative
+   * - Die
+     - 2,615.10 by 1,874.08 um
+     - 2,282.52 by 1,632.00 um
+   * - West link and reset pins, y
+     - 1,229.8 to 1,276.0 um
+     - 991.8 to 1,038.0 um
+   * - North link and ``done`` pins, x
+     - 1,821.8 to 1,853.1 um
+     - 1,496.2 to 1,527.4 um
+   * - ``acq_clk``, x on the south edge
+     - 1,108.4 um
+     - 775.8 um
+   * - Scan pins, x on the south edge
+     - 324.1 to 354.4 um (west strip)
+     - 1,489.7 to 1,520.1 um (channel between ``u_coh3`` and ``u_nc1``)
+   * - met5 stripes, feed points a net
+     - 31 stripes, 62 points
+     - 27 stripes, 54 points
+   * - Mean clock arrival at the port registers, ss; port skew
+     - 3.367 ns; 0.127 ns
+     - 3.215 ns; 0.094 ns
+   * - Power on the workload, tt
+     - 110.7 mW
+     - 109.7 mW
+   * - Static drop, worst rail
+     - 0.38 % (6.9 mV)
+     - 0.35 % (6.3 mV)
+
+The port arcs of the derivative's views, printed by ``make
+compact-handoff-ports`` from compact-2 (least to most over every bit and
+table entry, ns), follow.
+
+.. list-table:: Port arcs of the derivative's views on compact-2 (ns)
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``in_data``
+     - setup / hold
+     - −2.237 to −0.931 / 1.595 to 2.752
+     - −1.265 to −0.560 / 0.891 to 1.531
+     - −0.828 to −0.362 / 0.571 to 0.997
+   * - ``in_valid``
+     - setup / hold
+     - −1.840 to −0.737 / 1.465 to 2.366
+     - −1.111 to −0.470 / 0.841 to 1.390
+     - −0.707 to −0.319 / 0.549 to 0.886
+   * - ``res_ready``
+     - setup / hold
+     - −0.441 to 0.264 / 1.760 to 2.436
+     - −0.323 to 0.116 / 0.989 to 1.420
+     - −0.269 to 0.056 / 0.657 to 0.945
+   * - ``rst_n``
+     - recovery (setup)
+     - −1.958 to −1.427
+     - −1.096 to −0.839
+     - −0.710 to −0.611
+   * - ``in_ready``
+     - clock to output
+     - 4.255 to 7.990
+     - 2.310 to 3.461
+     - 1.535 to 2.602
+   * - ``res_data``
+     - clock to output
+     - 3.877 to 8.841
+     - 2.130 to 3.929
+     - 1.423 to 2.888
+   * - ``res_valid``
+     - clock to output
+     - 4.692 to 8.347
+     - 2.564 to 3.686
+     - 1.704 to 2.735
+   * - ``done``
+     - clock to output
+     - 4.662 to 8.354
+     - 2.541 to 3.687
+     - 1.687 to 2.734
+   * - ``acq_clk``
+     - clock tree path, least to most
+     - 2.850 to 3.529
+     - 1.589 to 2.079
+     - 1.075 to 1.460
+
+The clock tree path's largest entry at ss (3.529 ns) belongs to the view's
+largest input slew at the clock pin (0.75 ns). At the slew that the block was
+timed with, the own clock report measures 3.273 ns at the latest sink.
+
+The SRAM margins of the derivative, from ``make compact-sram-margin`` on
+compact-2 with the views scaled as described above, are +4.171 ns on the
+``dout1`` setup at ss (the tightest group, ``u_coh3``) and +0.232 ns on the
+``addr1`` hold at ff. These are estimates, as for A0. The scan chains hold 720
+or 721 flops each, 11,535 in all, with the three flops of the B1 count stitched
+by place like every other.

@@ -1,10 +1,13 @@
 Releases
 ========
 
+Each release is identified by its commit. A clone of the repository need not
+carry tags, so the commits below are the reference.
+
 Release 1.0
 -----------
 
-Release 1.0 is commit ``df37a17``, tagged ``v1.0``. It holds both
+Release 1.0 is commit ``df37a17``. It holds both
 revisions of the block, each signed off by the sign-off command in one
 ``make signoff`` run from a clean clone of that commit (run release-1 in
 ``runs/``).
@@ -25,7 +28,7 @@ revisions of the block, each signed off by the sign-off command in one
      - route-5 with the B1 ECO (b1-2)
      - ``SIGNOFF PASS``, 31 checks
 
-You rebuild everything from the tagged commit with ``make signoff``, and the
+You rebuild everything from that commit with ``make signoff``, and the
 views with ``make handoff`` and ``make b1-handoff``. The integration notes
 say what each view holds and how the two revisions differ.
 
@@ -90,3 +93,55 @@ check or of a limit of the specification.
   estimate.
 * Minimum density and density over windows are not checked, because the
   kit's deck has no such rules.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the compact derivative, level ``chinaberry_acq-compact``:
+the B1 function, synthesized afresh from the patched RTL (``eco/b1_sched.patch``
+on ``rtl/``) and laid out as a full-layer implementation in a die of
+2,282.52 by 1,632.00 um (3,725,073 um2, 1.399:1), for a receiver die that
+gives the block a slot about a quarter smaller than A0's. It keeps every
+limit of A0 but the outline, which its own locked limits set to at most
+3,750,000 um2 and a width over height of 1.3 to 1.5. A0 and B1 stay as
+released and rebuild to the same routed DEF, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off name
+     - Layout
+     - Verdict
+   * - A0
+     - ``chinaberry_acq``
+     - route-5, as in release 1.0
+     - ``SIGNOFF PASS`` in release-1
+   * - B1
+     - ``chinaberry_acq-b1``
+     - b1-2, as in release 1.0
+     - ``SIGNOFF PASS`` in release-1
+   * - Compact derivative
+     - ``chinaberry_acq-compact``
+     - compact-2
+     - every check passed in a whole run but ``record``, whose rows were then
+       written; the clean-clone run of all three levels is still to come
+
+The derivative's plan, its review and its layout are in the floorplan
+document (section "Compact derivative"), the design review and
+``runs/compact.rst``. You build it with ``make compact-gds``, sign it off with
+``make compact-signoff`` and write its views with ``make compact-handoff``
+into ``build/compact/handoff/``, named for the top module like those of A0 and
+B1. Its pins lie on the same edges as A0's but at other places, and its
+outline differs, so a top level built for A0 must be floorplanned again for
+it (the integration notes).
+
+What is open
+~~~~~~~~~~~~
+
+* The clean-clone ``make signoff`` of all three levels.
+* The derivative's setup at ss keeps 0.718 ns, 0.50 ns less than A0's, and
+  its loop's largest loss of one end pin exceeds the 4.0 ns on which the
+  placement allowance rests.
+* Release 1.0's open items stand for the derivative as well, except the
+  clock insertion margin, which is 227 ps in the derivative.

@@ -502,3 +502,46 @@ What was not measured
   sign-off, and the four-state check. The four-state testbench names the
   ``_sched`` registers, so it does not build on "before" or "counter only".
 * Revision B1 on "before" or "counter only".
+
+Compact derivative
+------------------
+
+The compact derivative carries B1's loop, synthesized afresh from the patched
+RTL, in the smaller outline. The loop report and the comparison of its placed
+and routed databases give these figures (run compact-2, ``make
+compact-loop-report`` and ``make compact-loop-compare``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0, route-5
+     - Compact derivative, compact-2
+   * - Start registers, end pins
+     - 131, 389
+     - 131, 392
+   * - Loop slack at ``7_detail_place``
+     - 5.532 ns
+     - 5.563 ns
+   * - Loop slack at ``11_finish``
+     - 2.425 ns
+     - 2.011 ns
+   * - Worst routed pair
+     - ``search_start_sched`` to ``u_rotator.head_addend[67]``
+     - ``search_start_sched`` to ``u_rotator.head_addend[65]``
+   * - Largest loss of one end pin, median loss
+     - 3.950 ns, 0.665 ns
+     - 4.564 ns, 0.431 ns
+
+The derivative meets the placement allowance of 5.0 ns and the routed
+requirement of 1.0 ns. Its largest loss of one end pin (4.564 ns, at
+``u_rotator.head_addend[78]``) is larger than the 4.0 ns on which the
+allowance rests, so the allowance would not have protected a loop whose worst
+placed end pin lost that much. Here the end pins that lose most start at 6.3
+to 6.8 ns after placement, and the routed worst stays 2.0 ns above the
+requirement. As in A0, the loss comes with the cells and places of the repair
+after the clock tree (3.849 ns for the end pin that loses most in that step),
+not with the clock tree (0.394 ns at most) or the extracted wires (0.488 ns at
+most). The derivative's own loss is one more build on which the allowance is
+measured, and it shows that the allowance moves by at least 0.6 ns between
+layouts.
