@@ -127,6 +127,13 @@ flow-check-bad: $(FLOW_DIR)/7_detail_place.odb
 		echo "flow: the floorplan check passed a die 10 % wider and taller"; exit 1; fi
 	grep "FAIL  die .* against the limit's goal" $(FLOW_DIR)/bad_outline.log
 	@echo "flow: the floorplan check fails on the larger die, as it must"
+	awk '/^DIEAREA/ { east = $$7 - 2000 } /^    - scan_en / { pin = 1 } pin && /PLACED/ { sub(/PLACED \( [0-9]+ /, "PLACED ( " east " "); pin = 0 } { print }' \
+	  $(FLOW_DIR)/7_detail_place.def > $(FLOW_DIR)/bad_scan_pin.def
+	! cmp -s $(FLOW_DIR)/7_detail_place.def $(FLOW_DIR)/bad_scan_pin.def
+	if $(FLOOR_CHECK) --def $(FLOW_DIR)/bad_scan_pin.def > $(FLOW_DIR)/bad_scan_pin.log; then \
+		echo "flow: the floorplan check passed scan_en moved out of its span"; exit 1; fi
+	grep "FAIL  34 scan pins on the south edge" $(FLOW_DIR)/bad_scan_pin.log
+	@echo "flow: the floorplan check fails on scan_en outside its span, as it must"
 
 # Early sign-off of the constraints and taps on the placed DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
