@@ -97,7 +97,9 @@ check or of a limit of the specification.
 Release 1.1
 -----------
 
-Release 1.1 adds the compact derivative, level ``chinaberry_acq-compact``:
+Release 1.1 is commit ``fedb9da``. One ``make signoff`` run from a clean
+clone of that commit (run release-2 in ``runs/``) signed off all three levels
+below. It adds the compact derivative, level ``chinaberry_acq-compact``:
 the B1 function, synthesized afresh from the patched RTL (``eco/b1_sched.patch``
 on ``rtl/``) and laid out as a full-layer implementation in a die of
 2,282.52 by 1,632.00 um (3,725,073 um2, 1.399:1), for a receiver die that
@@ -115,17 +117,16 @@ released and rebuild to the same routed DEF, byte for byte.
      - Verdict
    * - A0
      - ``chinaberry_acq``
-     - route-5, as in release 1.0
-     - ``SIGNOFF PASS`` in release-1
+     - route-5, as in release 1.0, the same routed DEF
+     - ``SIGNOFF PASS``, 30 checks
    * - B1
      - ``chinaberry_acq-b1``
-     - b1-2, as in release 1.0
-     - ``SIGNOFF PASS`` in release-1
+     - b1-2, as in release 1.0, the same routed DEF
+     - ``SIGNOFF PASS``, 31 checks
    * - Compact derivative
      - ``chinaberry_acq-compact``
      - compact-2
-     - every check passed in a whole run but ``record``, whose rows were then
-       written; the clean-clone run of all three levels is still to come
+     - ``SIGNOFF PASS``, 30 checks
 
 The derivative's plan, its review and its layout are in the floorplan
 document (section "Compact derivative"), the design review and
@@ -136,10 +137,35 @@ B1. Its pins lie on the same edges as A0's but at other places, and its
 outline differs, so a top level built for A0 must be floorplanned again for
 it (the integration notes).
 
+The derivative's views in run release-2, from ``build/compact/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``chinaberry_acq.gds``
+     - 94,992,012
+   * - ``chinaberry_acq.lef``
+     - 57,012
+   * - ``chinaberry_acq.v``
+     - 16,867,445
+   * - ``chinaberry_acq_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - 247,848, 278,212, 287,776
+   * - ``chinaberry_acq_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``,
+       ``_ff_n40C_1v95.spef``
+     - 30,285,165, 29,663,301, 29,299,101
+   * - ``chinaberry_acq_func.sdc``, ``chinaberry_acq_shift.sdc``
+     - 51,829, 46,858
+
+Their checksums stand in the folder's ``manifest.txt``. The GDS carries its
+write date, so its checksum changes with every build; the routed DEF's
+SHA-256 is in ``runs/release_1_1.rst``.
+
 What is open
 ~~~~~~~~~~~~
 
-* The clean-clone ``make signoff`` of all three levels.
 * The derivative's setup at ss keeps 0.718 ns, 0.50 ns less than A0's, and
   its loop's largest loss of one end pin exceeds the 4.0 ns on which the
   placement allowance rests.

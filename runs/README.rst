@@ -186,3 +186,16 @@ fill.
      - 0
      - 2,384,663
      - ``compact.rst``
+   * - release-2
+     - ``fedb9da``
+     - ``make signoff`` from a clean clone: A0 and B1 rebuilt byte for byte as
+       route-5 and b1-2, the compact derivative as compact-2; all three
+       ``SIGNOFF PASS`` with the density rules, own checks pass; views of all
+       three written and checked
+     - +1.219 (compact +0.718)
+     - 0
+     - +0.105 (compact +0.091)
+     - 7 (compact 0)
+     - 0
+     - 2,407,809 (compact 2,384,663)
+     - ``release_1_1.rst``

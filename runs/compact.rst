@@ -3,11 +3,75 @@ Compact derivative: first layouts and sign-off
 
 The compact derivative is B1's function, synthesized afresh from the patched
 RTL, in a die of 2,282.52 by 1,632.00 um (3,725,073 um2, 1.399:1) with A0's
-macro rows. Synthesis at 104 lanes gave 47,531 cells and 504,062 um2 (by
-unit in ``build/compact/1_synth_units.rpt``), against A0's 47,920 cells and
-504,827 um2, so the floorplan stage started at 60.7 %. Every run below used
-the committed scripts at 8 threads, with the derivative's settings in
-``flow/settings/compact/``.
+macro rows. Every run below used the committed scripts at 8 threads, with the
+derivative's settings in ``flow/settings/compact/``.
+
+Synthesis
+---------
+
+Synthesis of the patched RTL at 104 lanes, with A0's script and settings,
+gave 47,531 cells and 504,062 um2 by the project's count
+(``build/compact/1_synth_units.rpt``; sign-off's ``size`` counts 47,525),
+against A0's 47,920 cells and 504,827 um2. The floorplan stage therefore
+started at 60.7 %.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um2)
+     - A0 cells
+   * - ``u_corr_array``
+     - 28,700
+     - 7,151
+     - 288,777
+     - 28,862
+   * - ``u_rotator``
+     - 9,381
+     - 1,101
+     - 89,306
+     - 9,490
+   * - ``u_stream_port``
+     - 3,123
+     - 1,504
+     - 54,392
+     - 3,173
+   * - ``u_dump``
+     - 2,745
+     - 520
+     - 27,013
+     - 2,723
+   * - ``u_code_replica``, ``u_wipeoff``
+     - 657, 578
+     - 85, 88
+     - 5,843, 5,756
+     - 684, 616
+   * - ``u_coh_slice0`` to ``u_coh_slice3``
+     - 357, 360, 349, 361
+     - 172 each
+     - 4,895 to 4,976
+     - 385, 364, 367, 370
+   * - ``u_bank_sched``
+     - 355
+     - 180
+     - 5,448
+     - 356
+   * - ``u_nc_slice0``, ``u_nc_slice1``
+     - 269, 259
+     - 108 each
+     - 3,836, 3,814
+     - 244, 249
+   * - top level, ``u_reset_sync``, macro wrappers
+     - 37
+     - 2
+     - 1,707,390 (the six macros among them)
+     - 37
+
+The scheduler gains the three flops of B1's count (177 to 180 registers). The
+other units differ by a few per cent in cells only, because synthesis of the
+whole design is redone.
 
 A0 and B1 as released
 ---------------------
@@ -94,6 +158,12 @@ band, and the slices sit in their strips (``runs/compact_units.png``, one
 colour a unit, and ``runs/compact_density.png``, blue to red for 0 to 0.8,
 both written by ``make compact-density-map``). The floorplan document gives
 each unit's span.
+
+Where the drain meets the bank buses, at the rotator in the west end of the
+band, compact-1's routes overflowed; compact-2 has no overflow there or
+elsewhere, and its tightest gcell area, at 98 % of what detailed routing can
+fill, lies before the read face of ``u_nc0`` (x = 1,559 to 1,587 um,
+y = 1,049 to 1,076 um).
 
 The worst path at global route moved into the rotator (``lane_tag[3]`` to
 ``prod_q[0][21]``, +0.638 ns), because the swollen cells spread its
