@@ -103,6 +103,6 @@ session reading the same endpoint 0.290 ns worse; hold at ff +0.091 ns
 Not run here
 ------------
 
-``.ci/run`` was not part of this run. It passed in a clean clone of
-``3a97b66`` with an empty ``HOME`` in 7 min 19 s, and on the record commit
-that follows this run as the README states.
+``.ci/run`` was not part of this run. It passed in a clean clone with an
+empty ``HOME`` and an empty build folder on ``3a97b66`` (439 s) and on the
+record commit ``cc3cdbb`` (``ci: PASS``, 444 s).
