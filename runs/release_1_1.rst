@@ -31,10 +31,82 @@ b1-paths-report compact-paths-report`` followed in the same clone.
      - ``SIGNOFF PASS``, 30 checks
      - ``483035130127761b9cadf341b4bd1223eb839de6c1ef3179b39a8c4d1039ddc4``, the same as compact-2
 
-Every figure of A0 and B1 in this run equals that of release-1. The compact
-derivative's figures equal those of compact-2 (``compact.rst``), whose table
-against A0 therefore stands for this run. Its layout picture is
-``compact_layout.png``.
+Every figure of A0 and B1 in this run equals that of release-1, and every
+figure of the compact derivative equals that of compact-2 (``compact.rst``).
+
+Against A0
+----------
+
+The figures that moved, from this run's sign-off reports and own checks. The
+placed utilization comes from the floorplan check of the placed databases of
+compact-2 and route-5, which this run rebuilt unchanged but did not check
+again, and the loop's placed slack from the loop report on the same
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 (route-5, release-1 and release-2)
+     - Compact derivative (release-2)
+   * - Die
+     - 2,615.10 by 1,874.08 um, 4,900,907 um2
+     - 2,282.52 by 1,632.00 um, 3,725,073 um2
+   * - Core
+     - 2,594.86 by 1,852.32 um, 4,806,510 um2
+     - 2,262.28 by 1,610.24 um, 3,642,810 um2
+   * - Utilization at the floorplan, placed, routed (cells, taps, macros)
+     - 46.0 %, 49.4 %, 50.1 %
+     - 60.7 %, 64.7 %, 65.5 %
+   * - Cell area, sign-off
+     - 650,624 um2
+     - 647,148 um2
+   * - Wire length, sign-off
+     - 2,543,120 um
+     - 2,558,880 um
+   * - Setup slack, ``func``, ss / tt / ff
+     - +1.219 / +3.968 / +4.625 ns
+     - +0.718 / +3.784 / +4.370 ns
+   * - Worst setup path at ss
+     - drain chain ``shadow_out[0]`` to ``u_rotator.lane_sum[15]``
+     - ``u_rotator.lane_tag[3]`` to ``u_rotator.prod_q[0][21]``
+   * - Hold slack (ff)
+     - +0.105 ns
+     - +0.091 ns
+   * - Recovery in ``shift`` (ss)
+     - +9.623 ns
+     - +9.554 ns
+   * - Clock insertion, own report, ss / tt / ff
+     - 3.387 / 1.876 / 1.254 ns
+     - 3.273 / 1.826 / 1.233 ns
+   * - Clock skew at ss, own report
+     - 0.365 ns
+     - 0.239 ns
+   * - Port skew at ss, sign-off
+     - 0.127 ns
+     - 0.094 ns
+   * - Clock-pin slew at tt, sign-off
+     - 92.4 ps
+     - 89.5 ps
+   * - Power on the workload (tt)
+     - 110.71 mW
+     - 109.69 mW
+   * - Static IR drop, worst rail
+     - 0.384 %
+     - 0.352 % (VPWR, 6.34 mV)
+   * - Scheduler loop, placed / routed
+     - 5.532 / 2.425 ns
+     - 5.563 / 2.011 ns
+   * - Cells at synthesis, sign-off's count
+     - 47,914
+     - 47,525
+
+The derivative's routed layout:
+
+.. image:: compact_layout.png
+   :width: 480
+   :alt: Routed layout of the compact derivative: three SRAM macros along the north edge, three along the south edge, logic in the band between them
+
 
 Compact derivative
 ------------------
