@@ -160,7 +160,7 @@ east corners, and raised D1 to D4; the outline and the plan were changed as
 below. The second review took the plan as now written, before the first
 layout, worked the outline, areas, pin spans, channels, clock, loop wires and
 supply through it, and raised N1 to N7, which were settled in the plan before
-the layout started.
+the layout started, and N8, a wrong reason in A0's plan.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +265,12 @@ the layout started.
        clock limit counts every register wherever it lands.
      - clock report of the derivative at each corner (``make
        compact-clock-report``)
+   * - N8
+     - A0's plan gave the 6.9 um grid of the macros' top edges as keeping the
+       met4 tracks clear of the SRAM's met4 shapes, but met4 runs upright, so
+       a vertical offset cannot move its tracks.
+     - low
+     - The floorplan document now states the offset as an empirical rule
+       whose mechanism is not derived. The layouts keep it, since they route
+       clean with it.
+     - sign-off ``routing`` and ``drc`` of A0, B1 and the derivative

@@ -56,8 +56,10 @@ Macros
 
 The rows stand 50 um inside the core's north and south edges and 40 um from
 its east edge, with 60 um between macros. Each macro's top edge lies 0.8 um
-above a multiple of 6.9 um, which keeps the met4 tracks clear of the SRAM's
-own met4 shapes. The band between the rows is 922 um high, and the west strip
+above a multiple of 6.9 um. This offset is an empirical rule for these
+SRAMs on sky130hd, with which rows of them have routed clean; its mechanism is
+not derived here (met4, which the SRAM's ring uses, runs upright, so a
+vertical offset does not move its tracks). The band between the rows is 922 um high, and the west strip
 is 385 um wide.
 
 Every macro face has a soft placement blockage 40 um deep, so that channels
