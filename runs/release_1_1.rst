@@ -79,9 +79,9 @@ databases.
    * - Clock insertion, own report, ss / tt / ff
      - 3.387 / 1.876 / 1.254 ns
      - 3.273 / 1.826 / 1.233 ns
-   * - Clock skew at ss, own report
-     - 0.365 ns
-     - 0.239 ns
+   * - Clock skew at ss, own report; sign-off over registers
+     - 0.365 ns; 0.392 ns
+     - 0.239 ns; 0.236 ns
    * - Port skew at ss, sign-off
      - 0.127 ns
      - 0.094 ns
