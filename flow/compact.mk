@@ -27,14 +27,16 @@ compact-signoff: $(B1_RTL_DIR)/.done
 	$(COMPACT_MAKE) signoff-own
 .PHONY: compact-signoff
 
-# A0 and B1 must rebuild exactly as released: routed DEF by SHA-256, GDS by a digest without its dates
+# A0, B1 and the derivative must rebuild exactly as released: routed DEF by SHA-256, GDS by a
+# digest without its dates
 REBUILD_DIR := $(BUILD)/rebuild
-rebuild-check: $(FLOW_DIR)/final.gds $(B1_DIR)/final.gds
+rebuild-check: $(FLOW_DIR)/final.gds $(B1_DIR)/final.gds $(B1_RTL_DIR)/.done
+	$(COMPACT_MAKE) gds
 	sha256sum --check runs/rebuild_def.sha256
 	@mkdir -p $(REBUILD_DIR)
-	$(PYTHON) flow/gds_digest.py $(FLOW_DIR)/final.gds $(B1_DIR)/final.gds > $(REBUILD_DIR)/gds.digest
+	$(PYTHON) flow/gds_digest.py $(FLOW_DIR)/final.gds $(B1_DIR)/final.gds $(COMPACT_DIR)/final.gds > $(REBUILD_DIR)/gds.digest
 	diff runs/rebuild_gds.digest $(REBUILD_DIR)/gds.digest
-	@echo "rebuild: A0 and B1 match the released DEF and GDS"
+	@echo "rebuild: A0, B1 and the compact derivative match the released DEF and GDS"
 
 # The GDS digest must ignore a changed write date and see a changed library name
 rebuild-check-bad: $(FLOW_DIR)/final.gds

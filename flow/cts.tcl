@@ -105,12 +105,30 @@ proc middle {items} {
     list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
 }
 
+# Smallest leaf master of a size list {{master most_load_ff} ...} that drives a group of items,
+# with the load estimated from the sink count and the group's span in x plus y
+proc leaf_master_for {group sizes} {
+    set xs [lmap item $group { lindex $item 1 }]
+    set ys [lmap item $group { lindex $item 2 }]
+    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set load [expr {[llength $group] * $::leaf_sink_ff + $span * $::leaf_wire_ff_per_um}]
+    foreach size $sizes {
+        lassign $size master most
+        if {$load <= $most} {
+            return $master
+        }
+    }
+    return $master
+}
+
 # Cluster the sinks of a net under leaf buffers, and return the leaves as items
-proc build_leaves {sinks prefix limit span master} {
+proc build_leaves {sinks prefix limit span sizes} {
     set leaves {}
     set index 0
     foreach group [bisect $sinks $limit [dbu $span]] {
         lassign [middle $group] x y
+        set master [leaf_master_for $group $sizes]
+        incr ::leaf_count($master)
         set inst [add_clock_cell $master ${prefix}_leaf_$index $x $y]
         drive [output_net $inst] [lmap item $group { lindex $item 0 }]
         lappend leaves [list [input_of $inst] $x $y]
@@ -136,6 +154,8 @@ proc build_branches {items prefix fanout master x y} {
 }
 
 # Give every clock gate the drive for the tree below it
+set macro_gates 0
+array set leaf_count {}
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
 set gates {}
 foreach inst [$block getInsts] {
@@ -149,13 +169,27 @@ foreach inst [$block getInsts] {
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set sinks {}
+    set macro_sinks 0
     foreach iterm [$gated_net getITerms] {
         if {[$iterm isInputSignal]} {
             lappend sinks [concat [list $iterm] [place_of $iterm]]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                incr macro_sinks
+            }
         }
     }
+
+    # A gate of one macro port is that pin's leaf: put it beside the pin and let it drive the pin
+    if {$macro_sinks == [llength $sinks] && [llength $sinks] == 1} {
+        lassign [lrange [lindex $sinks 0] 1 2] x y
+        set master [$gate getMaster]
+        $gate setLocation [expr {($x - [$master getWidth] / 2) / $site_width * $site_width}] \
+            [expr {($y - [$master getHeight] / 2) / $row_height * $row_height}]
+        incr macro_gates
+        continue
+    }
     set prefix clk_gate_[string map {. _ [ _ ] _ \\ "" _u_cell ""} [$gate getName]]
-    set leaves [build_leaves $sinks $prefix $gate_leaf_sinks $gate_leaf_span $gate_leaf_master]
+    set leaves [build_leaves $sinks $prefix $gate_leaf_sinks $gate_leaf_span $gate_leaf_sizes]
 
     # Put the branches beside the gate, whose own output drives a long wire slowly
     if {[llength $leaves] > $gate_fanout} {
@@ -177,7 +211,8 @@ foreach iterm [$root_net getITerms] {
         lappend sinks [concat [list $iterm] [place_of $iterm]]
     }
 }
-set leaves [build_leaves $sinks clk $leaf_sinks $leaf_span $leaf_master]
+set leaves [build_leaves $sinks clk $leaf_sinks $leaf_span $leaf_sizes]
+puts "cts: $macro_gates macro port gates drive their pins, leaf masters [lsort -stride 2 [array get leaf_count]]"
 
 # Put a buffer at the pin and a root in the band centre over the leaves and gates
 set port_y [expr {[$core yMin] + [dbu $port_buffer_inset]}]

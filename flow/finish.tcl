@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/settings/detail_place.tcl
 source flow/settings/finish.tcl
 
-load_stage 10_detail_route 1
+load_stage $::env(FLOW_FINISH_FROM) 1
 
 # Fill the empty sites, decap first
 filler_placement $fill_masters

@@ -3,10 +3,11 @@
 FLOW_DIR := $(BUILD)/flow
 DESIGN_JSON ?= design.json
 
-# A derivative level reads its own settings after the block's, from flow/settings/LEVEL
+# A derivative level reads its own settings after the block's, from flow/settings/LEVEL, for each
+# level that it follows in turn
 FLOW_LEVEL ?=
 export FLOW_LEVEL
-LEVEL_SETTINGS := $(if $(FLOW_LEVEL),$(sort $(wildcard flow/settings/$(FLOW_LEVEL)/*.tcl)))
+LEVEL_SETTINGS := $(foreach level,$(FLOW_LEVEL),$(sort $(wildcard flow/settings/$(level)/*.tcl)))
 
 # Kit views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
@@ -154,7 +155,12 @@ export FLOW_RCX_RULES := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 $(eval $(call layout_stage,8_cts,cts,$(FLOW_DIR)/7_detail_place.odb))
 $(eval $(call layout_stage,9_global_route,global_route,$(FLOW_DIR)/8_cts.odb))
 $(eval $(call layout_stage,10_detail_route,detail_route,$(FLOW_DIR)/9_global_route.odb))
-$(eval $(call layout_stage,11_finish,finish,$(FLOW_DIR)/10_detail_route.odb))
+
+# Power recovery on the routed design, for a level that finishes from it
+$(eval $(call layout_stage,10_power_recovery,power_recovery,$(FLOW_DIR)/10_detail_route.odb))
+FINISH_FROM ?= 10_detail_route
+export FLOW_FINISH_FROM := $(FINISH_FROM)
+$(eval $(call layout_stage,11_finish,finish,$(FLOW_DIR)/$(FINISH_FROM).odb))
 
 # Clock insertion and skew at each corner, one corner a session, over register and macro clock pins
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

@@ -19,14 +19,16 @@ set test_inputs {scan_en test_mode}
 
 # A derivative level's own values, read after the block's from flow/settings/LEVEL
 proc level_settings {stage} {
-    if {![info exists ::env(FLOW_LEVEL)] || $::env(FLOW_LEVEL) eq ""} {
+    if {![info exists ::env(FLOW_LEVEL)]} {
         return
     }
-    set folder flow/settings/$::env(FLOW_LEVEL)
-    if {![file isdirectory $folder]} {
-        error "settings: level $::env(FLOW_LEVEL) has no folder $folder"
-    }
-    if {[file exists $folder/$stage.tcl]} {
-        uplevel 1 [list source $folder/$stage.tcl]
+    foreach level $::env(FLOW_LEVEL) {
+        set folder flow/settings/$level
+        if {![file isdirectory $folder]} {
+            error "settings: level $level has no folder $folder"
+        }
+        if {[file exists $folder/$stage.tcl]} {
+            uplevel 1 [list source $folder/$stage.tcl]
+        }
     }
 }

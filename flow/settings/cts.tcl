@@ -17,6 +17,13 @@ set gate_leaf_master sky130_fd_sc_hd__clkbuf_16
 set gate_leaf_sinks 24
 set gate_leaf_span 160
 
+# Leaf masters by estimated load, smallest first, as {master most_load_ff}: one size for every leaf.
+# The load is the sinks' pins and stubs plus the wire across the group's span.
+set leaf_sizes [list [list $leaf_master 1e9]]
+set gate_leaf_sizes [list [list $gate_leaf_master 1e9]]
+set leaf_sink_ff 2.33
+set leaf_wire_ff_per_um 0.285
+
 # A gate drives its leaves straight when they are few, else through branch buffers
 set gate_fanout 6
 set branch_fanout 5
