@@ -2,7 +2,8 @@
 # Equivalence of a layout netlist with the RTL
 #
 # Usage: tools/equiv.sh NETLIST WORK_DIR, with EQUIV_TOP, EQUIV_LIBS, EQUIV_FILES,
-# EQUIV_STAGES and EQUIV_THREADS in the environment.
+# EQUIV_STAGES and EQUIV_THREADS in the environment. EQUIV_CLOCK_GATES=as_enables lets a
+# clock gate of the netlist stand for the enable of its registers in the RTL.
 
 set -euo pipefail
 netlist=$1
@@ -42,6 +43,7 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
+${EQUIV_CLOCK_GATES:+clock_gates: $EQUIV_CLOCK_GATES}
 clock: ['acq_clk']
 constants: {scan_en: 0, test_mode: 0}
 hints: ['$(realpath "$EQUIV_STAGES")']

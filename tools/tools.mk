@@ -27,4 +27,4 @@ sim_run = $(SIM) --timescale 1ns/1ps --threads $(3) --build-threads $(3) --cache
 
 # Equivalence of a netlist with the RTL: $(call equiv_run,NETLIST,WORK_DIR,STAGES_DIR)
 equiv_run = EQUIV_TOP=$(TOP) EQUIV_LIBS="$(FLOW_LIB_SLOW) $(FLOW_MACRO_LIB)" EQUIV_FILES="$(RTL_FILES)" \
-	EQUIV_STAGES=$(3) EQUIV_THREADS=$(THREADS) tools/equiv.sh $(1) $(2)
+	EQUIV_STAGES=$(3) EQUIV_THREADS=$(THREADS) EQUIV_CLOCK_GATES=$(EQUIV_CLOCK_GATES) tools/equiv.sh $(1) $(2)
