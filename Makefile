@@ -15,6 +15,7 @@ include model/model.mk
 include model/murphi/murphi.mk
 include eco/eco.mk
 include flow/compact.mk
+include lp/lp.mk
 include flow/power.mk
 
 SIGNOFF := signoff

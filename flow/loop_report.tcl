@@ -1,6 +1,7 @@
 # Scheduler loop slack
 
 source flow/common.tcl
+source flow/settings/scan_replace.tcl
 
 set stage $::env(LOOP_STAGE)
 set unit $::env(LOOP_UNIT)
@@ -54,14 +55,20 @@ foreach pin [get_pins -of_objects $unit_cells -filter "direction == input"] {
     }
 }
 
-# Add the holder's registers that the scheduler reaches: those are the ones its grant holds
+# Add the holder's registers that the scheduler reaches: those are the ones its grant holds.
+# Add the enable of every clock gate that it reaches too, since a gated register's loop path
+# ends there, against a clock that arrives a gate and a leaf earlier.
 set end_pins $unit_pins
 set held 0
+set gate_enables 0
 set unit_outputs [get_pins -of_objects $unit_cells -filter "direction == output"]
 foreach pin [get_fanout -from $unit_outputs -endpoints_only -flat] {
     if {[string match $holder.* [get_full_name $pin]] && [get_name $pin] in $loop_pin_names} {
         lappend end_pins $pin
         incr held
+    } elseif {[get_name $pin] eq "GATE" && [string match $clock_gate_pattern [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend end_pins $pin
+        incr gate_enables
     }
 }
 if {!$held} {
@@ -79,7 +86,7 @@ foreach cell [get_fanin -to $unit_pins -startpoints_only -only_cells -flat] {
 if {![llength $start_cells]} {
     error "loop: no register reaches the pins of $unit in $stage"
 }
-puts "loop: $stage: [llength $start_cells] start registers, [llength $end_pins] end pins, $held of them in $holder"
+puts "loop: $stage: [llength $start_cells] start registers, [llength $end_pins] end pins, $held of them in $holder, $gate_enables clock gate enables"
 
 # Name a register by its signal, without bit and cell suffix
 proc register_group {name} {
@@ -137,6 +144,17 @@ puts $report ""
 puts $report "worst slack by start register, with the end of that path"
 foreach row [lsort -real -index 0 $start_rows] {
     puts $report [format "%8.3f  %-36s %s" {*}$row]
+}
+puts $report ""
+puts $report "clock gate enables that the scheduler reaches, with the worst loop path into each"
+foreach pin $end_pins {
+    if {[get_name $pin] ne "GATE"} continue
+    set path [lindex [find_timing_paths -path_delay max -corner slow -from $start_cells -to $pin -group_path_count 1] 0]
+    if {$path eq ""} {
+        puts $report [format "%8s  %s" "no path" [get_full_name $pin]]
+    } else {
+        puts $report [format "%8.3f  %-36s %s" [get_property $path slack] [get_full_name $pin] [get_full_name [get_property $path startpoint]]]
+    }
 }
 puts $report ""
 close $report

@@ -1,0 +1,109 @@
+# Low-power revision: the compact derivative with its clock power recovered
+
+LP_NAME := $(TOP)-lp
+LP_DIR := $(BUILD)/lp
+LP_RTL_DIR := $(LP_DIR)/rtl
+LP_PATCH := lp/power.patch
+LP_CONFIG := signoff/$(LP_NAME).toml
+LP_RTL_FILES = $(patsubst rtl/%,$(LP_RTL_DIR)/%,$(RTL_FILES))
+
+# Patched copy of B1's RTL: the power patch must apply exactly, without fuzz
+$(LP_RTL_DIR)/.done: $(B1_RTL_DIR)/.done $(LP_PATCH)
+	@echo "lp: copying $(B1_RTL_DIR) to $(LP_RTL_DIR) and applying $(LP_PATCH)"
+	rm -rf $(LP_RTL_DIR)
+	mkdir -p $(LP_DIR)
+	cp -r $(B1_RTL_DIR) $(LP_RTL_DIR)
+	rm -f $(LP_RTL_DIR)/.done
+	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(LP_DIR) < $(LP_PATCH) \
+	  || { echo "lp: $(LP_PATCH) does not apply to B1's RTL"; rm -rf $(LP_RTL_DIR); exit 1; }
+	touch $@
+lp-rtl: $(LP_RTL_DIR)/.done
+.PHONY: lp-rtl
+
+# The A0 flow's rules on the patched RTL, with the derivative's settings and then this level's
+LP_MAKE = $(MAKE) --no-print-directory FLOW_LEVEL="compact lp" FLOW_DIR=$(LP_DIR) FINISH_FROM=10_power_recovery \
+	DESIGN_JSON=designs/$(LP_NAME).json SIGNOFF_CONFIG=$(LP_CONFIG) REVISION=lp SIGNOFF_NAME=$(LP_NAME) \
+	EARLY_OUT=$(BUILD)/ci/lp_early FLOOR_TARGETS="--max-utilization 70" \
+	LAYOUT_IMAGE=runs/lp_layout.png NETLIST=$(LP_DIR)/final.v CHECKS_BUILD=$(LP_DIR)/checks
+
+# Any flow target of A0 as lp-TARGET, such as lp-flow, lp-gds or lp-clock-report
+lp-%: $(LP_RTL_DIR)/.done
+	$(LP_MAKE) $*
+
+# What CI runs for this level: the flow through detailed placement, its floorplan check and the
+# check's bad input, equivalence of the placed netlist with the patched RTL, the RTL's proof
+# against B1 with its bad input, and early sign-off
+lp-ci: $(LP_RTL_DIR)/.done
+	$(LP_MAKE) flow flow-check flow-check-bad flow-equiv flow-early
+	$(MAKE) --no-print-directory lp-b1-equiv lp-b1-equiv-bad
+.PHONY: lp-ci
+
+# Sign-off of this level from its routed database, then the project's own checks on it
+lp-signoff: $(LP_RTL_DIR)/.done
+	$(LP_MAKE) gds
+	$(SIGNOFF) run $(LP_CONFIG)
+	$(LP_MAKE) signoff-own
+.PHONY: lp-signoff
+
+# Top testbench on the patched RTL with every run of A0's, and the read-select check bound into it
+LP_TB_TOP_FILES = $(patsubst rtl/%,$(LP_RTL_DIR)/%,$(TB_RTL)) tb/lp/read_select_check.sv tb/chinaberry_acq_tb.sv
+LP_TESTS ?= $(TB_TESTS)
+lp-sim: $(LP_RTL_DIR)/.done
+	@mkdir -p $(LP_DIR)/tb/top
+	$(call tb_run_all,$(LP_DIR)/tb/top,$(LP_TESTS),$(call sim_run,$(LP_DIR)/tb/top/cache,chinaberry_acq_tb,$(TB_THREADS)) $(LP_TB_TOP_FILES) +test=$$run +period_ns=$(TB_PERIOD_NS))
+
+# The read-select check must fail on a slice that uses its read word one cycle early
+LP_BAD_READ_DIR := $(LP_DIR)/bad_read
+lp-sim-bad: $(LP_RTL_DIR)/.done
+	@rm -rf $(LP_BAD_READ_DIR) && mkdir -p $(LP_BAD_READ_DIR)
+	cp -r $(LP_RTL_DIR) $(LP_BAD_READ_DIR)/rtl
+	sed -i -e 's/^      valid_d2 <= valid_d1;$$/      valid_d2 <= op_valid;/' $(LP_BAD_READ_DIR)/rtl/acq_bank_slice.sv
+	! cmp -s $(LP_RTL_DIR)/acq_bank_slice.sv $(LP_BAD_READ_DIR)/rtl/acq_bank_slice.sv
+	@if $(call sim_run,$(LP_BAD_READ_DIR)/cache,chinaberry_acq_tb,$(TB_THREADS)) \
+	    $(patsubst rtl/%,$(LP_BAD_READ_DIR)/rtl/%,$(TB_RTL)) tb/lp/read_select_check.sv tb/chinaberry_acq_tb.sv \
+	    +test=workload +period_ns=$(TB_PERIOD_NS) > $(LP_BAD_READ_DIR)/run.log 2>&1; then \
+	  echo "lp: the workload passed with a slice that reads one cycle early"; exit 1; fi
+	grep -m 1 "read_select_check: macro .* read data used without a read select" $(LP_BAD_READ_DIR)/run.log
+	@echo "lp: the read-select check fails on a slice that reads one cycle early, as it must"
+.PHONY: lp-sim lp-sim-bad
+
+# Proof of this level's RTL against B1's, cycle for cycle. The candidate is this level's
+# synthesized netlist, which sign-off's equivalence holds to the patched RTL, with each gated macro
+# port folded into its select; the clock gates of the registers stand for their enables.
+LP_B1_EQUIV_DIR := $(LP_DIR)/b1_equiv
+LP_B1_EQUIV = $(MAKE) --no-print-directory lp-b1-equiv-run RTL_FILES="$(B1_RTL_FILES)" EQUIV_CLOCK_GATES=as_enables
+lp-b1-equiv: $(LP_RTL_DIR)/.done $(VIEWS_DIR)/.done
+	$(LP_MAKE) synth
+	@mkdir -p $(LP_B1_EQUIV_DIR)
+	$(PYTHON) lp/gated_ports.py $(LP_DIR)/1_synth.v $(LP_B1_EQUIV_DIR)/folded.v
+	$(LP_B1_EQUIV) LP_EQUIV_NETLIST=$(LP_B1_EQUIV_DIR)/folded.v LP_EQUIV_WORK=$(LP_B1_EQUIV_DIR)/work \
+	  LP_EQUIV_STAGES=$(LP_DIR)/synth/stages
+
+lp-b1-equiv-run:
+	$(call equiv_run,$(LP_EQUIV_NETLIST),$(LP_EQUIV_WORK),$(LP_EQUIV_STAGES))
+
+# The proof must end in a counterexample when one queue word's gate stays shut in the cycle of an
+# abort, a word that no testbench run offers then
+LP_B1_BAD_DIR := $(LP_DIR)/b1_equiv_bad
+lp-b1-equiv-bad: $(LP_RTL_DIR)/.done $(VIEWS_DIR)/.done
+	@rm -rf $(LP_B1_BAD_DIR) && mkdir -p $(LP_B1_BAD_DIR)
+	cp -r $(LP_RTL_DIR) $(LP_B1_BAD_DIR)/rtl
+	sed -i -e "s/^    assign word_load\[word\] = link_take & (write_pointer == POINTER_BITS.(word));$$/    assign word_load[word] = link_take \& (write_pointer == POINTER_BITS'(word)) \& ~(search_abort \&\& word == 5);/" \
+	  $(LP_B1_BAD_DIR)/rtl/acq_stream_port.sv
+	! cmp -s $(LP_RTL_DIR)/acq_stream_port.sv $(LP_B1_BAD_DIR)/rtl/acq_stream_port.sv
+	@echo "lp: synthesis of the RTL with the wrong queue gate enable"
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(LP_B1_BAD_DIR)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(FLOW_LIB_SLOW) $(FLOW_MACRO_LIB)" \
+	SYNTH_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(patsubst rtl/%,$(LP_B1_BAD_DIR)/rtl/%,$(RTL_FILES))" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_SDC="$(SDC_FUNC)" SDC_HELPER_DIR=/opt/signoff \
+	$(SYNTH_RUN) > $(LP_B1_BAD_DIR)/synth.log 2>&1 || { tail -40 $(LP_B1_BAD_DIR)/synth.log; exit 1; }
+	$(PYTHON) lp/gated_ports.py $(LP_B1_BAD_DIR)/synth/$(TOP).v $(LP_B1_BAD_DIR)/folded.v
+	@echo "lp: proving the netlist with the wrong enable against B1's RTL"
+	@$(LP_B1_EQUIV) LP_EQUIV_NETLIST=$(LP_B1_BAD_DIR)/folded.v LP_EQUIV_WORK=$(LP_B1_BAD_DIR)/work \
+	  LP_EQUIV_STAGES=$(LP_B1_BAD_DIR)/synth/stages > $(LP_B1_BAD_DIR)/equiv.log 2>&1 || true
+	@grep "^equiv: " $(LP_B1_BAD_DIR)/equiv.log || true
+	@grep -qx "equiv: FAIL, not equivalent" $(LP_B1_BAD_DIR)/equiv.log \
+	  || { tail -20 $(LP_B1_BAD_DIR)/equiv.log; echo "lp: the proof of the wrong enable did not end in a counterexample"; exit 1; }
+	@echo "lp: the wrong queue gate enable differs from B1's RTL, as it must"
+.PHONY: lp-b1-equiv lp-b1-equiv-run lp-b1-equiv-bad
