@@ -20,25 +20,33 @@ include flow/power.mk
 
 SIGNOFF := signoff
 
-# Test command of CI: sign-off's function checks with coverage, the flow through detailed placement
-# with its own checks, equivalence and early sign-off, the scheduler bench, the model's tests
-# and the four-state check
+# Test command of CI: sign-off's function checks with coverage, the flow of each level through
+# detailed placement with its own checks, equivalence and early sign-off, the low-power revision's
+# proof against B1, the scheduler bench, the model's tests and the four-state check
 .PHONY: ci ci-function
-ci: ci-function flow-ci compact-ci sim-sched model-test xcheck xcheck-bad
+ci: ci-function flow-ci compact-ci lp-ci sim-sched model-test xcheck xcheck-bad
 	@echo "ci: PASS"
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-# Full sign-off of A0, of revision B1 and of the compact derivative from the committed files, one
-# run at a time, each followed by the project's own checks on its database
-.PHONY: signoff signoff-own
+# Full sign-off of A0, of revision B1, of the compact derivative and of its low-power revision from
+# the committed files, each followed by the project's own checks on its database. The levels'
+# sign-offs are independent, so two lanes run side by side: A0 then B1, and the derivative then
+# the low-power revision.
+.PHONY: signoff signoff-own signoff-a0-b1 signoff-derivatives
 signoff: gds
 	$(MAKE) rebuild-check rebuild-check-bad
+	$(MAKE) -j2 --output-sync=line signoff-a0-b1 signoff-derivatives
+
+signoff-a0-b1:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) b1-signoff b1-own b1-equiv-bad
 	$(MAKE) signoff-own
+
+signoff-derivatives:
 	$(MAKE) compact-signoff
+	$(MAKE) lp-signoff
 
 signoff-own: gds
 	$(MAKE) clock-report clock-check-bad clock-paths CLOCK_STAGE=11_finish

@@ -20,10 +20,28 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Keep the scheduler loop as routed: its cells are never sized down here, because its own
+# requirement of 1.0 ns lies above the margin that the sizing keeps elsewhere
+set loop_pins {}
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[string match u_bank_sched.* $name] || [string match u_rotator.head_* $name]} {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_name $pin] in {D DE}} {
+                lappend loop_pins $pin
+            }
+        }
+    }
+}
+set loop_cells [get_fanin -to $loop_pins -only_cells -flat]
+set_dont_touch $loop_cells
+puts "flow: 10_power_recovery: [llength $loop_cells] cells of the scheduler loop kept as they are"
+
 # Size down cells off the critical paths, keeping the setup margin, then mend hold
 global_route -start_incremental
 repair_timing -recover_power $recover_percent -setup_margin $recover_setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+unset_dont_touch $loop_cells
 
 # Legalize the changed cells with every other cell locked
 set changed {}

@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--macro", default="sky130_sram_2kbyte_1rw1r_32x512_8")
     parser.add_argument("--gate", default="sky130_fd_sc_hd__sdlclkp_")
     parser.add_argument("--ports", type=int, default=2)
+    parser.add_argument("--allow-none", action="store_true", help="copy a netlist without macros as it is")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -70,7 +71,7 @@ def main():
             folded += 1
         edits.append((match.start(), match.end(), body))
 
-    if folded == 0:
+    if folded == 0 and not args.allow_none:
         sys.exit("gated_ports: no gated macro port found")
 
     # Apply the edits from the end, then add the cells before endmodule and their nets ahead of

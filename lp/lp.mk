@@ -21,7 +21,9 @@ lp-rtl: $(LP_RTL_DIR)/.done
 .PHONY: lp-rtl
 
 # The A0 flow's rules on the patched RTL, with the derivative's settings and then this level's
-LP_MAKE = $(MAKE) --no-print-directory FLOW_LEVEL="compact lp" FLOW_DIR=$(LP_DIR) FINISH_FROM=10_power_recovery \
+# The layout runs at a thread count of its own, so that it repeats
+LP_THREADS := 4
+LP_MAKE = $(MAKE) --no-print-directory FLOW_LEVEL="compact lp" FLOW_DIR=$(LP_DIR) FINISH_FROM=10_power_recovery THREADS=$(LP_THREADS) \
 	DESIGN_JSON=designs/$(LP_NAME).json SIGNOFF_CONFIG=$(LP_CONFIG) REVISION=lp SIGNOFF_NAME=$(LP_NAME) \
 	EARLY_OUT=$(BUILD)/ci/lp_early FLOOR_TARGETS="--max-utilization 70" \
 	LAYOUT_IMAGE=runs/lp_layout.png NETLIST=$(LP_DIR)/final.v CHECKS_BUILD=$(LP_DIR)/checks
@@ -35,14 +37,17 @@ lp-%: $(LP_RTL_DIR)/.done
 # against B1 with its bad input, and early sign-off
 lp-ci: $(LP_RTL_DIR)/.done
 	$(LP_MAKE) flow flow-check flow-check-bad flow-equiv flow-early
-	$(MAKE) --no-print-directory lp-b1-equiv lp-b1-equiv-bad
+	$(MAKE) --no-print-directory lp-b1-equiv lp-b1-equiv-units lp-b1-equiv-bad lp-sim lp-sim-bad
 .PHONY: lp-ci
 
-# Sign-off of this level from its routed database, then the project's own checks on it
+# Sign-off of this level from its routed database, then the project's own checks on it, the
+# read-select check and the proof against B1
 lp-signoff: $(LP_RTL_DIR)/.done
 	$(LP_MAKE) gds
 	$(SIGNOFF) run $(LP_CONFIG)
 	$(LP_MAKE) signoff-own
+	$(MAKE) --no-print-directory lp-sim lp-sim-bad lp-b1-equiv-units lp-b1-equiv-bad
+	$(MAKE) --no-print-directory lp-b1-equiv LP_B1_STAGE=11_finish
 .PHONY: lp-signoff
 
 # Top testbench on the patched RTL with every run of A0's, and the read-select check bound into it
@@ -67,43 +72,72 @@ lp-sim-bad: $(LP_RTL_DIR)/.done
 	@echo "lp: the read-select check fails on a slice that reads one cycle early, as it must"
 .PHONY: lp-sim lp-sim-bad
 
-# Proof of this level's RTL against B1's, cycle for cycle. The candidate is this level's
-# synthesized netlist, which sign-off's equivalence holds to the patched RTL, with each gated macro
-# port folded into its select; the clock gates of the registers stand for their enables.
+# Proof of this level's RTL against B1's, cycle for cycle. The candidate is this level's placed
+# netlist (in CI, which proves it equal to the patched RTL with flow-equiv) or its routed netlist
+# (in make signoff, whose sign-off proves that one), with each gated macro port folded into its
+# select; the clock gates of the registers stand for their enables.
 LP_B1_EQUIV_DIR := $(LP_DIR)/b1_equiv
+LP_B1_STAGE ?= 7_detail_place
+LP_B1_NETLIST = $(if $(filter 11_finish,$(LP_B1_STAGE)),$(LP_DIR)/final.v,$(LP_DIR)/$(LP_B1_STAGE).v)
 LP_B1_EQUIV = $(MAKE) --no-print-directory lp-b1-equiv-run RTL_FILES="$(B1_RTL_FILES)" EQUIV_CLOCK_GATES=as_enables
 lp-b1-equiv: $(LP_RTL_DIR)/.done $(VIEWS_DIR)/.done
-	$(LP_MAKE) synth
+	$(LP_MAKE) $(LP_DIR)/$(LP_B1_STAGE).odb
 	@mkdir -p $(LP_B1_EQUIV_DIR)
-	$(PYTHON) lp/gated_ports.py $(LP_DIR)/1_synth.v $(LP_B1_EQUIV_DIR)/folded.v
+	@echo "lp: proving the $(LP_B1_STAGE) netlist against B1's RTL"
+	$(PYTHON) lp/gated_ports.py $(LP_B1_NETLIST) $(LP_B1_EQUIV_DIR)/folded.v
 	$(LP_B1_EQUIV) LP_EQUIV_NETLIST=$(LP_B1_EQUIV_DIR)/folded.v LP_EQUIV_WORK=$(LP_B1_EQUIV_DIR)/work \
 	  LP_EQUIV_STAGES=$(LP_DIR)/synth/stages
 
 lp-b1-equiv-run:
 	$(call equiv_run,$(LP_EQUIV_NETLIST),$(LP_EQUIV_WORK),$(LP_EQUIV_STAGES))
 
-# The proof must end in a counterexample when one queue word's gate stays shut in the cycle of an
-# abort, a word that no testbench run offers then
-LP_B1_BAD_DIR := $(LP_DIR)/b1_equiv_bad
-lp-b1-equiv-bad: $(LP_RTL_DIR)/.done $(VIEWS_DIR)/.done
-	@rm -rf $(LP_B1_BAD_DIR) && mkdir -p $(LP_B1_BAD_DIR)
-	cp -r $(LP_RTL_DIR) $(LP_B1_BAD_DIR)/rtl
-	sed -i -e "s/^    assign word_load\[word\] = link_take & (write_pointer == POINTER_BITS.(word));$$/    assign word_load[word] = link_take \& (write_pointer == POINTER_BITS'(word)) \& ~(search_abort \&\& word == 5);/" \
-	  $(LP_B1_BAD_DIR)/rtl/acq_stream_port.sv
-	! cmp -s $(LP_RTL_DIR)/acq_stream_port.sv $(LP_B1_BAD_DIR)/rtl/acq_stream_port.sv
-	@echo "lp: synthesis of the RTL with the wrong queue gate enable"
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(LP_B1_BAD_DIR)/synth SYNTH_THREADS=$(THREADS) \
+# Proofs of the two modules that the power patch changes, each against B1's module, with the
+# clock gates taken as enables, the gated macro ports folded into their selects and the new test
+# enable held low. The stream port's run starts from its reset; the SRAM wrapper has none.
+# $(call lp_unit_proof,MODULE,RTL_FOLDER,WORK_FOLDER,RESET)
+define lp_unit_proof
+	@mkdir -p $(3)
+	@echo "lp: synthesis of $(1) from $(2)"
+	SYNTH_TOP=$(1) SYNTH_OUT=$(3)/synth SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(FLOW_LIB_SLOW) $(FLOW_MACRO_LIB)" \
 	SYNTH_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEF)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(patsubst rtl/%,$(LP_B1_BAD_DIR)/rtl/%,$(RTL_FILES))" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(2)/acq_clock_gate.sv $(2)/$(1).sv" SYNTH_INCLUDES="" \
 	SYNTH_SDC="$(SDC_FUNC)" SDC_HELPER_DIR=/opt/signoff \
-	$(SYNTH_RUN) > $(LP_B1_BAD_DIR)/synth.log 2>&1 || { tail -40 $(LP_B1_BAD_DIR)/synth.log; exit 1; }
-	$(PYTHON) lp/gated_ports.py $(LP_B1_BAD_DIR)/synth/$(TOP).v $(LP_B1_BAD_DIR)/folded.v
-	@echo "lp: proving the netlist with the wrong enable against B1's RTL"
-	@$(LP_B1_EQUIV) LP_EQUIV_NETLIST=$(LP_B1_BAD_DIR)/folded.v LP_EQUIV_WORK=$(LP_B1_BAD_DIR)/work \
-	  LP_EQUIV_STAGES=$(LP_B1_BAD_DIR)/synth/stages > $(LP_B1_BAD_DIR)/equiv.log 2>&1 || true
-	@grep "^equiv: " $(LP_B1_BAD_DIR)/equiv.log || true
-	@grep -qx "equiv: FAIL, not equivalent" $(LP_B1_BAD_DIR)/equiv.log \
-	  || { tail -20 $(LP_B1_BAD_DIR)/equiv.log; echo "lp: the proof of the wrong enable did not end in a counterexample"; exit 1; }
-	@echo "lp: the wrong queue gate enable differs from B1's RTL, as it must"
-.PHONY: lp-b1-equiv lp-b1-equiv-run lp-b1-equiv-bad
+	$(SYNTH_RUN) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+	$(PYTHON) lp/gated_ports.py --allow-none $(3)/synth/$(1).v $(3)/folded.v
+	$(MAKE) --no-print-directory lp-b1-equiv-run TOP=$(1) RTL_FILES="$(B1_RTL_DIR)/$(1).sv" EQUIV_CLOCK_GATES=as_enables \
+	  EQUIV_CLOCK=clk EQUIV_REMOVE= EQUIV_TIE_LOW=scan_en EQUIV_CONSTANTS= EQUIV_RESET="$(4)" \
+	  LP_EQUIV_NETLIST=$(3)/folded.v LP_EQUIV_WORK=$(3)/work LP_EQUIV_STAGES=$(3)/synth/stages
+endef
+
+lp-unit-proof:
+	$(call lp_unit_proof,$(UNIT),$(UNIT_RTL),$(UNIT_WORK),$(UNIT_RESET))
+
+LP_UNITS_DIR := $(LP_DIR)/b1_units
+lp-b1-equiv-units: $(LP_RTL_DIR)/.done $(VIEWS_DIR)/.done
+	$(call lp_unit_proof,acq_stream_port,$(LP_RTL_DIR),$(LP_UNITS_DIR)/acq_stream_port,rst_n: 0)
+	$(call lp_unit_proof,acq_sram_512x32,$(LP_RTL_DIR),$(LP_UNITS_DIR)/acq_sram_512x32,)
+
+# The unit proofs must end in a counterexample on each wrong gate enable: one queue word's gate
+# shut in the cycle of an abort, a case that no testbench run offers, and every macro's read gate
+# opened on the write enable in place of the read enable. $(call lp_bad_unit,MODULE,SED_SCRIPT,RESET)
+LP_B1_BAD_DIR := $(LP_DIR)/b1_equiv_bad
+define lp_bad_unit
+	@rm -rf $(LP_B1_BAD_DIR)/$(1) && mkdir -p $(LP_B1_BAD_DIR)/$(1)/rtl
+	cp $(LP_RTL_DIR)/acq_clock_gate.sv $(LP_RTL_DIR)/$(1).sv $(LP_B1_BAD_DIR)/$(1)/rtl/
+	sed -i -e $(2) $(LP_B1_BAD_DIR)/$(1)/rtl/$(1).sv
+	! cmp -s $(LP_RTL_DIR)/$(1).sv $(LP_B1_BAD_DIR)/$(1)/rtl/$(1).sv
+	@$(MAKE) --no-print-directory lp-unit-proof UNIT=$(1) UNIT_RTL=$(LP_B1_BAD_DIR)/$(1)/rtl UNIT_WORK=$(LP_B1_BAD_DIR)/$(1) \
+	  UNIT_RESET="$(3)" > $(LP_B1_BAD_DIR)/$(1)/proof.log 2>&1 || true
+	@grep "^equiv: " $(LP_B1_BAD_DIR)/$(1)/proof.log || true
+	@grep -qx "equiv: FAIL, not equivalent" $(LP_B1_BAD_DIR)/$(1)/proof.log \
+	  || { tail -20 $(LP_B1_BAD_DIR)/$(1)/proof.log; echo "lp: the proof of the wrong enable in $(1) did not end in a counterexample"; exit 1; }
+	@echo "lp: the wrong gate enable in $(1) differs from B1's module, as it must"
+endef
+LP_BAD_QUEUE_SED := "s/^    assign word_load\[word\] = link_take & (write_pointer == POINTER_BITS.(word));$$/    assign word_load[word] = link_take \& (write_pointer == POINTER_BITS'(word)) \& ~(search_abort \&\& word == 5);/"
+LP_BAD_READ_SED := "/u_read_gate (/,/);/s/^    .enable    (read_enable),$$/    .enable    (write_enable),/"
+lp-b1-equiv-bad: $(LP_RTL_DIR)/.done $(VIEWS_DIR)/.done
+	$(call lp_bad_unit,acq_stream_port,$(LP_BAD_QUEUE_SED),rst_n: 0)
+	$(call lp_bad_unit,acq_sram_512x32,$(LP_BAD_READ_SED),)
+	@echo "lp: every wrong gate enable differs from B1's modules, as it must"
+.PHONY: lp-b1-equiv lp-b1-equiv-run lp-b1-equiv-units lp-b1-equiv-bad lp-unit-proof
