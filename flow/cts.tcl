@@ -260,6 +260,38 @@ if {[llength $root_loads] == 1} {
     puts "cts: [[$top_input getInst] getName] is the root"
 }
 
+# Give a gate whose net to its leaves spans more than its reach a buffer of its own, after the
+# tree above is balanced, so that the balance is kept and the leaves see a sharp edge
+set reach_buffers 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
+        lassign [place_of $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $loads] < 2} continue
+    lassign [place_of [$gate findITerm GCLK]] gate_x gate_y
+    lappend xs $gate_x
+    lappend ys $gate_y
+    set spread [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$spread <= $gate_reach} continue
+    set name clk_gate_[string map {. _ [ _ ] _ \\ "" _u_cell ""} [$gate getName]]_reach
+    set inst [add_clock_cell $gate_leaf_master $name $gate_x $gate_y]
+    set load_cells [get_cells [lmap iterm $loads { [$iterm getInst] getName }]]
+    unset_dont_touch $load_cells
+    drive [output_net $inst] $loads
+    drive $gated_net [list [input_of $inst]]
+    set_dont_touch $load_cells
+    incr reach_buffers
+}
+puts "cts: $reach_buffers gates given a buffer for their reach"
+
 # Legalize the tree, then keep it as built
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 detailed_placement -max_displacement $max_displacement

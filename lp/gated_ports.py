@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--gate", default="sky130_fd_sc_hd__sdlclkp_")
     parser.add_argument("--ports", type=int, default=2)
     parser.add_argument("--allow-none", action="store_true", help="copy a netlist without macros as it is")
+    parser.add_argument("--unpack", action="append", default=[], metavar="NAME:WIDTH",
+                        help="name the bits of a packed array by word and bit, as the unpacked array of the reference")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -85,6 +87,13 @@ def main():
         sys.exit("gated_ports: the netlist does not start with its module")
     position = header.end() + 1
     text = text[:position] + "".join(f"  wire {wire};\n" for wire in wires) + text[position:]
+    # Name each bit of a packed array as its word and bit, so that the proof can pair its registers
+    # with the reference's words by name; names guide the pairing and prove nothing
+    for item in args.unpack:
+        name, width = item.rsplit(":", 1)
+        pattern = re.compile(re.escape(name) + r"\[(\d+)\](?!\[)")
+        text, count = pattern.subn(lambda m: f"{name}[{int(m.group(1)) // int(width)}][{int(m.group(1)) % int(width)}]", text)
+        print(f"gated_ports: {count} names of {name} given a word and a bit")
     open(args.out, "w").write(text)
     print(f"gated_ports: {folded} ports folded, written to {args.out}")
 

@@ -75,16 +75,17 @@ lp-sim-bad: $(LP_RTL_DIR)/.done
 # Proof of this level's RTL against B1's, cycle for cycle. The candidate is this level's placed
 # netlist (in CI, which proves it equal to the patched RTL with flow-equiv) or its routed netlist
 # (in make signoff, whose sign-off proves that one), with each gated macro port folded into its
-# select; the clock gates of the registers stand for their enables.
+# select; the clock gates of the registers stand for their enables. The run starts from the reset,
+# without which the proof found no relation between the registers.
 LP_B1_EQUIV_DIR := $(LP_DIR)/b1_equiv
 LP_B1_STAGE ?= 7_detail_place
 LP_B1_NETLIST = $(if $(filter 11_finish,$(LP_B1_STAGE)),$(LP_DIR)/final.v,$(LP_DIR)/$(LP_B1_STAGE).v)
-LP_B1_EQUIV = $(MAKE) --no-print-directory lp-b1-equiv-run RTL_FILES="$(B1_RTL_FILES)" EQUIV_CLOCK_GATES=as_enables
+LP_B1_EQUIV = $(MAKE) --no-print-directory lp-b1-equiv-run RTL_FILES="$(B1_RTL_FILES)" EQUIV_CLOCK_GATES=as_enables EQUIV_RESET="rst_n: 0"
 lp-b1-equiv: $(LP_RTL_DIR)/.done $(VIEWS_DIR)/.done
 	$(LP_MAKE) $(LP_DIR)/$(LP_B1_STAGE).odb
 	@mkdir -p $(LP_B1_EQUIV_DIR)
 	@echo "lp: proving the $(LP_B1_STAGE) netlist against B1's RTL"
-	$(PYTHON) lp/gated_ports.py $(LP_B1_NETLIST) $(LP_B1_EQUIV_DIR)/folded.v
+	$(PYTHON) lp/gated_ports.py --unpack u_stream_port.queue_word:32 $(LP_B1_NETLIST) $(LP_B1_EQUIV_DIR)/folded.v
 	$(LP_B1_EQUIV) LP_EQUIV_NETLIST=$(LP_B1_EQUIV_DIR)/folded.v LP_EQUIV_WORK=$(LP_B1_EQUIV_DIR)/work \
 	  LP_EQUIV_STAGES=$(LP_DIR)/synth/stages
 

@@ -24,9 +24,11 @@ set gate_leaf_sizes [list [list $gate_leaf_master 1e9]]
 set leaf_sink_ff 2.33
 set leaf_wire_ff_per_um 0.285
 
-# A gate drives its leaves straight when they are few, else through branch buffers
+# A gate drives its leaves straight when they are few, else through branch buffers. A gate whose
+# net spreads further than its reach, x plus y in um, gets a buffer once the tree is balanced.
 set gate_fanout 6
 set branch_fanout 5
+set gate_reach 1e9
 
 # Upper tree over the leaves and gates, balanced by the tree builder
 set tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
