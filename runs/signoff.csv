@@ -45,3 +45,19 @@ chinaberry_acq-compact,setup_slack_ns,0.717657
 chinaberry_acq-compact,synth_cells,47525
 chinaberry_acq-compact,timed_endpoints,52275
 chinaberry_acq-compact,wire_length_um,2.55888e+06
+chinaberry_acq-lp,bench_cycles_per_ms,1024
+chinaberry_acq-lp,bench_search_overhead_cycles,1210
+chinaberry_acq-lp,cell_area_um2,642601
+chinaberry_acq-lp,core_area_um2,3.64281e+06
+chinaberry_acq-lp,die_area_um2,3.72507e+06
+chinaberry_acq-lp,die_aspect,1.3986
+chinaberry_acq-lp,excepted_endpoints,822
+chinaberry_acq-lp,exceptions,6
+chinaberry_acq-lp,hold_slack_ns,0.100428
+chinaberry_acq-lp,max_delays_ns,20
+chinaberry_acq-lp,period_ns,12.218
+chinaberry_acq-lp,power_mw,78.4751
+chinaberry_acq-lp,setup_slack_ns,1.59405
+chinaberry_acq-lp,synth_cells,47850
+chinaberry_acq-lp,timed_endpoints,50315
+chinaberry_acq-lp,wire_length_um,2.59222e+06
