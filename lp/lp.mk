@@ -80,7 +80,7 @@ lp-sim-bad: $(LP_RTL_DIR)/.done
 LP_B1_EQUIV_DIR := $(LP_DIR)/b1_equiv
 LP_B1_STAGE ?= 7_detail_place
 LP_B1_NETLIST = $(if $(filter 11_finish,$(LP_B1_STAGE)),$(LP_DIR)/final.v,$(LP_DIR)/$(LP_B1_STAGE).v)
-LP_B1_EQUIV = $(MAKE) --no-print-directory lp-b1-equiv-run RTL_FILES="$(B1_RTL_FILES)" EQUIV_CLOCK_GATES=as_enables EQUIV_RESET="rst_n: 0"
+LP_B1_EQUIV = $(MAKE) --no-print-directory lp-b1-equiv-run RTL_FILES="$(B1_RTL_FILES)" THREADS=$(LP_THREADS) EQUIV_CLOCK_GATES=as_enables EQUIV_RESET="rst_n: 0"
 lp-b1-equiv: $(LP_RTL_DIR)/.done $(VIEWS_DIR)/.done
 	$(LP_MAKE) $(LP_DIR)/$(LP_B1_STAGE).odb
 	@mkdir -p $(LP_B1_EQUIV_DIR)
@@ -94,19 +94,21 @@ lp-b1-equiv-run:
 
 # Proofs of the two modules that the power patch changes, each against B1's module, with the
 # clock gates taken as enables, the gated macro ports folded into their selects and the new test
-# enable held low. The stream port's run starts from its reset; the SRAM wrapper has none.
+# enable held low. The stream port's run starts from its reset; the SRAM wrapper has none. The
+# proofs run at the layout's pinned thread count: at 8 threads the stream port's bad input was
+# still searching after 9 minutes, where at 4 it ended in a counterexample in seconds.
 # $(call lp_unit_proof,MODULE,RTL_FOLDER,WORK_FOLDER,RESET)
 define lp_unit_proof
 	@mkdir -p $(3)
 	@echo "lp: synthesis of $(1) from $(2)"
-	SYNTH_TOP=$(1) SYNTH_OUT=$(3)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(3)/synth SYNTH_THREADS=$(LP_THREADS) \
 	SYNTH_LIBS="$(FLOW_LIB_SLOW) $(FLOW_MACRO_LIB)" \
 	SYNTH_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEF)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(2)/acq_clock_gate.sv $(2)/$(1).sv" SYNTH_INCLUDES="" \
 	SYNTH_SDC="$(SDC_FUNC)" SDC_HELPER_DIR=/opt/signoff \
 	$(SYNTH_RUN) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
 	$(PYTHON) lp/gated_ports.py --allow-none $(3)/synth/$(1).v $(3)/folded.v
-	$(MAKE) --no-print-directory lp-b1-equiv-run TOP=$(1) RTL_FILES="$(B1_RTL_DIR)/$(1).sv" EQUIV_CLOCK_GATES=as_enables \
+	$(MAKE) --no-print-directory lp-b1-equiv-run TOP=$(1) RTL_FILES="$(B1_RTL_DIR)/$(1).sv" THREADS=$(LP_THREADS) EQUIV_CLOCK_GATES=as_enables \
 	  EQUIV_CLOCK=clk EQUIV_REMOVE= EQUIV_TIE_LOW=scan_en EQUIV_CONSTANTS= EQUIV_RESET="$(4)" \
 	  LP_EQUIV_NETLIST=$(3)/folded.v LP_EQUIV_WORK=$(3)/work LP_EQUIV_STAGES=$(3)/synth/stages
 endef
