@@ -274,3 +274,150 @@ the layout started, and N8, a wrong reason in A0's plan.
        whose mechanism is not derived. The layouts keep it, since they route
        clean with it.
      - sign-off ``routing`` and ``drc`` of A0, B1 and the derivative
+
+Low-power revision
+------------------
+
+The plan's section on the low-power revision and its draft limits were
+reviewed once against the budgets and at mode changes, by a reviewer given
+only the requirements, the plan and the derivative's sign-off power table.
+The draft set the goal at 95.0 mW and took the macros' share as fixed; the
+goal and the plan were changed as P1 to P5 state. The plan as now written
+(the low-power revision document) was reviewed again by a reviewer given the
+requirements, the plan, the derivative's power and enable-duty reports and
+the patched RTL, after the first routed layout (lp-1), whose figures the plan
+then quoted. That review raised L1 to L7. The plan was corrected as below and
+now quotes the released layout (lp-8); the changes to the clock tree that
+followed the review were not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The draft called the macros' 45.3 mW fixed. Of it, 18.0 mW is the
+       limits' 3 mW a macro, and 27.3 mW is the view's charge on every edge
+       of every port clock, selected or not, while the workload selects a
+       coherent macro's ports on about 21 % of cycles and a noncoherent
+       one's on 3.5 %. Without a gate there, the draft's other levers
+       reached 13 to 14 mW against the 14.7 mW needed.
+     - high
+     - A clock gate for each macro port inside the SRAM wrapper, enabled by
+       the port's select, test enable on ``scan_en``, in place of the pin's
+       one-sink leaf. The goal was set from the full plan at 85.0 mW.
+     - power report by share and unit of each layout (``make
+       lp-power-report``); the own clock report at the macro clock pins at
+       each corner; the read-select check (``make lp-sim``, ``make
+       lp-sim-bad``)
+   * - P2
+     - The draft counted the whole stream port (1,504 flops, 6.2 mW) as the
+       queue, which is 1,024 flops. The rotator's spare entry loads every
+       cycle, so a gate there saves nothing, and leaves stopped by a gate
+       were counted again under tree sizing.
+     - medium
+     - Each group is judged by its enable duty on the workload. The spare and
+       head entries stay ungated, and a stopped leaf is counted once.
+     - enable duty by group (``make compact-enable-duty``); power by unit
+       before and after in the run record
+   * - P3
+     - The loop ends at the rotator's head register. Gating it would move the
+       loop's end to the gate's enable, timed against a clock about 1.2 ns
+       earlier, and a loop report that times only register pins would not
+       see it.
+     - medium
+     - No end pin of the loop is gated, and the loop report counts the
+       enable of every clock gate that the scheduler reaches. It finds the
+       six read gates, with no loop path into any of them.
+     - ``make lp-loop-report`` at placement and after routing, with
+       ``make loop-report-bad``
+   * - P4
+     - The draft bounded insertion and skew nowhere at the new level, yet
+       gates and smaller leaves spend exactly those figures.
+     - medium
+     - Not sign-off goals, because sign-off's latency and skew count
+       registers only. The own clock report, loop report, scan shift and
+       four-state check run on this level's database in ``make signoff``.
+     - ``make lp-clock-report`` at ss, tt and ff, with ``make
+       clock-check-bad``
+   * - P5
+     - Sign-off compares the level's netlist with its own patched RTL, so a
+       wrong gate enable that no testbench run exercises would sign off.
+     - medium
+     - The level's netlist is proved equal to B1's RTL with the gates taken
+       as enables and the gated macro ports folded into their selects, in CI
+       on the placed netlist and in ``make signoff`` on the routed one. The
+       two changed modules are also proved alone, and there a queue word's
+       gate shut in the cycle of an abort, and read gates opened on the write
+       enable, each end in a counterexample. The same faults given to the
+       whole-level proof gave no answer in 7 to 11 minutes.
+     - ``make lp-b1-equiv``, ``make lp-b1-equiv-units`` and the bad inputs
+       ``make lp-b1-equiv-bad``
+   * - L1
+     - The power-recovery stage sized cells down to 0.05 ns of its own
+       slack. The flow's and sign-off's slack have differed by 0.29 ns on a
+       path, so sign-off could end below the 0.3 ns that the plan keeps at
+       ss, and nothing held the scheduler loop to its 1.0 ns.
+     - high
+     - The stage keeps 0.60 ns and leaves every cell of the loop's fan-in as
+       routed. The loop is reported on the routed database after the stage.
+     - ``make lp-loop-report LOOP_STAGE=11_finish`` in ``make signoff``;
+       sign-off ``slack``
+   * - L2
+     - The plan said that paths from ``link_data`` into the gated queue gain
+       hold slack. The queue's flops capture later, so those paths lose it,
+       by the gate's delay at ff and the smaller hold time of the plain flop
+       that replaced the enable flop.
+     - medium
+     - The plan now states the direction. The repair after the clock tree
+       pads those paths, and sign-off's hold at ff covers them.
+     - sign-off ``slack`` (hold at ff, +0.100 ns in lp-8)
+   * - L3
+     - A queue gate and its leaf below the tree's sinks add about 0.8 ns at
+       ss to the queue's flops, against 227 ps of insertion margin, and the
+       plan gave no measured insertion.
+     - medium
+     - The tree builder balances the gated branches by delaying the free
+       ones. The level bars ``clkbuf_8`` above the leaves, keeps the gate
+       leaves at ``clkbuf_16`` and buffers a gate whose net spans past
+       350 um, which gives 3.408 ns at ss (lp-8). The plan quotes the
+       measured report; the record lists the layouts tried. The margin of
+       92 ps stays open in the README.
+     - ``make lp-clock-report CLOCK_STAGE=11_finish``
+   * - L4
+     - 23 mW of the saving rests on the macro's typical-only view, which
+       charges every port-clock edge alike, and the plan did not mark it as
+       an estimate.
+     - medium
+     - The macro rows and every total that includes them are marked as
+       estimates in the plan, the run record and the README.
+     - the documents
+   * - L5
+     - The read-select check ties the slices' use to ``valid_d2``, which is
+       the select delayed by construction, and the testbench's macro model
+       never drives ``dout1`` unknown, so a stale word passes every
+       simulation.
+     - low
+     - Not changed: the testbench and its models are locked. The plan
+       states what the check follows and what it cannot see, and its bad
+       input is a slice that leaves the select's pipeline.
+     - ``make lp-sim-bad``
+   * - L6
+     - The proof against B1 took the synthesized netlist, which no proof
+       ties to the patched RTL, so the stated equality did not follow.
+     - low
+     - The proof takes the placed netlist in CI, which ``make
+       lp-flow-equiv`` proves equal to the patched RTL, and the routed one in
+       ``make signoff``, which sign-off proves equal to it.
+     - ``make lp-b1-equiv``
+   * - L7
+     - Some small figures were understated: the products' gate would save
+       about 1.0 mW, and the dump's counters and the staged configuration
+       about 0.4 mW each.
+     - low
+     - Corrected in the plan. None of them is needed for the goal.
+     - the plan

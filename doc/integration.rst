@@ -639,3 +639,100 @@ compact-2 with the views scaled as described above, are +4.171 ns on the
 ``addr1`` hold at ff. These are estimates, as for A0. The scan chains hold 720
 or 721 flops each, 11,535 in all, with the three flops of the B1 count stitched
 by place like every other.
+
+Low-power revision
+------------------
+
+The low-power revision, ``chinaberry_acq-lp``, has the compact derivative's
+ports, outline, pin places, macro rows and grid, so a top level built for the
+derivative takes it without a new floorplan. Its views are written by ``make
+lp-handoff`` into ``build/lp/handoff/``, with the same file names and checks
+and a manifest whose revision is ``lp``. What differs is the power, the clock
+tree and therefore the clock arrival and the port arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative
+     - Low-power revision
+   * - Power on the workload, tt (estimate on the macros' typical view)
+     - 109.7 mW
+     - 78.5 mW
+   * - Mean clock arrival at the port registers, ss / tt / ff
+     - 3.215 / 1.805 / 1.216 ns
+     - 3.337 / 1.870 / 1.259 ns
+   * - Port skew, ss
+     - 0.094 ns
+     - 0.121 ns
+   * - Clock-pin slew, tt
+     - 90 ps
+     - 106 ps
+
+The mean arrival at ss is 122 ps later than the derivative's, so a top level
+whose tree was balanced against the derivative's views must be balanced again
+against this level's. The static drop of the revision is given in the release
+record.
+
+.. list-table:: Port arcs of the revision's views on lp-8 (ns, least to most over every bit and table entry)
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``in_data``
+     - setup / hold
+     - −2.021 to −0.903 / 1.599 to 2.549
+     - −1.217 to −0.553 / 0.900 to 1.493
+     - −0.778 to −0.361 / 0.580 to 0.956
+   * - ``in_valid``
+     - setup / hold
+     - −2.222 to −1.368 / 2.058 to 2.735
+     - −1.249 to −0.728 / 1.087 to 1.528
+     - −0.814 to −0.485 / 0.707 to 0.992
+   * - ``res_ready``
+     - setup / hold
+     - −0.154 to 0.624 / 1.752 to 2.337
+     - −0.118 to 0.270 / 0.995 to 1.380
+     - −0.136 to 0.153 / 0.668 to 0.914
+   * - ``rst_n``
+     - recovery (setup)
+     - −1.981 to −1.450
+     - −1.104 to −0.847
+     - −0.715 to −0.615
+   * - ``in_ready``
+     - clock to output
+     - 4.580 to 8.286
+     - 2.507 to 3.630
+     - 1.666 to 2.709
+   * - ``res_data``
+     - clock to output
+     - 4.047 to 9.043
+     - 2.208 to 4.013
+     - 1.467 to 2.961
+   * - ``res_valid``
+     - clock to output
+     - 4.240 to 7.961
+     - 2.331 to 3.492
+     - 1.557 to 2.613
+   * - ``done``
+     - clock to output
+     - 5.103 to 8.889
+     - 2.721 to 3.943
+     - 1.789 to 2.884
+   * - ``acq_clk``
+     - clock tree path, least to most
+     - 2.915 to 3.661
+     - 1.625 to 2.158
+     - 1.095 to 1.513
+
+The views were written by ``make lp-handoff`` from lp-8 and printed by
+``make lp-handoff-ports``. Each corner's view comes from a session of its own.
+
+The SRAM margins of the revision, from ``make lp-sram-margin`` on lp-8 with
+the views scaled as for A0, are +4.162 ns on the ``dout1`` setup at ss (the
+tightest group, ``u_coh3``) and +0.196 ns on the ``addr1`` hold at ff. The
+gated macro clock pins arrive later than the derivative's leaves did, which
+moves these by tens of picoseconds. They are estimates, as for A0.

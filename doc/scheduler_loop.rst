@@ -545,3 +545,59 @@ not with the clock tree (0.394 ns at most) or the extracted wires (0.488 ns at
 most). The derivative's own loss is one more build on which the allowance is
 measured, and it shows that the allowance moves by at least 0.6 ns between
 layouts.
+
+Low-power revision
+------------------
+
+The low-power revision carries the derivative's loop unchanged. None of its
+end pins is gated. The loop report also counts the enable of every clock gate
+that the scheduler's registers reach, because a loop path that ended at a gate
+enable would be timed against the gate's clock, a gate and a leaf earlier than
+a register's. It finds the read gates of the six macros, whose enables come
+straight from the registers ``coh_valid`` and ``nc_valid``, and no loop path
+into any of them. The power-recovery stage after routing leaves every cell of
+the loop's fan-in as routed. The figures come from ``make lp-loop-report`` and
+``make lp-loop-compare`` on the released layout lp-8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact derivative, compact-2
+     - Low-power revision, lp-8
+   * - Start registers, end pins
+     - 131, 392
+     - 131, 398 (6 of them gate enables)
+   * - Loop slack at ``7_detail_place``
+     - 5.563 ns
+     - 4.681 ns
+   * - Loop slack at ``11_finish``
+     - 2.011 ns
+     - 2.314 ns
+   * - Worst routed pair
+     - ``search_start_sched`` to ``u_rotator.head_addend[65]``
+     - ``search_abort_sched`` to ``u_rotator.head_addend[72]``
+   * - Largest loss of one end pin, median loss
+     - 4.564 ns, 0.431 ns
+     - 4.084 ns, 0.446 ns
+
+As in A0 and the derivative, the end pins that lose most are the
+``head_addend`` enables, whose fan-out tree the repair after the clock tree
+rebuilds. The first layout of the level (lp-1) lost at most 0.558 ns, so the
+loss moves with each build.
+
+Allowance restated
+~~~~~~~~~~~~~~~~~~
+
+Taken over every routed build of the loop (A0 route-5, compact-2, lp-1 and
+lp-8), the largest loss of one end pin is 4.564 ns, so the allowance at
+placement is 1.0 ns plus 4.6 ns: the loop must keep 5.6 ns of setup slack at
+``7_detail_place``. A0 (5.532 ns) and the derivative (5.563 ns) fall just
+short of it, and the low-power revision's placement (4.681 ns) misses it by
+0.919 ns. All of them route above the requirement (2.425, 2.011 and
+2.314 ns), because the end pins that lose most start with 6.3 ns or more at
+placement. The allowance therefore judges the worst loss on the worst placed
+pin, which no build has shown, and a placement below it must be routed and
+judged by ``make loop-report LOOP_STAGE=11_finish`` before it is accepted, as
+every low-power layout was. The cause of the large losses, the repair's
+rebuilt enable tree, was not removed.
