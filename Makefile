@@ -39,14 +39,16 @@ signoff: gds
 	$(MAKE) rebuild-check rebuild-check-bad
 	$(MAKE) -j2 --output-sync=line signoff-a0-b1 signoff-derivatives
 
+# Each lane runs its own targets one after another: with the two jobs handed down, a sub-make ran a
+# bad input of a check before the report that it copies was written
 signoff-a0-b1:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
-	$(MAKE) b1-signoff b1-own b1-equiv-bad
-	$(MAKE) signoff-own
+	$(MAKE) -j1 b1-signoff b1-own b1-equiv-bad
+	$(MAKE) -j1 signoff-own
 
 signoff-derivatives:
-	$(MAKE) compact-signoff
-	$(MAKE) lp-signoff
+	$(MAKE) -j1 compact-signoff
+	$(MAKE) -j1 lp-signoff
 
 signoff-own: gds
 	$(MAKE) clock-report clock-check-bad clock-paths CLOCK_STAGE=11_finish
