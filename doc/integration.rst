@@ -668,11 +668,13 @@ tree and therefore the clock arrival and the port arcs.
    * - Clock-pin slew, tt
      - 90 ps
      - 106 ps
+   * - Static drop, worst rail
+     - 0.35 % (6.3 mV)
+     - 0.30 % (5.4 mV)
 
 The mean arrival at ss is 122 ps later than the derivative's, so a top level
 whose tree was balanced against the derivative's views must be balanced again
-against this level's. The static drop of the revision is given in the release
-record.
+against this level's.
 
 .. list-table:: Port arcs of the revision's views on lp-8 (ns, least to most over every bit and table entry)
    :header-rows: 1

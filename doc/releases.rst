@@ -171,3 +171,93 @@ What is open
   placement allowance rests.
 * Release 1.0's open items stand for the derivative as well, except the
   clock insertion margin, which is 227 ps in the derivative.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``bf6fd48``. ``make signoff`` in a clean clone of that
+commit (run release-3 in ``runs/``) signed off A0, B1 and the compact
+derivative again; its lanes ran listed targets side by side, so the
+low-power revision's targets and two levels' own checks were then run by hand
+in the same clone (``make -j1 compact-signoff-own lp-signoff`` and ``make -j1
+signoff-own``), which signed off the fourth level below. Commit ``63a63b8``
+makes each lane run its targets in turn.
+It adds the low-power revision of the compact derivative, level
+``chinaberry_acq-lp``: B1's function, cycle for cycle, in the derivative's
+outline, with a clock gate for each macro port and for each input-queue word,
+leaves sized by load and a power-recovery stage after routing. Its locked
+limits are the derivative's and a goal of at most 85.0 mW on the workload at
+tt. A0, B1 and the compact derivative stay as released and rebuild to the
+same routed DEF, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off name
+     - Layout
+     - Verdict
+   * - A0
+     - ``chinaberry_acq``
+     - route-5, the same routed DEF
+     - ``SIGNOFF PASS``, 30 checks
+   * - B1
+     - ``chinaberry_acq-b1``
+     - b1-2, the same routed DEF
+     - ``SIGNOFF PASS``, 31 checks
+   * - Compact derivative
+     - ``chinaberry_acq-compact``
+     - compact-2, the same routed DEF
+     - ``SIGNOFF PASS``, 30 checks
+   * - Low-power revision
+     - ``chinaberry_acq-lp``
+     - lp-8
+     - ``SIGNOFF PASS``, 30 checks, with the power goal
+
+The revision's plan, its review and its layouts are in the low-power revision
+document, the design review and ``runs/lp.rst``. You build it with ``make
+lp-gds``, sign it off with ``make lp-signoff`` and write its views with ``make
+lp-handoff`` into ``build/lp/handoff/``. Its ports, outline, pin places and
+grid are the derivative's, so a top level built for the derivative takes it
+as it is; its clock arrives about 0.12 ns later at ss (the integration
+notes). Its RTL is ``rtl/`` with B1's patch and then ``lp/power.patch``, and
+its proofs against B1's RTL run in CI and in ``make signoff``.
+
+The revision's views in run release-3, from ``build/lp/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``chinaberry_acq.gds``
+     - 95,853,548
+   * - ``chinaberry_acq.lef``
+     - 56,858
+   * - ``chinaberry_acq.v``
+     - 16,948,471
+   * - ``chinaberry_acq_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - 251,198, 283,220, 290,911
+   * - ``chinaberry_acq_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``,
+       ``_ff_n40C_1v95.spef``
+     - 30,290,862, 29,644,530, 29,264,727
+   * - ``chinaberry_acq_func.sdc``, ``chinaberry_acq_shift.sdc``
+     - 52,637, 47,666
+
+Their checksums stand in the folder's ``manifest.txt``; the routed DEF's
+SHA-256 is in ``runs/release_1_2.rst``.
+
+What is open
+~~~~~~~~~~~~
+
+* ``make signoff`` has not run all four levels in one uninterrupted run (see
+  above).
+* The revision keeps 92 ps of clock insertion margin at ss, and its global
+  route ended with overflow in the input queue, which the detailed router
+  closed.
+* Its power figures rest on the macros' typical-only view, which charges
+  every edge of a port clock alike.
+* The loop's allowance at placement, restated as 5.6 ns, is missed by the
+  placements of every level, which all route above 1.0 ns.
+* Release 1.1's open items stand for the revision as well.

@@ -199,3 +199,77 @@ fill.
      - 0
      - 2,407,809 (compact 2,384,663)
      - ``release_1_1.rst``
+   * - lp-1
+     - before ``84e95e9``
+     - GDS of the low-power revision, leaves and gate leaves sized by load,
+       no recovery stage; partial sign-off: 77.69 mW; own clock report
+       3.450 ns at ss
+     - +0.895
+     - 0
+     - +0.099
+     - 183 (the input queue)
+     - 0
+     - 2,373,749
+     - ``lp.rst``
+   * - lp-2, lp-3
+     - before ``5bc8496``
+     - as lp-1 with the recovery stage at margins of 0.30, 0.10 and 0.05 ns;
+       the sizing was taken back each time
+     - +0.895
+     - 0
+     - +0.124 (lp-2)
+     - 183
+     - 0
+     - about 2,374,000
+     - ``lp.rst``
+   * - lp-4
+     - before ``5bc8496``
+     - recovery at 0.60 ns with the loop kept (3,475 cells sized down); whole
+       sign-off run: ``SIGNOFF FAIL`` on ``rtl`` (the queue read as a
+       memory) and ``mutants`` (76.7 %)
+     - +0.716
+     - 0
+     - +0.099
+     - 183
+     - 0
+     - 2,367,325
+     - ``lp.rst``
+   * - lp clock study
+     - before ``38c7e28``
+     - 25 layouts of the clock stage and 3 of padding the queue, to 8_cts
+       or 11_finish (lp-5 to lp-7 among them)
+     - not timed by sign-off, but lp-7: +1.498
+     - 0
+     - not timed
+     - 79 to 262
+     - 0
+     - not recorded
+     - ``lp.rst``
+   * - lp-8
+     - ``38c7e28``
+     - GDS of the low-power revision as released: packed queue, free leaves
+       sized by load, only ``clkbuf_16`` above the leaves, a buffer after 14
+       queue gates; recovery taken back; partial ``--record`` run passed all
+       15 checks it ran (``37f5d1e``)
+     - +1.594
+     - 0
+     - +0.100
+     - 78 (the input queue)
+     - 0
+     - 2,380,763
+     - ``lp.rst``
+   * - release-3
+     - ``bf6fd48``
+     - ``make signoff`` from a clean clone: A0, B1 and the compact derivative
+       rebuilt byte for byte and ``SIGNOFF PASS`` again; its lanes ran listed
+       targets side by side and stopped two levels' own checks, which were
+       then run by hand in the same clone with the low-power revision (lp-8
+       rebuilt byte for byte, ``SIGNOFF PASS`` with the power goal); own
+       checks pass on all four; views written and checked
+     - +1.219 (compact +0.718, lp +1.594)
+     - 0
+     - +0.105 (compact +0.091, lp +0.100)
+     - 7 (compact 0, lp 78)
+     - 0
+     - 2,407,809 (compact 2,384,663, lp 2,380,763)
+     - ``release_1_2.rst``
