@@ -175,13 +175,11 @@ What is open
 Release 1.2
 -----------
 
-Release 1.2 is commit ``bf6fd48``. ``make signoff`` in a clean clone of that
-commit (run release-3 in ``runs/``) signed off A0, B1 and the compact
-derivative again; its lanes ran listed targets side by side, so the
-low-power revision's targets and two levels' own checks were then run by hand
-in the same clone (``make -j1 compact-signoff-own lp-signoff`` and ``make -j1
-signoff-own``), which signed off the fourth level below. Commit ``63a63b8``
-makes each lane run its targets in turn.
+Release 1.2 is commit ``12c1fe4``. One ``make signoff`` run from a clean clone
+of that commit (run release-4 in ``runs/``) signed off all four levels below,
+with exit 0 after 4,146 s. An earlier run from ``bf6fd48`` (release-3), whose
+design files are the same, gave the same verdicts and figures after its lanes
+were finished by hand.
 It adds the low-power revision of the compact derivative, level
 ``chinaberry_acq-lp``: B1's function, cycle for cycle, in the derivative's
 outline, with a clock gate for each macro port and for each input-queue word,
@@ -223,7 +221,8 @@ as it is; its clock arrives about 0.12 ns later at ss (the integration
 notes). Its RTL is ``rtl/`` with B1's patch and then ``lp/power.patch``, and
 its proofs against B1's RTL run in CI and in ``make signoff``.
 
-The revision's views in run release-3, from ``build/lp/handoff/``:
+The revision's views in run release-3, from ``build/lp/handoff/``, which
+release-4 wrote again:
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +250,6 @@ SHA-256 is in ``runs/release_1_2.rst``.
 What is open
 ~~~~~~~~~~~~
 
-* ``make signoff`` has not run all four levels in one uninterrupted run (see
-  above).
 * The revision keeps 92 ps of clock insertion margin at ss, and its global
   route ended with overflow in the input queue, which the detailed router
   closed.

@@ -273,3 +273,16 @@ fill.
      - 0
      - 2,407,809 (compact 2,384,663, lp 2,380,763)
      - ``release_1_2.rst``
+   * - release-4
+     - ``12c1fe4``
+     - ``make signoff`` from a clean clone, uninterrupted: A0, B1, the compact
+       derivative and the low-power revision rebuilt byte for byte and all
+       four ``SIGNOFF PASS``; own checks, read-select check and proofs pass;
+       exit 0 after 4,146 s; views of all four written and checked
+     - +1.219 (compact +0.718, lp +1.594)
+     - 0
+     - +0.105 (compact +0.091, lp +0.100)
+     - 7 (compact 0, lp 78)
+     - 0
+     - 2,407,809 (compact 2,384,663, lp 2,380,763)
+     - ``release_1_2.rst``

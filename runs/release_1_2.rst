@@ -1,6 +1,26 @@
 Release 1.2: make signoff of four levels from a clean clone
 ===========================================================
 
+Release-4
+---------
+
+``make signoff`` was run once in a fresh clone of commit ``12c1fe4``, next to
+the locked limits, with an empty build folder and the flow's pinned thread
+counts. It started at 20:00 UTC and ended with exit 0 after 4,146 s
+(1 h 9 min), with nothing else running on the machine. It gave ``SIGNOFF
+PASS`` for all four levels (A0 30 checks, B1 31, the compact derivative 30,
+the low-power revision 30 with the power goal and ``record``), the four
+routed DEF equal to those in the table below, every sign-off figure equal to
+release-3's, and the project's own checks, the low-power revision's
+read-select check and its proofs against B1 with their bad inputs passing.
+The largest single process reached 10.4 GB. ``make -j1 handoff b1-handoff
+compact-handoff lp-handoff handoff-check-bad`` then wrote and checked the
+views of all four levels in the same clone (92 s, exit 0); the low-power
+revision's views have the sizes listed in the releases document.
+
+Release-3
+---------
+
 ``make signoff`` was run in a fresh clone of commit ``bf6fd48``, next to the
 locked limits so that ``lock`` was compared, with an empty build folder and
 the flow's pinned thread counts. It first rebuilt A0, B1 and the compact
