@@ -421,3 +421,163 @@ followed the review were not reviewed again.
      - low
      - Corrected in the plan. None of them is needed for the goal.
      - the plan
+
+Speed grade
+-----------
+
+The plan's section on the speed grade and its draft limits were reviewed once
+against the budgets by a reviewer given the requirements, the plan, the draft
+limits and the released records, which raised S1 to S5. The draft took its
+path classes from A0's five worst endpoints a group, blamed the drain path on
+wire, budgeted the multiplier from A0 alone and bounded the outline by area
+and aspect only. The plan as now written (the speed grade document), with the
+timing of the three routed databases at the new clock by class, B1's RTL
+synthesized at 10.182 ns and the two changed modules of B1, was reviewed
+again before the first layout of the level by a reviewer given the
+requirements, the plan, the limits and those reports. That review raised V1
+to V11, and the plan was corrected as below before the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Drain into the lane register, ``shadow_out`` to
+       ``u_rotator.lane_sum[15]``: +1.153 ns in A0, −0.88 ns at 10.182 ns.
+       The two sit about 0.2 mm apart; 6.86 ns of the 9.51 ns path lie after
+       the first carry of the 17-bit ``drain_i + drain_q``, a chain of full
+       adders.
+     - high
+     - A parallel-prefix adder for ``lane_sum``, with the drain's head beside
+       the rotator's region.
+     - the class table of the level's placement and routed database
+       (``make fast-study``)
+   * - S2
+     - Rotator multiplier, ``lane_tag.half`` to ``prod_*``: the compact
+       derivative signed it off at +0.718 ns (+0.428 ns in the project's own
+       timing), −1.32 to −1.61 ns at 10.182 ns.
+     - high
+     - Budget −1.66 ns. The selected coefficients are registered a cycle
+       ahead, synthesis builds for a shorter cycle, and the rotator is held
+       in a region.
+     - the class table; the top testbench (``make fast-sim``) and the proof
+       against B1's rotator (``make fast-b1-equiv-units``)
+   * - S3
+     - Every A0 endpoint below +2.036 ns fails at 10.182 ns, and only the
+       five worst a group had been listed.
+     - high
+     - A0, B1 and the compact derivative were timed at 10.182 ns before the
+       patch, every failing endpoint sorted by class (1,006, 1,015 and 1,758
+       endpoints), each class given a fix.
+     - ``make fast-study`` on route-5, b1-2 and compact-2, in the plan
+   * - S4
+     - The derivative's placed loop (5.563 ns) becomes 3.53 ns at 10.182 ns,
+       and a repeat of its 4.6 ns loss leaves about −1.0 ns routed.
+     - medium
+     - Every net on a loop path is held during setup repair after
+       placement, and the loop report fails on any cell added on the loop
+       after placement. A routed loop report of at least 1.0 ns decides.
+     - ``make fast-loop-report`` at ``7_detail_place``, ``8_cts`` and
+       ``11_finish``; ``make fast-loop-compare``
+   * - S5
+     - Area at most 4,910,000 um² with width over height 1.3 to 1.5 allows
+       dies 67 um too tall or 96 um too wide for A0's slot.
+     - medium
+     - The limits bound die width and height by A0's.
+     - sign-off ``goals``; the floorplan check
+   * - V1
+     - Most classes were left to synthesis, but B1's RTL synthesized at
+       10.182 ns came out at the same size unit by unit, because
+       synthesis's estimate saw those paths as met. They hold 718 of A0's
+       1,006 failing endpoints.
+     - high
+     - Synthesis builds for a cycle 1.17 ns shorter than the clock (a
+       synthesis-only constraint file), and each class is checked at the
+       first placement.
+     - the class table of the level's placement
+   * - V2
+     - The loop's hold covered ``acc_take`` and its named nets, but
+       synthesis forms the grant's fan-out in gates beside ``take``, and the
+       fan-in side was unheld too: A0's routed worst loop path gained a
+       repair buffer between ``sweep_run`` and the grant.
+     - high
+     - Every net on a path from a register that reaches the scheduler to a
+       data or enable pin of the loop is found by query, as the loop report
+       finds them, and held.
+     - ``make fast-loop-report`` at ``8_cts`` with the placed DEF as
+       reference; the same report fails on A0's ``8_cts`` (25 added cells)
+   * - V3
+     - The repair on the global routes runs after the tree too, and nothing
+       checked it before the routed database.
+     - high
+     - The loop's nets are held during that setup repair as well, and the
+       loop report with the placed reference runs on the routed database.
+     - ``make fast-loop-report`` at ``11_finish``
+   * - V4
+     - The multiplier's "about 300 pins" were the product registers'
+       enables, not the half select, which drives 104 multiplexer selects,
+       so the expected gain was overstated against a need of 1.66 ns.
+     - medium
+     - Expected gain restated; the coefficients' radix-4 digits are to be
+       registered too if the class misses at placement.
+     - the class table of the level's placement
+   * - V5
+     - The add, shift and saturate change gives 0.3 to 0.5 ns against a need
+       of 0.59 ns (A0) to 1.48 ns (compact derivative).
+     - medium
+     - Synthesis's shorter cycle covers the rest; the class is judged at
+       placement.
+     - the class table of the level's placement
+   * - V6
+     - Saturation from the bits above the kept field, as first written,
+       misses the field's top bit: with a shift of 0 and a sum of 0x008000,
+       B1 gives 0x7FFF and that form 0x8000.
+     - medium
+     - The exact rule is written in the plan: for a shift s of 0 to 7 the
+       sum saturates when bits 23 down to 15 + s are not all equal, for 8 to
+       15 never. The RTL follows it.
+     - ``make fast-b1-equiv-units``; the mask's bad input in ``make
+       fast-b1-equiv-bad``
+   * - V7
+     - The next value of the half select was not written down, and natural
+       forms fail: a toggle on advance, and an enable on the coefficient
+       register, which misses a phase step during a stall.
+     - low
+     - The rule is written in the plan, and the coefficient registers load
+       every cycle.
+     - the bad inputs of ``make fast-b1-equiv-bad`` (late select, held
+       coefficient)
+   * - V8
+     - The 150 ps insertion aim had no mechanism: the slot, pin and tree are
+       A0's, which reached 113 ps, and the tree's upper buffers stood where
+       the rotator region now is.
+     - medium
+     - The aim stays open from the start at A0's figure; every clock change
+       is judged by its own clock report.
+     - ``make fast-clock-report``
+   * - V9
+     - The rotator region (x from 905 um) overlapped the first column of
+       coherent slice strips, which end at 925.9 um.
+     - low
+     - The region starts at 930 um.
+     - the placement log (regions and strips)
+   * - V10
+     - The 1.9 ns allowance at placement has no room for build-to-build
+       spread, and never binds at an expected 3.5 ns.
+     - low
+     - The routed loop report decides. Design-rule misses on the held nets
+       are left to sign-off's electrical check.
+     - ``make fast-loop-report`` at ``11_finish``; sign-off
+       ``electrical``
+   * - V11
+     - Comparable wrong changes given to a whole-level proof against B1
+       ended with no answer after 7 to 13 minutes.
+     - low
+     - The wrong changes run on the rotator's own proof from reset, and a
+       proof without an answer counts as a failure.
+     - ``make fast-b1-equiv-bad``
