@@ -237,9 +237,10 @@ foreach gate $gates {
     set_dont_touch [get_cells [$gate getName]]
 }
 set_wire_rc -clock -layer $clock_wire_layer
+set tree_extra [expr {[info exists tree_options] ? $tree_options : {}}]
 clock_tree_synthesis -clk_nets [list [[output_net $root] getName]] \
     -root_buf $tree_root_buffer -buf_list $tree_buffers \
-    -max_skew $tree_max_skew -distance_between_buffers $buffer_distance -no_gate_clones
+    -max_skew $tree_max_skew -distance_between_buffers $buffer_distance -no_gate_clones {*}$tree_extra
 
 # Drive the builder's top buffer from the pin buffer, and take out the root that only fed it
 set root_loads {}
@@ -315,8 +316,24 @@ estimate_parasitics -placement
 report_clock_latency > $out/8_cts_latency.rpt
 report_stage 8_cts_before_repair
 
-# Repair setup and hold with the tree in place
+# Hold the nets of the scheduler loop during setup repair, where the level asks for it, so that
+# the repair can only resize their cells: rebuilt as repeater chains after the tree, they cost the
+# loop 3.1 to 4.6 ns between placement and routing in earlier layouts
+set held_nets {}
+if {[info exists loop_hold_unit]} {
+    source flow/loop_nets.tcl
+    set held_nets [loop_nets $loop_hold_unit $loop_hold_holder]
+    foreach net $held_nets {
+        $net setDoNotTouch 1
+    }
+    puts "cts: [llength $held_nets] nets of the scheduler loop held during setup repair"
+}
+
+# Repair setup with the tree in place, then release the loop's nets and repair hold
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 repair_test_nets
 detailed_placement -max_displacement $max_displacement

@@ -31,6 +31,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"] or []))' 2>/dev/null)
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
+SDC_SYNTH ?= $(SDC_FUNC)
 SDC_FILES := $(wildcard constraints/*.sdc)
 export FLOW_TOP := $(TOP)
 export FLOW_OUT := $(FLOW_DIR)
@@ -38,7 +39,9 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC_FUNC)
 export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
 
-FLOW_COMMON := flow/common.tcl flow/settings/common.tcl $(SDC_FILES) $(FLOW_MACRO_LEF) $(FLOW_MACRO_LIB) $(LEVEL_SETTINGS)
+# Scripts that only a level's settings read
+LEVEL_SCRIPTS ?=
+FLOW_COMMON := flow/common.tcl flow/settings/common.tcl $(SDC_FILES) $(FLOW_MACRO_LEF) $(FLOW_MACRO_LIB) $(LEVEL_SETTINGS) $(LEVEL_SCRIPTS)
 STOP_LIST := tools/stop_messages.txt
 
 .PHONY: synth floorplan pdn scan_replace place scan_stitch detail_place cts global_route detail_route finish flow flow-check flow-image units FORCE
@@ -58,7 +61,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 	SYNTH_LIBS="$(FLOW_LIB_SLOW) $(FLOW_MACRO_LIB)" \
 	SYNTH_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEF)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
-	SYNTH_SDC="$(SDC_FUNC)" SDC_HELPER_DIR=/opt/signoff \
+	SYNTH_SDC="$(SDC_SYNTH)" SDC_HELPER_DIR=/opt/signoff \
 	$(SYNTH_RUN) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/1_synth.log; exit 1; }
 	cp $(FLOW_DIR)/synth/$(TOP).v $@
 	$(PYTHON) flow/unit_cells.py --netlist $@ --lib $(FLOW_LIB_SLOW) --lib $(FLOW_MACRO_LIB) --out $(FLOW_DIR)/1_synth_units.rpt

@@ -4,6 +4,8 @@ LOOP_STAGE ?= 7_detail_place
 LOOP_UNIT ?= u_bank_sched
 LOOP_HOLDER ?= u_rotator
 LOOP_MIN_SLACK ?= 1.0
+LOOP_BEFORE ?=
+LOOP_MAX_ADDED ?=
 LOOP_OUT ?= $(FLOW_DIR)
 
 # Worst setup slack of the loop at one stage, at the slow corner.
@@ -12,7 +14,7 @@ LOOP_OUT ?= $(FLOW_DIR)
 loop-report:
 	@mkdir -p $(LOOP_OUT)
 	@test -f $(FLOW_DIR)/$(LOOP_STAGE).odb || { echo "loop: $(FLOW_DIR)/$(LOOP_STAGE).odb is missing"; exit 1; }
-	LOOP_STAGE=$(LOOP_STAGE) LOOP_UNIT=$(LOOP_UNIT) LOOP_HOLDER=$(LOOP_HOLDER) LOOP_MIN_SLACK=$(LOOP_MIN_SLACK) \
+	LOOP_STAGE=$(LOOP_STAGE) LOOP_UNIT=$(LOOP_UNIT) LOOP_HOLDER=$(LOOP_HOLDER) LOOP_MIN_SLACK=$(LOOP_MIN_SLACK) LOOP_BEFORE=$(LOOP_BEFORE) LOOP_MAX_ADDED=$(LOOP_MAX_ADDED) \
 	LOOP_REPORT=$(LOOP_OUT)/loop_$(LOOP_STAGE).rpt $(PNR_RUN) flow/loop_report.tcl > $(LOOP_OUT)/loop_$(LOOP_STAGE).log 2>&1 \
 	  || { grep "^loop:\|rror" $(LOOP_OUT)/loop_$(LOOP_STAGE).log | tail -5; exit 1; }
 	@grep "^loop:" $(LOOP_OUT)/loop_$(LOOP_STAGE).log

@@ -8,6 +8,13 @@ set unit $::env(LOOP_UNIT)
 set holder $::env(LOOP_HOLDER)
 set least_slack $::env(LOOP_MIN_SLACK)
 
+# An earlier stage's DEF, and how many cells on the loop may be new since then
+set before_def [expr {[info exists ::env(LOOP_BEFORE)] ? $::env(LOOP_BEFORE) : ""}]
+set most_added_cells [expr {[info exists ::env(LOOP_MAX_ADDED)] && $::env(LOOP_MAX_ADDED) ne "" ? $::env(LOOP_MAX_ADDED) : 1000000}]
+if {$before_def ne "" && ![file exists $before_def]} {
+    error "loop: no earlier stage $before_def"
+}
+
 # Load the stage, with propagated clocks from the clock tree on
 if {![regexp {^(\d+)_\w+$} $stage -> number]} {
     error "loop: $stage is no stage name, such as 7_detail_place"
@@ -157,11 +164,62 @@ foreach pin $end_pins {
     }
 }
 puts $report ""
+
+# List the cells on the worst path into each end pin that an earlier stage did not have, where
+# one is given: setup repair after that stage put them there. Hold buffers are listed apart.
+set added_cells {}
+set hold_cells {}
+if {$before_def ne ""} {
+    set before {}
+    set def [open $before_def]
+    set in_components 0
+    while {[gets $def line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set in_components 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$in_components && [regexp {^\s+- (\S+) } $line -> name]} {
+            dict set before [string map {\\ ""} $name] 1
+        }
+    }
+    close $def
+    if {![dict size $before]} {
+        error "loop: $before_def has no components"
+    }
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set cell [get_full_name [get_cells -of_objects [get_property $point pin]]]
+            if {$cell eq "" || [dict exists $before $cell]} continue
+            if {[regexp {^hold\d+$} $cell]} {
+                if {[lsearch -exact $hold_cells $cell] < 0} {
+                    lappend hold_cells $cell
+                }
+            } elseif {[lsearch -exact $added_cells $cell] < 0} {
+                lappend added_cells $cell
+            }
+        }
+    }
+    puts $report "[llength $added_cells] cells on the loop's worst paths added after [file tail $before_def], hold buffers aside"
+    foreach cell $added_cells {
+        puts $report "  $cell"
+    }
+    puts $report "[llength $hold_cells] hold buffers on the loop's worst paths added after [file tail $before_def]"
+    foreach cell $hold_cells {
+        puts $report "  $cell"
+    }
+}
+puts $report ""
 close $report
 report_checks -path_delay max -corner slow -from $start_cells -to $end_pins -format full_clock_expanded \
     -fields {fanout cap slew input_pins} -digits 3 >> $::env(LOOP_REPORT)
 
 puts [format "loop: %s: worst slack %.3f ns, %s -> %s" $stage $slack $start_name $end_name]
+if {$before_def ne ""} {
+    puts "loop: $stage: [llength $added_cells] cells on the loop added after [file tail $before_def], and [llength $hold_cells] hold buffers"
+    if {[llength $added_cells] > $most_added_cells} {
+        error "loop: $stage: [llength $added_cells] cells on the loop added after [file tail $before_def], [join [lrange $added_cells 0 4] {, }], where at most $most_added_cells may stand"
+    }
+}
 if {$slack < $least_slack} {
     error [format "loop: %s: worst slack %.3f ns is below the required %.3f ns" $stage $slack $least_slack]
 }

@@ -59,6 +59,59 @@ foreach cell [get_cells -filter "ref_name == $macro_master" *] {
         [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] [$macro getName]]
 }
 
+# Hold the cells that a level names in regions of their own, each given as
+# {name {cell patterns} {x1 y1 x2 y2} logic} with the box in um. The flat netlist names only the
+# registers, so with logic set to 1 the unnamed logic in front of them joins them, walked back
+# from their inputs up to the next named cell.
+if {[info exists unit_regions]} {
+    # Nets to more pins than this carry signals of the whole block, such as resets, not a unit's logic
+    set region_fanout_limit 64
+    set claimed {}
+    foreach entry $unit_regions {
+        lassign $entry name patterns box with_logic
+        set region [odb::dbRegion_create $block $name]
+        lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+        set group [odb::dbGroup_create $region $name]
+        set pending {}
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    lappend pending $inst
+                    dict set claimed [$inst getName] 1
+                    break
+                }
+            }
+        }
+        if {![llength $pending]} {
+            error "place: region $name holds no cell of $patterns"
+        }
+        set named [llength $pending]
+        set members 0
+        while {[llength $pending]} {
+            set inst [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            $group addInst $inst
+            incr members
+            if {!$with_logic} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                if {[llength [[$iterm getNet] getITerms]] > $region_fanout_limit} continue
+                foreach source [[$iterm getNet] getITerms] {
+                    if {![$source isOutputSignal]} continue
+                    set driver [$source getInst]
+                    set driver_name [$driver getName]
+                    if {[string first . $driver_name] >= 0 || [dict exists $claimed $driver_name]} continue
+                    if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+                    dict set claimed $driver_name 1
+                    lappend pending $driver
+                }
+            }
+        }
+        puts [format "place: region %s, %d named cells and %d of their logic, in %s" $name $named [expr {$members - $named}] $box]
+    }
+}
+
 set place_options [list -timing_driven -density $place_density -random_seed $place_seed]
 if {$place_routability} {
     lappend place_options -routability_driven

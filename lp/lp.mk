@@ -144,3 +144,14 @@ lp-b1-equiv-bad: $(LP_RTL_DIR)/.done $(VIEWS_DIR)/.done
 	$(call lp_bad_unit,acq_sram_512x32,$(LP_BAD_READ_SED),)
 	@echo "lp: every wrong gate enable differs from B1's modules, as it must"
 .PHONY: lp-b1-equiv lp-b1-equiv-run lp-b1-equiv-units lp-b1-equiv-bad lp-unit-proof
+
+# The low-power revision must rebuild exactly as released: routed DEF by SHA-256, GDS by a digest
+# without its dates
+lp-rebuild-check: $(LP_RTL_DIR)/.done
+	$(LP_MAKE) gds
+	sha256sum --check runs/rebuild_lp_def.sha256
+	@mkdir -p $(REBUILD_DIR)
+	$(PYTHON) flow/gds_digest.py $(LP_DIR)/final.gds > $(REBUILD_DIR)/lp_gds.digest
+	diff runs/rebuild_lp_gds.digest $(REBUILD_DIR)/lp_gds.digest
+	@echo "rebuild: the low-power revision matches its released DEF and GDS"
+.PHONY: lp-rebuild-check

@@ -1,0 +1,78 @@
+{
+  "top": "chinaberry_acq",
+  "files": [
+    "build/fast/rtl/acq_reset_sync.sv",
+    "build/fast/rtl/acq_clock_gate.sv",
+    "build/fast/rtl/acq_sram_512x32.sv",
+    "build/fast/rtl/acq_stream_port.sv",
+    "build/fast/rtl/acq_wipeoff.sv",
+    "build/fast/rtl/acq_code_replica.sv",
+    "build/fast/rtl/acq_corr_lane.sv",
+    "build/fast/rtl/acq_corr_array.sv",
+    "build/fast/rtl/acq_prefix_add.sv",
+    "build/fast/rtl/acq_rotator.sv",
+    "build/fast/rtl/acq_bank_sched.sv",
+    "build/fast/rtl/acq_bank_slice.sv",
+    "build/fast/rtl/acq_dump.sv",
+    "build/fast/rtl/chinaberry_acq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "acq_clk",
+      "period_ns": 10.182,
+      "target_ns": 10.182
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "chinaberry_acq_tb",
+    "files": [
+      "tb/chinaberry_acq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reset_before,reset_after,reset_payload,reset_pulse",
+      "+test=abort,config_first,abort_queue",
+      "+test=stream_stop,b2b,wait_result",
+      "+test=short_windows",
+      "+test=saturate,coherent_limits",
+      "+test=headers,held_result,held_abort",
+      "+test=doppler,code_doppler",
+      "+test=prns",
+      "+test=interrupts"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/acq_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "fast/fast.mk",
+    "sdc": [
+      "constraints/fast/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_ms",
+    "claimed": 1024
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Querying logical paths in Verilog"
+    ]
+  }
+}

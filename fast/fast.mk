@@ -1,0 +1,189 @@
+# Speed grade: the B1 function at 98.208 MHz in A0's slot
+
+FAST_NAME := $(TOP)-fast
+FAST_DIR := $(BUILD)/fast
+FAST_RTL_DIR := $(FAST_DIR)/rtl
+FAST_PATCH := fast/timing.patch
+FAST_CONFIG := signoff/$(FAST_NAME).toml
+FAST_SDC := constraints/fast/func.sdc
+FAST_SYNTH_SDC := constraints/fast/synth.sdc
+FAST_PERIOD_NS := 10.182
+
+# Patched copy of B1's RTL: the timing patch must apply exactly, without fuzz
+$(FAST_RTL_DIR)/.done: $(B1_RTL_DIR)/.done $(FAST_PATCH)
+	@echo "fast: copying $(B1_RTL_DIR) to $(FAST_RTL_DIR) and applying $(FAST_PATCH)"
+	rm -rf $(FAST_RTL_DIR)
+	mkdir -p $(FAST_DIR)
+	cp -r $(B1_RTL_DIR) $(FAST_RTL_DIR)
+	rm -f $(FAST_RTL_DIR)/.done
+	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(FAST_DIR) < $(FAST_PATCH) \
+	  || { echo "fast: $(FAST_PATCH) does not apply to B1's RTL"; rm -rf $(FAST_RTL_DIR); exit 1; }
+	touch $@
+fast-rtl: $(FAST_RTL_DIR)/.done
+.PHONY: fast-rtl
+
+# The A0 flow's rules on the patched RTL, with this level's settings, clock and folder.
+# The layout runs at a thread count of its own, so that it repeats. Synthesis reads an SDC only
+# below its own folder and the design's home, so the home is the project for this level's SDC,
+# which sources the shared files one folder up.
+FAST_THREADS := 8
+FAST_LEVEL ?= fast
+FAST_HOME := DESIGN_HOME=$(CURDIR)
+FAST_MAKE = $(FAST_HOME) $(MAKE) --no-print-directory FLOW_LEVEL="$(FAST_LEVEL)" FLOW_DIR=$(FAST_DIR) THREADS=$(FAST_THREADS) LEVEL_SCRIPTS=flow/loop_nets.tcl \
+	SDC_FUNC=$(FAST_SDC) SDC_SYNTH=$(FAST_SYNTH_SDC) SDC_FILES="$(wildcard constraints/*.sdc) $(FAST_SDC) $(FAST_SYNTH_SDC)" \
+	DESIGN_JSON=designs/$(FAST_NAME).json SIGNOFF_CONFIG=$(FAST_CONFIG) REVISION=fast SIGNOFF_NAME=$(FAST_NAME) \
+	EARLY_OUT=$(BUILD)/ci/fast_early FLOOR_TARGETS="--max-utilization 70" \
+	LAYOUT_IMAGE=runs/fast_layout.png NETLIST=$(FAST_DIR)/final.v CHECKS_BUILD=$(FAST_DIR)/checks \
+	TB_PERIOD_NS=$(FAST_PERIOD_NS) CHECKS_PERIOD_NS=$(FAST_PERIOD_NS)
+
+# Any flow target of A0 as fast-TARGET, such as fast-flow, fast-gds or fast-clock-report
+fast-%: $(FAST_RTL_DIR)/.done
+	$(FAST_MAKE) $*
+
+# Timing of a routed database at this level's clock, by path class: FAILING_DB names it and
+# FAILING_LABEL the run that made it
+FAST_STUDY_DIR := $(FAST_DIR)/study
+FAILING_DB ?= $(FLOW_DIR)/11_finish.odb
+FAILING_LABEL ?= route-5
+fast-study: $(VIEWS_DIR)/.done
+	@mkdir -p $(FAST_STUDY_DIR)
+	FLOW_SDC=$(FAST_SDC) FAILING_DB=$(FAILING_DB) FAILING_REPORT=$(FAST_STUDY_DIR)/$(FAILING_LABEL).txt \
+	  $(PNR_RUN) flow/failing_endpoints.tcl > $(FAST_STUDY_DIR)/$(FAILING_LABEL).log 2>&1 \
+	  || { tail -20 $(FAST_STUDY_DIR)/$(FAILING_LABEL).log; exit 1; }
+	$(PYTHON) flow/failing_classes.py $(FAST_STUDY_DIR)/$(FAILING_LABEL).txt --label $(FAILING_LABEL) | tee $(FAST_STUDY_DIR)/$(FAILING_LABEL).rpt
+
+# The class table must refuse a line that it can't read and an endpoint that does not fail
+fast-study-bad:
+	@mkdir -p $(FAST_STUDY_DIR)/bad
+	printf '# bad input\n-0.5 u_rotator.lane_tag[3]/Q\n' > $(FAST_STUDY_DIR)/bad/cut.txt
+	printf '# bad input\n0.5 u_rotator.lane_tag[3]/Q u_rotator.prod_i[0][1]/D\n' > $(FAST_STUDY_DIR)/bad/passing.txt
+	@for input in cut passing; do \
+	  if $(PYTHON) flow/failing_classes.py $(FAST_STUDY_DIR)/bad/$$input.txt --label bad; then \
+	    echo "fast: the class table took the bad input $$input"; exit 1; fi; \
+	done
+	@echo "fast: the class table refuses a cut line and a passing endpoint, as it must"
+.PHONY: fast-study fast-study-bad
+
+# What CI runs for this level: the flow through detailed placement, its floorplan check and the
+# check's bad input, equivalence of the placed netlist with the patched RTL, the proofs against
+# B1 with their bad inputs, and early sign-off
+fast-ci: $(FAST_RTL_DIR)/.done
+	$(FAST_MAKE) flow flow-check flow-check-bad flow-equiv flow-early
+	$(MAKE) --no-print-directory fast-b1-equiv fast-b1-equiv-units fast-b1-equiv-bad fast-study-bad
+.PHONY: fast-ci
+
+# Sign-off of this level from its routed database, then the project's own checks on it, the loop
+# without repair cells, the benches on the patched RTL and the proofs against B1
+fast-signoff: $(FAST_RTL_DIR)/.done
+	$(FAST_MAKE) gds
+	$(SIGNOFF) run $(FAST_CONFIG)
+	$(FAST_MAKE) signoff-own
+	$(MAKE) --no-print-directory fast-loop-checks fast-loop-added-bad
+	$(MAKE) --no-print-directory fast-sim fast-sim-sched fast-xcheck fast-b1-equiv-units fast-b1-equiv-bad
+	$(MAKE) --no-print-directory fast-b1-equiv FAST_B1_STAGE=11_finish
+.PHONY: fast-signoff
+
+# The loop at placement, after the tree and routed, with no cell on it that placement did not have
+# (hold buffers apart), and the placed and routed end pins side by side
+fast-loop-checks: $(FAST_RTL_DIR)/.done
+	$(FAST_MAKE) loop-report LOOP_STAGE=7_detail_place
+	@for stage in 8_cts 11_finish; do \
+	  $(FAST_MAKE) loop-report LOOP_STAGE=$$stage LOOP_BEFORE=$(FAST_DIR)/7_detail_place.def LOOP_MAX_ADDED=0 || exit 1; \
+	done
+	$(FAST_MAKE) loop-compare
+
+# The count of added cells must fail on A0's tree stage, whose repair put cells on the loop
+fast-loop-added-bad:
+	@mkdir -p $(FAST_DIR)/bad_loop
+	@if $(MAKE) --no-print-directory loop-report LOOP_STAGE=8_cts LOOP_BEFORE=$(FLOW_DIR)/7_detail_place.def LOOP_MAX_ADDED=0 \
+	    LOOP_OUT=$(FAST_DIR)/bad_loop > $(FAST_DIR)/bad_loop/a0.log 2>&1; then \
+	  echo "fast: the loop report passed A0's tree stage with its repair cells"; exit 1; fi
+	grep "loop: 8_cts: .* cells on the loop added after 7_detail_place.def, .* where at most 0 may stand" $(FAST_DIR)/bad_loop/a0.log
+	@echo "fast: the loop report fails on repair cells on the loop, as it must"
+.PHONY: fast-loop-checks fast-loop-added-bad
+
+# Top testbench on the patched RTL with every run of A0's, and the scheduler traces of B1 on
+# the patched scheduler
+FAST_TB_RTL = $(sort $(wildcard $(FAST_RTL_DIR)/*.sv)) $(sort $(wildcard tb/models/*.v))
+FAST_TESTS ?= $(TB_TESTS)
+fast-sim: $(FAST_RTL_DIR)/.done
+	@mkdir -p $(FAST_DIR)/tb/top
+	$(call tb_run_all,$(FAST_DIR)/tb/top,$(FAST_TESTS),$(call sim_run,$(FAST_DIR)/tb/top/cache,chinaberry_acq_tb,$(TB_THREADS)) $(FAST_TB_RTL) tb/chinaberry_acq_tb.sv +test=$$run +period_ns=$(FAST_PERIOD_NS))
+
+fast-sim-sched: $(FAST_RTL_DIR)/.done
+	@mkdir -p $(FAST_DIR)/tb/sched
+	$(call tb_run_all,$(FAST_DIR)/tb/sched,$(B1_TRACES),$(call sim_run,$(FAST_DIR)/tb/sched/cache,acq_bank_sched_tb,$(TB_THREADS)) $(FAST_RTL_DIR)/acq_bank_sched.sv tb/acq_bank_sched_tb.sv +trace=$$run +cases=$(B1_CASES) +period_ns=$(FAST_PERIOD_NS))
+
+# Four-state check of the patched RTL, with its bad input
+fast-xcheck: $(FAST_RTL_DIR)/.done
+	$(MAKE) --no-print-directory xcheck xcheck-bad CHECKS_RTL="$(FAST_TB_RTL)" CHECKS_BUILD=$(FAST_DIR)/checks CHECKS_PERIOD_NS=$(FAST_PERIOD_NS)
+.PHONY: fast-sim fast-sim-sched fast-xcheck
+
+# Proof of this level against B1's RTL, cycle for cycle from reset. The candidate is the placed
+# netlist (in CI, which proves it equal to the patched RTL with flow-equiv) or the routed one
+# (in make signoff, whose sign-off proves that one).
+FAST_B1_EQUIV_DIR := $(FAST_DIR)/b1_equiv
+FAST_B1_STAGE ?= 7_detail_place
+FAST_B1_NETLIST = $(if $(filter 11_finish,$(FAST_B1_STAGE)),$(FAST_DIR)/final.v,$(FAST_DIR)/$(FAST_B1_STAGE).v)
+fast-b1-equiv: $(FAST_RTL_DIR)/.done $(VIEWS_DIR)/.done
+	$(FAST_MAKE) $(FAST_DIR)/$(FAST_B1_STAGE).odb
+	@echo "fast: proving the $(FAST_B1_STAGE) netlist against B1's RTL"
+	$(MAKE) --no-print-directory fast-b1-equiv-run RTL_FILES="$(B1_RTL_FILES)" THREADS=$(FAST_THREADS) EQUIV_RESET="rst_n: 0" \
+	  FAST_EQUIV_NETLIST=$(FAST_B1_NETLIST) FAST_EQUIV_WORK=$(FAST_B1_EQUIV_DIR)/work FAST_EQUIV_STAGES=$(FAST_DIR)/synth/stages
+
+fast-b1-equiv-run:
+	$(call equiv_run,$(FAST_EQUIV_NETLIST),$(FAST_EQUIV_WORK),$(FAST_EQUIV_STAGES))
+
+# Proof of each module that the timing patch changes against B1's module, from its reset.
+# $(call fast_unit_proof,MODULE,RTL_FILES,WORK_FOLDER)
+define fast_unit_proof
+	@mkdir -p $(3)
+	@echo "fast: synthesis of $(1)"
+	SYNTH_TOP=$(1) SYNTH_OUT=$(3)/synth SYNTH_THREADS=$(FAST_THREADS) \
+	SYNTH_LIBS="$(FLOW_LIB_SLOW) $(FLOW_MACRO_LIB)" \
+	SYNTH_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(2)" SYNTH_INCLUDES="" \
+	SYNTH_SDC="$(FAST_SDC)" SDC_HELPER_DIR=/opt/signoff $(FAST_HOME) \
+	$(SYNTH_RUN) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+	$(MAKE) --no-print-directory fast-b1-equiv-run TOP=$(1) RTL_FILES="$(B1_RTL_DIR)/$(1).sv" THREADS=$(FAST_THREADS) \
+	  EQUIV_CLOCK=clk EQUIV_REMOVE= EQUIV_TIE_LOW= EQUIV_CONSTANTS= EQUIV_RESET="rst_n: 0" \
+	  FAST_EQUIV_NETLIST=$(3)/synth/$(1).v FAST_EQUIV_WORK=$(3)/work FAST_EQUIV_STAGES=$(3)/synth/stages
+endef
+
+fast-unit-proof:
+	$(call fast_unit_proof,$(UNIT),$(UNIT_FILES),$(UNIT_WORK))
+
+FAST_UNITS_DIR := $(FAST_DIR)/b1_units
+fast-b1-equiv-units: $(FAST_RTL_DIR)/.done $(VIEWS_DIR)/.done
+	$(call fast_unit_proof,acq_rotator,$(FAST_RTL_DIR)/acq_prefix_add.sv $(FAST_RTL_DIR)/acq_rotator.sv,$(FAST_UNITS_DIR)/acq_rotator)
+
+# The unit proof must end in a counterexample on each wrong change: the coefficients selected by
+# the half that the lane register holds now, so taken a cycle late; a coefficient register that
+# holds while the pipeline stalls, so that it misses a phase step; the saturation mask shifted by
+# one bit; and one bank's copy of the head's load decision differing from the others.
+# $(call fast_bad_unit,NAME,SED_SCRIPT)
+FAST_B1_BAD_DIR := $(FAST_DIR)/b1_equiv_bad
+define fast_bad_unit
+	@rm -rf $(FAST_B1_BAD_DIR)/$(1) && mkdir -p $(FAST_B1_BAD_DIR)/$(1)/rtl
+	cp $(FAST_RTL_DIR)/acq_prefix_add.sv $(FAST_RTL_DIR)/acq_rotator.sv $(FAST_B1_BAD_DIR)/$(1)/rtl/
+	sed -i -e $(2) $(FAST_B1_BAD_DIR)/$(1)/rtl/acq_rotator.sv
+	! cmp -s $(FAST_RTL_DIR)/acq_rotator.sv $(FAST_B1_BAD_DIR)/$(1)/rtl/acq_rotator.sv
+	@$(MAKE) --no-print-directory fast-unit-proof UNIT=acq_rotator \
+	  UNIT_FILES="$(FAST_B1_BAD_DIR)/$(1)/rtl/acq_prefix_add.sv $(FAST_B1_BAD_DIR)/$(1)/rtl/acq_rotator.sv" \
+	  UNIT_WORK=$(FAST_B1_BAD_DIR)/$(1) > $(FAST_B1_BAD_DIR)/$(1)/proof.log 2>&1 || true
+	@grep "^equiv: " $(FAST_B1_BAD_DIR)/$(1)/proof.log || true
+	@grep -qx "equiv: FAIL, not equivalent" $(FAST_B1_BAD_DIR)/$(1)/proof.log \
+	  || { tail -20 $(FAST_B1_BAD_DIR)/$(1)/proof.log; echo "fast: the proof of the wrong change $(1) did not end in a counterexample"; exit 1; }
+	@echo "fast: the wrong change $(1) differs from B1's rotator, as it must"
+endef
+FAST_BAD_LATE_SED := "/^  always_comb begin$$/,/^  end$$/s/^      half_next = 1'b1;$$/      half_next = lane_tag.half;/"
+FAST_BAD_HOLD_SED := "s/^      coef_cos\[k\] <= phasor_cos\[{half_next, 2'(k)}\];$$/      if (flow) coef_cos[k] <= phasor_cos[{half_next, 2'(k)}];/"
+FAST_BAD_MASK_SED := "s/^      keep_mask\[position\] = 4'(position) >= cfg_coh_shift;$$/      keep_mask[position] = 4'(position) > cfg_coh_shift;/"
+FAST_BAD_GRANT_SED := "s/^      head_load\[k\] = spare_valid_bank\[k\] ? acc_take : prod_valid \& (~head_valid_bank\[k\] | acc_take);$$/      head_load[k] = spare_valid_bank[k] ? acc_take : prod_valid \& (~head_valid_bank[k] | (acc_take \&\& k != 3));/"
+fast-b1-equiv-bad: $(FAST_RTL_DIR)/.done $(VIEWS_DIR)/.done
+	$(call fast_bad_unit,late_coefficient,$(FAST_BAD_LATE_SED))
+	$(call fast_bad_unit,held_coefficient,$(FAST_BAD_HOLD_SED))
+	$(call fast_bad_unit,saturation_mask,$(FAST_BAD_MASK_SED))
+	$(call fast_bad_unit,grant_copy,$(FAST_BAD_GRANT_SED))
+	@echo "fast: every wrong change differs from B1's rotator, as it must"
+.PHONY: fast-b1-equiv fast-b1-equiv-run fast-b1-equiv-units fast-b1-equiv-bad fast-unit-proof
