@@ -579,5 +579,7 @@ to V11, and the plan was corrected as below before the first layout.
        ended with no answer after 7 to 13 minutes.
      - low
      - The wrong changes run on the rotator's own proof from reset, and a
-       proof without an answer counts as a failure.
-     - ``make fast-b1-equiv-bad``
+       proof without an answer counts as a failure. The whole-level proof
+       did end without an answer on fast-3 (1,637 s), so the level is proved
+       module by module, and the whole-level proof stays open.
+     - ``make fast-b1-equiv-bad``; ``make fast-b1-same``

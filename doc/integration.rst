@@ -738,3 +738,120 @@ the views scaled as for A0, are +4.162 ns on the ``dout1`` setup at ss (the
 tightest group, ``u_coh3``) and +0.196 ns on the ``addr1`` hold at ff. The
 gated macro clock pins arrive later than the derivative's leaves did, which
 moves these by tens of picoseconds. They are estimates, as for A0.
+
+Speed grade
+-----------
+
+The speed grade, ``chinaberry_acq-fast``, has A0's ports, outline, pin places,
+macro rows and grid, so a top level built for A0 takes it without a new
+floorplan, with ``acq_clk`` at 10.182 ns (98.208 MHz) in place of 12.218 ns.
+The link budgets stay 4.9 ns (west) and 6.1 ns (north) outside, counted from
+the mean clock arrival at the port registers as for A0, so the neighbours
+keep their own share of the shorter cycle. Its views are written by ``make
+fast-handoff`` into ``build/fast/handoff/``, with the same file names and
+checks and a manifest whose revision is ``fast``, and its functional SDC is
+``constraints/fast/func.sdc``. What differs from A0 is the period, the clock
+tree and therefore the arrival and the port arcs, and the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - Speed grade, fast-3
+   * - Period of ``acq_clk`` in ``func``
+     - 12.218 ns
+     - 10.182 ns
+   * - Mean clock arrival at the port registers, ss / tt / ff
+     - 3.367 / 1.887 / 1.264 ns
+     - 3.227 / 1.810 / 1.215 ns
+   * - Latest register or macro pin, ss / tt / ff
+     - 3.387 / 1.876 / 1.254 ns
+     - 3.298 / 1.840 / 1.237 ns
+   * - Skew over every register and macro pin, ss / tt / ff
+     - 0.365 / 0.203 / 0.135 ns
+     - 0.313 / 0.193 / 0.139 ns
+   * - Port skew, ss
+     - 0.127 ns
+     - 0.099 ns
+   * - Clock-pin slew, tt
+     - 92 ps
+     - 102 ps
+   * - Power on the workload, tt (estimate on the macros' typical view)
+     - 110.7 mW
+     - 129.4 mW
+   * - Static drop, worst rail
+     - 0.38 % (6.9 mV)
+     - 0.43 % (7.7 mV)
+
+The mean arrival at ss is 140 ps earlier than A0's, so a top level whose tree
+was balanced against A0's views must be balanced again against this level's.
+The drop stays within the block's share of 1 % of the 3 %, so your grid must
+keep the stripes' ends within 2 % of the supply at 129.4 mW.
+
+.. list-table:: Port arcs of the speed grade's views on fast-3 (ns, least to most over every bit and table entry)
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``in_data``
+     - setup / hold
+     - −1.967 to −0.987 / 1.655 to 2.490
+     - −1.179 to −0.587 / 0.919 to 1.451
+     - −0.754 to −0.386 / 0.596 to 0.929
+   * - ``in_valid``
+     - setup / hold
+     - −2.160 to −1.296 / 1.979 to 2.664
+     - −1.203 to −0.675 / 1.028 to 1.474
+     - −0.780 to −0.448 / 0.666 to 0.953
+   * - ``res_ready``
+     - setup / hold
+     - −0.939 to −0.236 / 1.827 to 2.479
+     - −0.596 to −0.151 / 0.979 to 1.414
+     - −0.438 to −0.082 / 0.624 to 0.913
+   * - ``rst_n``
+     - recovery (setup)
+     - −2.454 to −1.887
+     - −1.353 to −1.066
+     - −0.860 to −0.761
+   * - ``in_ready``
+     - clock to output
+     - 4.459 to 8.168
+     - 2.414 to 3.535
+     - 1.596 to 2.633
+   * - ``res_data``
+     - clock to output
+     - 4.116 to 8.489
+     - 2.244 to 3.749
+     - 1.487 to 2.768
+   * - ``res_valid``
+     - clock to output
+     - 4.701 to 8.436
+     - 2.524 to 3.703
+     - 1.670 to 2.742
+   * - ``done``
+     - clock to output
+     - 4.570 to 8.394
+     - 2.471 to 3.667
+     - 1.632 to 2.720
+   * - ``acq_clk``
+     - clock tree path, least to most
+     - 2.731 to 3.529
+     - 1.525 to 2.026
+     - 1.032 to 1.427
+
+``res_ready``'s largest setup arc at ss is −0.236 ns against A0's +0.274 ns,
+because its output registers sit in a region at the mouth of the channel
+below the result pins. The views were written by ``make fast-handoff`` from fast-3 and
+printed by ``make fast-handoff-ports``, each corner's view in a session of
+its own. The views' ``minimum_period`` at ss is 9.515 ns, which rests on the
+SRAM's typical view.
+
+The SRAM margins of the speed grade, from ``make fast-sram-margin`` on fast-3
+with the views scaled as for A0, are +2.971 ns on the ``dout1`` setup at ss
+(``u_coh2``, the macro launching on the falling edge, so the read keeps half a
+cycle less than A0's) and +0.206 ns on the ``csb1`` hold at ff. They are
+estimates, as for A0.

@@ -601,3 +601,60 @@ pin, which no build has shown, and a placement below it must be routed and
 judged by ``make loop-report LOOP_STAGE=11_finish`` before it is accepted, as
 every low-power layout was. The cause of the large losses, the repair's
 rebuilt enable tree, was not removed.
+
+Speed grade
+-----------
+
+The speed grade carries B1's loop at 10.182 ns, 2.036 ns less than A0's
+period, so the placed-to-routed loss that A0 and the derivative could afford
+would leave it below 1.0 ns. Its layout removes the cause of that loss. Every
+net on a loop path, from a register that reaches the scheduler to a data or
+enable pin of the scheduler's registers or of the rotator's registers that the
+scheduler reaches, is found by query (``flow/loop_nets.tcl``) and held during
+the setup repair after the clock tree and on the global routes, then released
+for hold repair. The repair can then only resize the loop's cells, and the
+fan-out tree that placement's design-rule repair built stays as placed. The
+rotator keeps a copy of the skid buffer's state (``head_valid``,
+``spare_valid``) for each bank, so that the grant reaches four load decisions
+of its own instead of one net to every ``head_addend`` enable.
+
+The loop report now also lists every cell on the loop's worst paths that
+placement did not have (hold buffers apart), with the placed DEF as its
+reference, and ``make fast-loop-checks`` fails on any at ``8_cts`` and on the
+routed database. On A0's tree stage the same count finds 25 such cells, the
+rebuilt enable tree (``make fast-loop-added-bad``). The figures come from the
+speed grade's layout fast-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Speed grade, fast-3
+   * - Start registers, end pins
+     - 131, 400
+   * - Loop slack at ``7_detail_place``
+     - 2.751 ns
+   * - Loop slack at ``8_cts``, ``9_global_route``
+     - 2.649 ns, 2.649 ns, no cell added on the loop
+   * - Loop slack at ``11_finish``
+     - 2.441 ns, no cell added on the loop
+   * - Worst routed pair
+     - ``search_abort_sched`` to ``u_bank_sched.coh_addr[32]``
+   * - Loss of the worst path, largest loss of one end pin
+     - 0.310 ns, 0.645 ns
+
+``make fast-loop-compare`` splits the worst path's loss into 0.263 ns from the
+propagated clocks (skew between the launch and capture leaves) and 0.208 ns
+from extracted wires, against a gain of 0.161 ns from the placed estimate's
+pessimism. No cell on it is new, and two were resized.
+
+Allowance restated for the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the cause removed, the largest loss of one end pin in this level's
+routed build is 0.645 ns, so a placement of the speed grade is judged against
+1.0 ns plus 0.65 ns, that is 1.65 ns at ``7_detail_place``. The released
+placement has 2.751 ns and routes at 2.441 ns, so the allowance predicts the
+routed result, which the allowance of A0 and the derivative (5.6 ns) did not.
+The allowance rests on one routed build of this level, and a routed loop
+report of at least 1.0 ns still decides.

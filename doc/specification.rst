@@ -18,7 +18,10 @@ interface document (``interface.rst``). This document describes how the block is
 built, and is what you need to change or integrate it.
 
 The block is closed flat as one level, ``chinaberry_acq``, on sky130hd at
-81.84 MHz (12.218 ns).
+81.84 MHz (12.218 ns). The speed grade, level ``chinaberry_acq-fast``, carries
+B1's function in the same slot with ``acq_clk`` at 98.208 MHz (10.182 ns), six
+times the front-end sample clock. Its constraints are
+``constraints/fast/func.sdc``, and the speed grade document describes it.
 
 Units
 -----
@@ -439,7 +442,9 @@ named in its commit message. One change has been made since.
 
 Revision B1 is not a change to ``rtl/``. It is a patch in ``eco/`` that make
 applies to a copy of the RTL, and an ECO script on the routed A0 database, so
-that make still rebuilds A0 from the frozen RTL.
+that make still rebuilds A0 from the frozen RTL. The low-power revision and
+the speed grade are patches on B1's RTL too (``lp/power.patch`` and
+``fast/timing.patch``), each applied by make to a copy.
 
 Cell count
 ----------

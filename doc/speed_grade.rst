@@ -268,15 +268,28 @@ Verification
 
 The locked top testbench with every run, the scheduler traces, the four-state
 check and the scan bench run on the patched RTL and on the level's netlist.
-Sign-off's mutants run on the patched RTL. ``make fast-b1-equiv`` proves the
-level's placed netlist (routed in ``make signoff``) equal to B1's RTL cycle
-for cycle from reset. The rotator, the only module that the patch changes, is
-also proved against B1's rotator from its reset, and four wrong changes must
-each give a counterexample there: the coefficients selected by the half that
-the lane register holds now (a cycle late), a coefficient register that holds
-during a stall, the saturation mask shifted by one bit, and one bank's copy
-of the head's load decision differing from the others. A proof that ends
-without an answer counts as a failure.
+Sign-off's mutants run on the patched RTL.
+
+The patched RTL is proved equal to B1's, cycle for cycle from reset, module
+by module. The patch changes only the rotator and adds the prefix adder that
+the rotator instantiates, and ``make fast-b1-same`` checks that every other
+module is B1's, file for file. ``make fast-b1-equiv-units`` proves the rotator
+against B1's rotator from its reset, with registers free to differ, so that
+the coefficient registers moved a cycle ahead and the copies of the skid
+buffer's state are related to B1's by the proof itself. Five wrong changes
+must each give a counterexample there (``make fast-b1-equiv-bad``): the
+coefficients selected by the half that the lane register holds now (a cycle
+late), a coefficient register that holds during a stall, the saturation mask
+shifted by one bit, one bank's copy of the head's load decision differing
+from the others, and the bank copies' state stepping as if a product were
+always valid, a mutant that the top testbench lets through. Together with the
+placed netlist's proof against the patched RTL (``make fast-flow-equiv``) and
+sign-off's proof of the routed netlist, this ties the layout to B1's RTL.
+
+The proof of the whole level against B1's RTL (``make fast-b1-equiv``) ran
+out of its 1,800 s without an answer on the placed netlist of fast-3: the
+search found no relation between the registers of the two designs. It is not
+run in CI or in ``make signoff``, and it stays open.
 
 Clock tree
 ----------

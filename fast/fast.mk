@@ -65,22 +65,22 @@ fast-study-bad:
 .PHONY: fast-study fast-study-bad
 
 # What CI runs for this level: the flow through detailed placement, its floorplan check and the
-# check's bad input, equivalence of the placed netlist with the patched RTL, the proofs against
-# B1 with their bad inputs, and early sign-off
+# check's bad input, equivalence of the placed netlist with the patched RTL, early sign-off, and the
+# proof against B1 module by module: the rotator proved against B1's with its bad inputs, every
+# other module B1's file for file. The whole-level proof runs in make signoff.
 fast-ci: $(FAST_RTL_DIR)/.done
 	$(FAST_MAKE) flow flow-check flow-check-bad flow-equiv flow-early
-	$(MAKE) --no-print-directory fast-b1-equiv fast-b1-equiv-units fast-b1-equiv-bad fast-study-bad
+	$(MAKE) --no-print-directory fast-b1-same fast-b1-same-bad fast-b1-equiv-units fast-b1-equiv-bad fast-study-bad
 .PHONY: fast-ci
 
 # Sign-off of this level from its routed database, then the project's own checks on it, the loop
-# without repair cells, the benches on the patched RTL and the proofs against B1
+# without repair cells, the benches on the patched RTL and the proof against B1 module by module
 fast-signoff: $(FAST_RTL_DIR)/.done
 	$(FAST_MAKE) gds
 	$(SIGNOFF) run $(FAST_CONFIG)
 	$(FAST_MAKE) signoff-own
 	$(MAKE) --no-print-directory fast-loop-checks fast-loop-added-bad
-	$(MAKE) --no-print-directory fast-sim fast-sim-sched fast-xcheck fast-b1-equiv-units fast-b1-equiv-bad
-	$(MAKE) --no-print-directory fast-b1-equiv FAST_B1_STAGE=11_finish
+	$(MAKE) --no-print-directory fast-sim fast-sim-sched fast-xcheck fast-b1-same fast-b1-same-bad fast-b1-equiv-units fast-b1-equiv-bad
 .PHONY: fast-signoff
 
 # The loop at placement, after the tree and routed, with no cell on it that placement did not have
@@ -119,9 +119,10 @@ fast-xcheck: $(FAST_RTL_DIR)/.done
 	$(MAKE) --no-print-directory xcheck xcheck-bad CHECKS_RTL="$(FAST_TB_RTL)" CHECKS_BUILD=$(FAST_DIR)/checks CHECKS_PERIOD_NS=$(FAST_PERIOD_NS)
 .PHONY: fast-sim fast-sim-sched fast-xcheck
 
-# Proof of this level against B1's RTL, cycle for cycle from reset. The candidate is the placed
-# netlist (in CI, which proves it equal to the patched RTL with flow-equiv) or the routed one
-# (in make signoff, whose sign-off proves that one).
+# Proof of the whole level against B1's RTL, cycle for cycle from reset, on the placed netlist
+# (FAST_B1_STAGE=11_finish for the routed one). It ran out of its 1,800 s without an answer on
+# fast-3's placed netlist, so neither CI nor make signoff runs it; the module-by-module proof
+# above stands in for it.
 FAST_B1_EQUIV_DIR := $(FAST_DIR)/b1_equiv
 FAST_B1_STAGE ?= 7_detail_place
 FAST_B1_NETLIST = $(if $(filter 11_finish,$(FAST_B1_STAGE)),$(FAST_DIR)/final.v,$(FAST_DIR)/$(FAST_B1_STAGE).v)
@@ -153,6 +154,30 @@ endef
 fast-unit-proof:
 	$(call fast_unit_proof,$(UNIT),$(UNIT_FILES),$(UNIT_WORK))
 
+# The patch changes only the rotator and adds the prefix adder that it instantiates, so every other
+# module of the level is B1's, file for file, and the rotator's proof covers the whole change
+FAST_CHANGED := acq_rotator.sv acq_prefix_add.sv
+fast-b1-same: $(FAST_RTL_DIR)/.done
+	@for file in $(notdir $(B1_RTL_FILES)); do \
+	  case " $(FAST_CHANGED) " in *" $$file "*) continue ;; esac; \
+	  cmp -s $(B1_RTL_DIR)/$$file $(FAST_RTL_DIR)/$$file || { echo "fast: $$file differs from B1's"; exit 1; }; \
+	done
+	@for file in $(notdir $(wildcard $(FAST_RTL_DIR)/*.sv)); do \
+	  case " $(FAST_CHANGED) $(notdir $(B1_RTL_FILES)) " in *" $$file "*) ;; *) echo "fast: $$file is new and unproved"; exit 1 ;; esac; \
+	done
+	@echo "fast: every module but $(FAST_CHANGED) is B1's, file for file"
+
+# The comparison must fail on a module that the patch would change outside the rotator
+fast-b1-same-bad: $(FAST_RTL_DIR)/.done
+	@rm -rf $(FAST_DIR)/bad_same && mkdir -p $(FAST_DIR)/bad_same
+	cp -r $(FAST_RTL_DIR) $(FAST_DIR)/bad_same/rtl
+	sed -i -e '$$a // changed' $(FAST_DIR)/bad_same/rtl/acq_bank_sched.sv
+	@if $(MAKE) --no-print-directory fast-b1-same FAST_RTL_DIR=$(FAST_DIR)/bad_same/rtl > $(FAST_DIR)/bad_same/run.log 2>&1; then \
+	  echo "fast: the comparison passed a changed scheduler"; exit 1; fi
+	grep "fast: acq_bank_sched.sv differs from B1's" $(FAST_DIR)/bad_same/run.log
+	@echo "fast: the comparison fails on a changed module, as it must"
+.PHONY: fast-b1-same fast-b1-same-bad
+
 FAST_UNITS_DIR := $(FAST_DIR)/b1_units
 fast-b1-equiv-units: $(FAST_RTL_DIR)/.done $(VIEWS_DIR)/.done
 	$(call fast_unit_proof,acq_rotator,$(FAST_RTL_DIR)/acq_prefix_add.sv $(FAST_RTL_DIR)/acq_rotator.sv,$(FAST_UNITS_DIR)/acq_rotator)
@@ -160,8 +185,9 @@ fast-b1-equiv-units: $(FAST_RTL_DIR)/.done $(VIEWS_DIR)/.done
 # The unit proof must end in a counterexample on each wrong change: the coefficients selected by
 # the half that the lane register holds now, so taken a cycle late; a coefficient register that
 # holds while the pipeline stalls, so that it misses a phase step; the saturation mask shifted by
-# one bit; and one bank's copy of the head's load decision differing from the others.
-# $(call fast_bad_unit,NAME,SED_SCRIPT)
+# one bit; one bank's copy of the head's load decision differing from the others; and the bank
+# copies' state stepping as if a product were always valid, a mutant that the top testbench lets
+# through. $(call fast_bad_unit,NAME,SED_SCRIPT)
 FAST_B1_BAD_DIR := $(FAST_DIR)/b1_equiv_bad
 define fast_bad_unit
 	@rm -rf $(FAST_B1_BAD_DIR)/$(1) && mkdir -p $(FAST_B1_BAD_DIR)/$(1)/rtl
@@ -180,10 +206,12 @@ FAST_BAD_LATE_SED := "/^  always_comb begin$$/,/^  end$$/s/^      half_next = 1'
 FAST_BAD_HOLD_SED := "s/^      coef_cos\[k\] <= phasor_cos\[{half_next, 2'(k)}\];$$/      if (flow) coef_cos[k] <= phasor_cos[{half_next, 2'(k)}];/"
 FAST_BAD_MASK_SED := "s/^      keep_mask\[position\] = 4'(position) >= cfg_coh_shift;$$/      keep_mask[position] = 4'(position) > cfg_coh_shift;/"
 FAST_BAD_GRANT_SED := "s/^      head_load\[k\] = spare_valid_bank\[k\] ? acc_take : prod_valid \& (~head_valid_bank\[k\] | acc_take);$$/      head_load[k] = spare_valid_bank[k] ? acc_take : prod_valid \& (~head_valid_bank[k] | (acc_take \&\& k != 3));/"
+FAST_BAD_COPY_SED := "s/^        end else if (prod_valid) begin$$/        end else if (1'b1) begin/"
 fast-b1-equiv-bad: $(FAST_RTL_DIR)/.done $(VIEWS_DIR)/.done
 	$(call fast_bad_unit,late_coefficient,$(FAST_BAD_LATE_SED))
 	$(call fast_bad_unit,held_coefficient,$(FAST_BAD_HOLD_SED))
 	$(call fast_bad_unit,saturation_mask,$(FAST_BAD_MASK_SED))
 	$(call fast_bad_unit,grant_copy,$(FAST_BAD_GRANT_SED))
+	$(call fast_bad_unit,copy_state,$(FAST_BAD_COPY_SED))
 	@echo "fast: every wrong change differs from B1's rotator, as it must"
 .PHONY: fast-b1-equiv fast-b1-equiv-run fast-b1-equiv-units fast-b1-equiv-bad fast-unit-proof

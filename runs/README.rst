@@ -286,3 +286,39 @@ fill.
      - 0
      - 2,407,809 (compact 2,384,663, lp 2,380,763)
      - ``release_1_2.rst``
+   * - fast-1
+     - ``44fa9ac`` with settings of the time
+     - global route of the speed grade: regions hold the rotator's and
+       scheduler's registers only; upper clock tree's repeaters every 400 um
+     - +1.161 (flow, ``8_cts``, ss)
+     - 0
+     - +0.100 (flow)
+     - 290 (the rotator region's west edge)
+     - not routed
+     - not measured
+     - ``fast.rst``
+   * - fast-2
+     - ``44fa9ac`` with settings of the time
+     - global route: the rotator's logic joins its region; repeaters every
+       800 um; one test routing of it closed with 0 violations
+     - +0.862 (flow, ``9_global_route``, ss)
+     - 0
+     - +0.102 (flow)
+     - 6, 3 after repair (the rotator's multipliers)
+     - 0
+     - not measured
+     - ``fast.rst``
+   * - fast-3
+     - ``44fa9ac``
+     - GDS of the speed grade: routability-driven placement, the rotator
+       region to x 1,270 um; whole sign-off ``SIGNOFF PASS`` at 10.182 ns
+       (``--record``); own checks pass; A0, B1, the compact derivative and
+       the low-power revision rebuilt byte for byte from a clean clone of
+       this commit
+     - +0.958
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 2,362,885
+     - ``fast.rst``
