@@ -15,6 +15,10 @@ THREADS ?= 8
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
+# Synthesis reads an SDC only below its own folder and the design's home, so a level whose SDC
+# sources the shared files one folder up names the project as that home
+SYNTH_SDC_HOME = DESIGN_HOME=$(CURDIR)
+
 # Place and route: one Tcl script a stage, in OpenROAD's commands
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
