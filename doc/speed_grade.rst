@@ -300,9 +300,14 @@ corners of the band is about 3 mm of wire, and the upper tree's repeaters
 stood every 400 um. This level puts them every 800 um, which clkbuf_16 drives
 on met4 within the slew limits, so that fewer stages lie on that path. On one
 placement, 400 um gave 3.515 ns at ss and 800 um 3.260 ns, with the
-clock-pin slew at tt near 97 ps in both. The aim of 150 ps of margin stays
-open until a routed layout of this level reaches it, and every clock change
-is judged by the clock report of its own layout.
+clock-pin slew at tt near 97 ps in both. Every clock change is judged by the clock report of its own layout.
+
+The released layout fast-3 reaches 3.298 ns at ss after routing (1.840 ns at
+tt, 1.237 ns at ff), so the level keeps 202 ps of insertion margin, inside the
+aim of 150 ps, with a skew of 0.313 ns. The latest sinks are still set by the
+wire from the south pin to the far corners of the band, and the builder's
+result moves with the placement by up to 160 ps (3.260 to 3.422 ns on three
+placements), so the margin is measured again on every layout.
 
 Power and drop
 --------------

@@ -23,12 +23,11 @@ fast-rtl: $(FAST_RTL_DIR)/.done
 .PHONY: fast-rtl
 
 # The A0 flow's rules on the patched RTL, with this level's settings, clock and folder.
-# The layout runs at a thread count of its own, so that it repeats. Synthesis reads an SDC only
-# below its own folder and the design's home, so the home is the project for this level's SDC,
-# which sources the shared files one folder up.
+# The layout runs at a thread count of its own, so that it repeats. This level's SDC sources the
+# shared files one folder up, which synthesis must be allowed to read.
 FAST_THREADS := 8
 FAST_LEVEL ?= fast
-FAST_HOME := DESIGN_HOME=$(CURDIR)
+FAST_HOME = $(SYNTH_SDC_HOME)
 FAST_MAKE = $(FAST_HOME) $(MAKE) --no-print-directory FLOW_LEVEL="$(FAST_LEVEL)" FLOW_DIR=$(FAST_DIR) THREADS=$(FAST_THREADS) LEVEL_SCRIPTS=flow/loop_nets.tcl \
 	SDC_FUNC=$(FAST_SDC) SDC_SYNTH=$(FAST_SYNTH_SDC) SDC_FILES="$(wildcard constraints/*.sdc) $(FAST_SDC) $(FAST_SYNTH_SDC)" \
 	DESIGN_JSON=designs/$(FAST_NAME).json SIGNOFF_CONFIG=$(FAST_CONFIG) REVISION=fast SIGNOFF_NAME=$(FAST_NAME) \
