@@ -435,7 +435,13 @@ timing of the three routed databases at the new clock by class, B1's RTL
 synthesized at 10.182 ns and the two changed modules of B1, was reviewed
 again before the first layout of the level by a reviewer given the
 requirements, the plan, the limits and those reports. That review raised V1
-to V11, and the plan was corrected as below before the first layout.
+to V11, and the plan was corrected as below before the first layout. The plan
+then changed with the layouts (the rotator's region takes its logic,
+routability-driven placement, repeaters every 800 um in the upper clock
+tree, the proof against B1 made module by module), and the plan as changed,
+with the first routed layout's records and the timing patch, was reviewed
+again by a reviewer given the requirements, the plan, the earlier findings,
+the patch, the make rules and those records. That review raised W1 to W7.
 
 .. list-table::
    :header-rows: 1
@@ -583,3 +589,59 @@ to V11, and the plan was corrected as below before the first layout.
        did end without an answer on fast-3 (1,637 s), so the level is proved
        module by module, and the whole-level proof stays open.
      - ``make fast-b1-equiv-bad``; ``make fast-b1-same``
+   * - W1
+     - The rotator's proof compared a netlist synthesized from the patched
+       rotator with B1's RTL, and nothing proved that netlist equal to the
+       patched RTL, so the chain rested on a second synthesis run.
+     - medium
+     - The rotator's netlist is proved equal to the patched RTL first, then
+       to B1's RTL, in the same target; each wrong change must reach the
+       second proof and fail there.
+     - ``make fast-b1-equiv-units``, ``make fast-b1-equiv-bad``
+   * - W2
+     - With repeaters every 800 um the insertion at the tree stage moved
+       from 3.260 to 3.422 ns between placements, wider than the aim's
+       150 ps, and no check printed the aim; the repeater distance had been
+       compared on fast-1's placement only.
+     - medium
+     - The cap and the aim are judged on the routed clock report, which now
+       prints the aim's line (its bad input reports a 99 ps margin as
+       missed); fast-2's miss of the aim is recorded; the distance was
+       judged again on fast-3's placement (400 and 600 um over the cap).
+     - ``make fast-clock-report``, ``make fast-clock-aim-bad``;
+       ``runs/fast.rst``
+   * - W3
+     - The largest loss of one end pin is 0.667 ns, not 0.645 ns, and the
+       clocks' share of the worst path's loss is the 5 % derate on the
+       unshared tree, not skew.
+     - low
+     - Corrected; the allowance is 1.67 ns.
+     - ``make fast-loop-compare``
+   * - W4
+     - The whole-level proof's figures and status were stated
+       inconsistently (1,800 s against 1,637 s; a comment said it ran in
+       ``make signoff``).
+     - low
+     - One statement everywhere: its search used up its share of the
+       1,800 s budget at 1,637 s without an answer, and it runs nowhere.
+     - the plan, ``runs/fast.rst``, the run table
+   * - W5
+     - The loop's nets are held during design-rule repair on the global
+       routes too, not only during setup repair as the plan said.
+     - low
+     - The plan says so; their slew and load are judged by sign-off's
+       electrical check, which passed on fast-3.
+     - sign-off ``electrical``
+   * - W6
+     - The grant reached 140 enables in B1 (128 ``head_addend`` and 12
+       ``head_tag``), and bank 0's branch drives 44, not 33 or fewer.
+     - low
+     - Corrected in the plan and the patch's comment.
+     - the plan
+   * - W7
+     - The scheduler traces run on the scheduler alone, which is B1's file
+       unchanged, and on no netlist, though the plan said both.
+     - low
+     - The plan says what each bench covers: the top testbench on the RTL
+       and on the netlist (sign-off), the traces on the scheduler's RTL.
+     - ``make fast-sim-sched``; sign-off ``bench``, ``gatesim``

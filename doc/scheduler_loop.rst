@@ -641,19 +641,22 @@ speed grade's layout fast-3.
    * - Worst routed pair
      - ``search_abort_sched`` to ``u_bank_sched.coh_addr[32]``
    * - Loss of the worst path, largest loss of one end pin
-     - 0.310 ns, 0.645 ns
+     - 0.310 ns, 0.667 ns
 
 ``make fast-loop-compare`` splits the worst path's loss into 0.263 ns from the
-propagated clocks (skew between the launch and capture leaves) and 0.208 ns
-from extracted wires, against a gain of 0.161 ns from the placed estimate's
-pessimism. No cell on it is new, and two were resized.
+propagated clocks and 0.208 ns from extracted wires, against a gain of
+0.161 ns from the placed estimate's pessimism. Of the clocks' share, 0.178 ns
+is the 5 % derate on the part of the tree that the launch and capture
+registers do not share (three of their eight buffers are common); without the
+derate the capture clock arrives 8 ps after the launch clock. No cell on the
+path is new, and two were resized.
 
 Allowance restated for the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the cause removed, the largest loss of one end pin in this level's
-routed build is 0.645 ns, so a placement of the speed grade is judged against
-1.0 ns plus 0.65 ns, that is 1.65 ns at ``7_detail_place``. The released
+routed build is 0.667 ns, so a placement of the speed grade is judged against
+1.0 ns plus 0.67 ns, that is 1.67 ns at ``7_detail_place``. The released
 placement has 2.751 ns and routes at 2.441 ns, so the allowance predicts the
 routed result, which the allowance of A0 and the derivative (5.6 ns) did not.
 The allowance rests on one routed build of this level, and a routed loop

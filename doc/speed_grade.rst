@@ -168,19 +168,22 @@ file cites the class above each change.
      - The head register's enable is on the loop: the data side only
        shortens.
    * - Scheduler loop
-     - The grant's fan-out reaches 128 ``head_addend`` enables. The
-       skid buffer's state (``head_valid``, ``spare_valid``) is kept in a
-       copy for each bank, so that each bank's load decision is logic of its
-       own and the grant's fan-out splits into four branches, which synthesis
-       can't merge. The branches are buffered at placement by the design-rule
-       repair. During every setup repair after placement (after the clock
-       tree and on the global routes) every net on a loop path, from a
+     - In B1 the grant reaches 140 enables of the head entry (128
+       ``head_addend`` and 12 ``head_tag`` flops). The skid buffer's state
+       (``head_valid``, ``spare_valid``) is kept in a copy for each bank, so
+       that each bank's load decision is logic of its own and the grant's
+       fan-out splits into four branches of 32 to 44 enables, which
+       synthesis can't merge. The branches are buffered at placement by the
+       design-rule repair. After placement, every net on a loop path, from a
        register that reaches the scheduler to a data or enable pin of the
        scheduler's registers or of the rotator's registers that the scheduler
-       reaches, is held (``set_dont_touch``), so that the repair can only
-       resize its cells. The nets are released for hold repair. The loop
-       report lists every cell on the loop's worst paths that placement did
-       not have, hold buffers apart, and must list none at ``8_cts``.
+       reaches, is held (``set_dont_touch``) during setup repair after the
+       clock tree, and during design-rule and setup repair on the global
+       routes, so that the repair can only resize its cells. The nets are
+       released for hold repair. Their slew and load are then judged by
+       sign-off's electrical check alone. The loop report lists every cell on
+       the loop's worst paths that placement did not have, hold buffers
+       apart, and must list none at ``8_cts`` or routed.
      - removes the 3.1 to 4.6 ns that A0 and the derivative lost from
        placement to routing
      - The loop's enables keep their leaves.
@@ -266,8 +269,13 @@ loop's nets, which the post-tree repair must leave alone.
 Verification
 ------------
 
-The locked top testbench with every run, the scheduler traces, the four-state
-check and the scan bench run on the patched RTL and on the level's netlist.
+The locked top testbench runs every case on the patched RTL (``make
+fast-sim``) and, in sign-off's ``bench`` and ``gatesim`` checks, on the RTL
+and the level's netlist. The four-state check runs on the patched RTL (``make
+fast-xcheck``) and on the routed netlist, and the scan bench on the routed
+netlist. The scheduler traces run on the level's scheduler (``make
+fast-sim-sched``), which is B1's file unchanged, so they add nothing for the
+patch, and they are not run on the netlist, as for the other levels.
 Sign-off's mutants run on the patched RTL.
 
 The patched RTL is proved equal to B1's, cycle for cycle from reset, module
@@ -302,12 +310,23 @@ on met4 within the slew limits, so that fewer stages lie on that path. On one
 placement, 400 um gave 3.515 ns at ss and 800 um 3.260 ns, with the
 clock-pin slew at tt near 97 ps in both. Every clock change is judged by the clock report of its own layout.
 
-The released layout fast-3 reaches 3.298 ns at ss after routing (1.840 ns at
-tt, 1.237 ns at ff), so the level keeps 202 ps of insertion margin, inside the
-aim of 150 ps, with a skew of 0.313 ns. The latest sinks are still set by the
-wire from the south pin to the far corners of the band, and the builder's
-result moves with the placement by up to 160 ps (3.260 to 3.422 ns on three
-placements), so the margin is measured again on every layout.
+The cap and the aim are judged on the project's clock report of the routed
+database (``make fast-clock-report CLOCK_STAGE=11_finish``), whose latest sink
+counts every register and macro clock pin with the derates off; the report
+prints the aim's line beside the cap's. The released layout fast-3 reaches
+3.298 ns at ss after routing (1.840 ns at tt, 1.237 ns at ff), so it keeps
+202 ps of insertion margin, inside the aim of 150 ps, with a skew of
+0.313 ns. Sign-off's own figure for the same run, the mean arrival at the
+port registers, is 3.227 ns.
+
+The aim is met on fast-3 only. With the same setting the builder's result
+moved with the placement: 3.260 ns at the tree stage on fast-1's placement,
+3.422 ns on fast-2's (78 ps of margin, an aim missed) and 3.320 ns on
+fast-3's. On fast-3's placement the repeater distance was judged again: 400 um
+gave 3.590 ns and 600 um 3.501 ns, both over the cap, 800 um 3.320 ns and
+1,000 um 3.306 ns; 800 um with leaves of 32 sinks gave 3.278 ns. The latest
+sinks are still set by the wire from the south pin to the far corners of the
+band, so every layout of this level must be judged again by its own report.
 
 Power and drop
 --------------

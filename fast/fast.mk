@@ -33,7 +33,7 @@ FAST_MAKE = $(FAST_HOME) $(MAKE) --no-print-directory FLOW_LEVEL="$(FAST_LEVEL)"
 	DESIGN_JSON=designs/$(FAST_NAME).json SIGNOFF_CONFIG=$(FAST_CONFIG) REVISION=fast SIGNOFF_NAME=$(FAST_NAME) \
 	EARLY_OUT=$(BUILD)/ci/fast_early FLOOR_TARGETS="--max-utilization 70" \
 	LAYOUT_IMAGE=runs/fast_layout.png NETLIST=$(FAST_DIR)/final.v CHECKS_BUILD=$(FAST_DIR)/checks \
-	TB_PERIOD_NS=$(FAST_PERIOD_NS) CHECKS_PERIOD_NS=$(FAST_PERIOD_NS)
+	TB_PERIOD_NS=$(FAST_PERIOD_NS) CHECKS_PERIOD_NS=$(FAST_PERIOD_NS) CLOCK_AIM="--aim-margin 0.150"
 
 # Any flow target of A0 as fast-TARGET, such as fast-flow, fast-gds or fast-clock-report
 fast-%: $(FAST_RTL_DIR)/.done
@@ -51,6 +51,27 @@ fast-study: $(VIEWS_DIR)/.done
 	  || { tail -20 $(FAST_STUDY_DIR)/$(FAILING_LABEL).log; exit 1; }
 	$(PYTHON) flow/failing_classes.py $(FAST_STUDY_DIR)/$(FAILING_LABEL).txt --label $(FAILING_LABEL) | tee $(FAST_STUDY_DIR)/$(FAILING_LABEL).rpt
 
+# Worst setup slack of every class at each corner, each database at its own clock: A0 (route-5)
+# and B1 (b1-2) at 12.218 ns against the speed grade at 10.182 ns, for the release's comparison
+FAST_CLASS_LEVELS := a0:$(FLOW_DIR)/11_finish.odb:$(SDC_FUNC) b1:$(B1_DIR)/11_finish.odb:$(SDC_FUNC) \
+	fast:$(FAST_DIR)/11_finish.odb:$(FAST_SDC)
+fast-classes: $(VIEWS_DIR)/.done
+	@mkdir -p $(FAST_STUDY_DIR)
+	@for level in $(FAST_CLASS_LEVELS); do \
+	  label=$${level%%:*}; rest=$${level#*:}; database=$${rest%%:*}; sdc=$${rest#*:}; \
+	  for corner in $(CLOCK_CORNERS); do \
+	    $(RCX_RULES_OF); \
+	    FLOW_SDC=$$sdc FAILING_DB=$$database FAILING_CORNER=$$corner FAILING_SLACK_MAX=1000 \
+	    FAILING_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib FAILING_REPORT=$(FAST_STUDY_DIR)/all_$${label}_$$corner.txt \
+	      $(PNR_RUN) flow/failing_endpoints.tcl > $(FAST_STUDY_DIR)/all_$${label}_$$corner.log 2>&1 \
+	      || { tail -20 $(FAST_STUDY_DIR)/all_$${label}_$$corner.log; exit 1; }; \
+	    $(PYTHON) flow/failing_classes.py --all $(FAST_STUDY_DIR)/all_$${label}_$$corner.txt --label "$$label $$corner" \
+	      > $(FAST_STUDY_DIR)/classes_$${label}_$$corner.rpt || exit 1; \
+	    echo "fast: wrote $(FAST_STUDY_DIR)/classes_$${label}_$$corner.rpt"; \
+	  done; \
+	done
+.PHONY: fast-classes
+
 # The class table must refuse a line that it can't read and an endpoint that does not fail
 fast-study-bad:
 	@mkdir -p $(FAST_STUDY_DIR)/bad
@@ -66,7 +87,7 @@ fast-study-bad:
 # What CI runs for this level: the flow through detailed placement, its floorplan check and the
 # check's bad input, equivalence of the placed netlist with the patched RTL, early sign-off, and the
 # proof against B1 module by module: the rotator proved against B1's with its bad inputs, every
-# other module B1's file for file. The whole-level proof runs in make signoff.
+# other module B1's file for file. The whole-level proof gave no answer and runs nowhere.
 fast-ci: $(FAST_RTL_DIR)/.done
 	$(FAST_MAKE) flow flow-check flow-check-bad flow-equiv flow-early
 	$(MAKE) --no-print-directory fast-b1-same fast-b1-same-bad fast-b1-equiv-units fast-b1-equiv-bad fast-study-bad
@@ -78,7 +99,7 @@ fast-signoff: $(FAST_RTL_DIR)/.done
 	$(FAST_MAKE) gds
 	$(SIGNOFF) run $(FAST_CONFIG)
 	$(FAST_MAKE) signoff-own
-	$(MAKE) --no-print-directory fast-loop-checks fast-loop-added-bad
+	$(MAKE) --no-print-directory fast-loop-checks fast-loop-added-bad fast-clock-aim-bad
 	$(MAKE) --no-print-directory fast-sim fast-sim-sched fast-xcheck fast-b1-same fast-b1-same-bad fast-b1-equiv-units fast-b1-equiv-bad
 .PHONY: fast-signoff
 
@@ -90,6 +111,15 @@ fast-loop-checks: $(FAST_RTL_DIR)/.done
 	  $(FAST_MAKE) loop-report LOOP_STAGE=$$stage LOOP_BEFORE=$(FAST_DIR)/7_detail_place.def LOOP_MAX_ADDED=0 || exit 1; \
 	done
 	$(FAST_MAKE) loop-compare
+
+# The clock check must report the insertion aim as missed on a report with 99 ps of margin
+fast-clock-aim-bad:
+	@mkdir -p $(FAST_DIR)/bad_clock
+	sed -e 's/^insertion [0-9.]* ns/insertion 3.401 ns/' $(FAST_DIR)/clock_11_finish_ss_100C_1v60.rpt > $(FAST_DIR)/bad_clock/aim.rpt
+	$(PYTHON) flow/check_clock.py --max-insertion 3.5 --max-skew 0.6 --aim-margin 0.150 $(FAST_DIR)/bad_clock/aim.rpt \
+	  | grep "AIM MISSED  ss_100C_1v60 insertion margin 99 ps, aim 150 ps"
+	@echo "fast: the clock check reports a missed insertion aim, as it must"
+.PHONY: fast-clock-aim-bad
 
 # The count of added cells must fail on A0's tree stage, whose repair put cells on the loop
 fast-loop-added-bad:
@@ -119,9 +149,9 @@ fast-xcheck: $(FAST_RTL_DIR)/.done
 .PHONY: fast-sim fast-sim-sched fast-xcheck
 
 # Proof of the whole level against B1's RTL, cycle for cycle from reset, on the placed netlist
-# (FAST_B1_STAGE=11_finish for the routed one). It ran out of its 1,800 s without an answer on
-# fast-3's placed netlist, so neither CI nor make signoff runs it; the module-by-module proof
-# above stands in for it.
+# (FAST_B1_STAGE=11_finish for the routed one). On fast-3's placed netlist its search for a
+# relation between the registers used up its share of the 1,800 s budget at 1,637 s without an
+# answer, so neither CI nor make signoff runs it; the module-by-module proof stands in for it.
 FAST_B1_EQUIV_DIR := $(FAST_DIR)/b1_equiv
 FAST_B1_STAGE ?= 7_detail_place
 FAST_B1_NETLIST = $(if $(filter 11_finish,$(FAST_B1_STAGE)),$(FAST_DIR)/final.v,$(FAST_DIR)/$(FAST_B1_STAGE).v)
@@ -134,7 +164,9 @@ fast-b1-equiv: $(FAST_RTL_DIR)/.done $(VIEWS_DIR)/.done
 fast-b1-equiv-run:
 	$(call equiv_run,$(FAST_EQUIV_NETLIST),$(FAST_EQUIV_WORK),$(FAST_EQUIV_STAGES))
 
-# Proof of each module that the timing patch changes against B1's module, from its reset.
+# Proof of each module that the timing patch changes against B1's module, from its reset: the
+# module's netlist is proved equal to the patched RTL, then to B1's RTL, so that the chain from
+# B1's module to the patched one does not rest on synthesis alone.
 # $(call fast_unit_proof,MODULE,RTL_FILES,WORK_FOLDER)
 define fast_unit_proof
 	@mkdir -p $(3)
@@ -143,8 +175,13 @@ define fast_unit_proof
 	SYNTH_LIBS="$(FLOW_LIB_SLOW) $(FLOW_MACRO_LIB)" \
 	SYNTH_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEF)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(2)" SYNTH_INCLUDES="" \
-	SYNTH_SDC="$(FAST_SDC)" SDC_HELPER_DIR=/opt/signoff $(FAST_HOME) \
+	SYNTH_SDC="$(FAST_SYNTH_SDC)" SDC_HELPER_DIR=/opt/signoff $(FAST_HOME) \
 	$(SYNTH_RUN) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+	@echo "fast: proving the netlist of $(1) against its patched RTL"
+	$(MAKE) --no-print-directory fast-b1-equiv-run TOP=$(1) RTL_FILES="$(2)" THREADS=$(FAST_THREADS) \
+	  EQUIV_CLOCK=clk EQUIV_REMOVE= EQUIV_TIE_LOW= EQUIV_CONSTANTS= EQUIV_RESET= \
+	  FAST_EQUIV_NETLIST=$(3)/synth/$(1).v FAST_EQUIV_WORK=$(3)/work_patched FAST_EQUIV_STAGES=$(3)/synth/stages
+	@echo "fast: proving the netlist of $(1) against B1's RTL"
 	$(MAKE) --no-print-directory fast-b1-equiv-run TOP=$(1) RTL_FILES="$(B1_RTL_DIR)/$(1).sv" THREADS=$(FAST_THREADS) \
 	  EQUIV_CLOCK=clk EQUIV_REMOVE= EQUIV_TIE_LOW= EQUIV_CONSTANTS= EQUIV_RESET="rst_n: 0" \
 	  FAST_EQUIV_NETLIST=$(3)/synth/$(1).v FAST_EQUIV_WORK=$(3)/work FAST_EQUIV_STAGES=$(3)/synth/stages
@@ -197,6 +234,8 @@ define fast_bad_unit
 	  UNIT_FILES="$(FAST_B1_BAD_DIR)/$(1)/rtl/acq_prefix_add.sv $(FAST_B1_BAD_DIR)/$(1)/rtl/acq_rotator.sv" \
 	  UNIT_WORK=$(FAST_B1_BAD_DIR)/$(1) > $(FAST_B1_BAD_DIR)/$(1)/proof.log 2>&1 || true
 	@grep "^equiv: " $(FAST_B1_BAD_DIR)/$(1)/proof.log || true
+	@grep -q "^fast: proving the netlist of acq_rotator against B1's RTL" $(FAST_B1_BAD_DIR)/$(1)/proof.log \
+	  || { tail -20 $(FAST_B1_BAD_DIR)/$(1)/proof.log; echo "fast: the wrong change $(1) did not reach the proof against B1"; exit 1; }
 	@grep -qx "equiv: FAIL, not equivalent" $(FAST_B1_BAD_DIR)/$(1)/proof.log \
 	  || { tail -20 $(FAST_B1_BAD_DIR)/$(1)/proof.log; echo "fast: the proof of the wrong change $(1) did not end in a counterexample"; exit 1; }
 	@echo "fast: the wrong change $(1) differs from B1's rotator, as it must"

@@ -8,6 +8,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--max-insertion", type=float, required=True)
 parser.add_argument("--max-skew", type=float, required=True)
+parser.add_argument("--aim-margin", type=float,
+                    help="insertion margin aimed at, ns; a miss is reported at the slow corner and does not fail")
 parser.add_argument("reports", nargs="+")
 args = parser.parse_args()
 
@@ -28,6 +30,10 @@ for path in args.reports:
         verdict = "pass" if value <= limit else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{verdict}  {corner} {name} {value:.3f} ns, limit {limit:.3f} ns")
+    if args.aim_margin is not None and corner.startswith("ss"):
+        margin = args.max_insertion - float(insertion.group(1))
+        aim = "aim met" if margin >= args.aim_margin else "AIM MISSED"
+        print(f"{aim}  {corner} insertion margin {margin * 1000:.0f} ps, aim {args.aim_margin * 1000:.0f} ps")
 
 print("clock: " + ("FAIL" if failed else "PASS"))
 sys.exit(1 if failed else 0)

@@ -37,14 +37,14 @@ def group(name):
     return re.sub(r"\[\d+\]", "[]", name)
 
 
-def classify(start, end):
+def classify(start, end, fold_others):
     for name, start_pattern, end_pattern in CLASSES:
         if start_pattern and not re.search(start_pattern, start):
             continue
         if end_pattern and not re.search(end_pattern, end):
             continue
         return name
-    return f"other: {group(end)}"
+    return "every other endpoint" if fold_others else f"other: {group(end)}"
 
 
 def read(path):
@@ -67,16 +67,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", type=Path, help="failing endpoints from flow/failing_endpoints.tcl")
     parser.add_argument("--label", required=True, help="name of the database in the table")
+    parser.add_argument("--all", action="store_true", help="take passing endpoints too, for the worst slack of every class")
     args = parser.parse_args()
 
     header, rows = read(args.report)
     classes = {}
     for slack, start, end in rows:
-        if slack > 0:
+        if slack > 0 and not args.all:
             sys.exit(f"classes: {args.report} lists {end} at {slack:+.4f} ns, not a failing endpoint")
-        entry = classes.setdefault(classify(start, end), {"count": 0, "worst": 0.0, "total": 0.0, "path": None})
+        entry = classes.setdefault(classify(start, end, args.all), {"count": 0, "worst": slack, "total": 0.0, "path": None})
         entry["count"] += 1
-        entry["total"] += slack
+        entry["total"] += min(slack, 0.0)
         if slack < entry["worst"] or entry["path"] is None:
             entry["worst"] = slack
             entry["path"] = f"{start} -> {end}"
@@ -87,6 +88,8 @@ def main():
         print(f"{name:44} {entry['count']:9d} {entry['worst']:9.3f} {entry['total']:9.2f}  {entry['path']}")
     total = sum(entry["total"] for entry in classes.values())
     worst = min((entry["worst"] for entry in classes.values()), default=0.0)
+    if not rows:
+        print("no endpoint listed")
     print(f"{'all':44} {len(rows):9d} {worst:9.3f} {total:9.2f}")
 
 

@@ -168,6 +168,7 @@ $(eval $(call layout_stage,11_finish,finish,$(FLOW_DIR)/$(FINISH_FROM).odb))
 # Clock insertion and skew at each corner, one corner a session, over register and macro clock pins
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_STAGE ?= 8_cts
+CLOCK_AIM ?=
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	@for corner in $(CLOCK_CORNERS); do \
 	  $(RCX_RULES_OF); \
@@ -176,7 +177,7 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	    || { tail -20 $(FLOW_DIR)/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
 	  grep "^clock:" $(FLOW_DIR)/clock_$(CLOCK_STAGE)_$$corner.log; \
 	done
-	$(PYTHON) flow/check_clock.py --max-insertion 3.5 --max-skew 0.6 $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/clock_$(CLOCK_STAGE)_$(corner).rpt)
+	$(PYTHON) flow/check_clock.py --max-insertion 3.5 --max-skew 0.6 $(CLOCK_AIM) $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/clock_$(CLOCK_STAGE)_$(corner).rpt)
 .PHONY: clock-report
 
 # Path to the latest sink at the slow corner, and the worst clock slews at the typical one

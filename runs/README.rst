@@ -314,7 +314,8 @@ fill.
        region to x 1,270 um; whole sign-off ``SIGNOFF PASS`` at 10.182 ns
        (``--record``); own checks pass; A0, B1, the compact derivative and
        the low-power revision rebuilt byte for byte from a clean clone of
-       this commit
+       this commit; the whole-level proof against B1 gave no answer in its
+       1,800 s budget (proved module by module instead)
      - +0.958
      - 0
      - +0.102

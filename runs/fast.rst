@@ -140,7 +140,33 @@ at a time, each judged by its own clock report at ss.
 
 Fewer repeaters on the 3 mm from the pin to the far corners took the most off,
 with the clock-pin slew at tt near 97 ps in every case, so the level keeps
-repeaters every 800 um. The builder's result still moves with the placement
+repeaters every 800 um. The same comparison on fast-3's placement, at the tree
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting on fast-3's placement
+     - Insertion at ss
+     - Skew at ss
+   * - repeaters every 400 um
+     - 3.590 ns, over the cap
+     - 0.314 ns
+   * - every 600 um
+     - 3.501 ns, over the cap
+     - 0.278 ns
+   * - every 800 um (fast-3)
+     - 3.320 ns
+     - 0.248 ns
+   * - every 1,000 um
+     - 3.306 ns
+     - 0.242 ns
+   * - every 800 um, leaves of 32 sinks over 150 um
+     - 3.278 ns
+     - 0.253 ns
+
+The last two gain 14 and 42 ps over fast-3's setting, less than the 160 ps
+that the builder's result moved between placements, so fast-3 was kept. The builder's result still moves with the placement
 (3.260 ns on fast-1's, 3.422 ns on fast-2's, 3.320 ns on fast-3's), so the
 margin is judged on each layout.
 
@@ -156,12 +182,21 @@ Scheduler loop
 
 The placed-to-routed loss of the worst path is 0.310 ns, against 3.1 ns in A0
 and 4.6 ns in the compact derivative, and the largest loss of any end pin is
-0.645 ns (``make fast-loop-compare``). The same added-cell count fails on A0's
+0.667 ns (``make fast-loop-compare``). The same added-cell count fails on A0's
 tree stage, which has 25 repair cells on its loop (``make
 fast-loop-added-bad``).
 
-What was not run
-----------------
+What was not run or not decided
+-------------------------------
 
 The whole-level proof against B1 (``make fast-b1-equiv``) on fast-3's placed
-netlist is recorded with its outcome in the run table.
+netlist ended without an answer:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1637 s;
+   no-proof no relation between the registers was found
+   equiv: FAIL, no answer (exit 2)
+
+The level is proved module by module instead (the speed grade document). The
+scheduler traces were not run on the level's netlist, as for the other levels.
