@@ -35,7 +35,8 @@ ci-function:
 # Full sign-off of A0, of revision B1, of the compact derivative, of its low-power revision and of
 # the speed grade from the committed files, each followed by the project's own checks on its
 # database. The levels' sign-offs are independent, so three lanes run side by side: A0 then B1,
-# the derivative then the low-power revision, and the speed grade.
+# the derivative then the low-power revision, and the speed grade. They peak near 32 GB, so run
+# nothing else beside them: with CI beside them the kernel stopped two of the router's checks.
 .PHONY: signoff signoff-own signoff-a0-b1 signoff-derivatives signoff-fast
 signoff: gds
 	$(MAKE) rebuild-check rebuild-check-bad

@@ -323,3 +323,17 @@ fill.
      - 0
      - 2,362,885
      - ``fast.rst``
+   * - release-5, first try
+     - ``3f99c87``
+     - ``make signoff`` from a clean clone with CI running beside it: the
+       machine ran out of memory and the kernel stopped two of the router's
+       checks in the compact derivative's sign-off (``routing`` ERROR); the
+       run was stopped and made again with nothing beside it. The speed
+       grade's DEF had been rebuilt equal to fast-3's, byte for byte.
+     - not judged
+     - not judged
+     - not judged
+     - as released
+     - as released
+     - as released
+     - this table

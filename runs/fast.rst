@@ -198,5 +198,8 @@ netlist ended without an answer:
    no-proof no relation between the registers was found
    equiv: FAIL, no answer (exit 2)
 
-The level is proved module by module instead (the speed grade document). The
-scheduler traces were not run on the level's netlist, as for the other levels.
+A second try with the unset registers chosen after the reset
+(``unset_registers: chosen_after_reset``, 4 threads) ended the same way after
+1,393 s. The level is proved module by module instead (the speed grade
+document). The scheduler traces were not run on the level's netlist, as for
+the other levels.
