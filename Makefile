@@ -34,13 +34,14 @@ ci-function:
 
 # Full sign-off of A0, of revision B1, of the compact derivative, of its low-power revision and of
 # the speed grade from the committed files, each followed by the project's own checks on its
-# database. The levels' sign-offs are independent, so three lanes run side by side: A0 then B1,
-# the derivative then the low-power revision, and the speed grade. They peak near 32 GB, so run
-# nothing else beside them: with CI beside them the kernel stopped two of the router's checks.
+# database. The levels' sign-offs are independent, so two lanes run side by side: A0, B1 and then
+# the speed grade, and the derivative then the low-power revision. Each sign-off's router check
+# takes about 10 GB at its peak; with three lanes, or with CI beside two, the kernel stopped it for
+# want of memory, so run nothing else beside them.
 .PHONY: signoff signoff-own signoff-a0-b1 signoff-derivatives signoff-fast
 signoff: gds
 	$(MAKE) rebuild-check rebuild-check-bad
-	$(MAKE) -j3 --output-sync=line signoff-a0-b1 signoff-derivatives signoff-fast
+	$(MAKE) -j2 --output-sync=line signoff-a0-b1 signoff-derivatives
 
 # Each lane runs its own targets one after another: with the two jobs handed down, a sub-make ran a
 # bad input of a check before the report that it copies was written
@@ -48,13 +49,14 @@ signoff-a0-b1:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) -j1 b1-signoff b1-own b1-equiv-bad
 	$(MAKE) -j1 signoff-own
+	$(MAKE) -j1 signoff-fast
 
 signoff-derivatives:
 	$(MAKE) -j1 compact-signoff
 	$(MAKE) -j1 lp-signoff lp-rebuild-check
 
 signoff-fast:
-	$(MAKE) -j1 fast-signoff
+	$(MAKE) -j1 fast-signoff fast-rebuild-check
 
 signoff-own: gds
 	$(MAKE) clock-report clock-check-bad clock-paths CLOCK_STAGE=11_finish

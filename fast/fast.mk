@@ -253,3 +253,14 @@ fast-b1-equiv-bad: $(FAST_RTL_DIR)/.done $(VIEWS_DIR)/.done
 	$(call fast_bad_unit,copy_state,$(FAST_BAD_COPY_SED))
 	@echo "fast: every wrong change differs from B1's rotator, as it must"
 .PHONY: fast-b1-equiv fast-b1-equiv-run fast-b1-equiv-units fast-b1-equiv-bad fast-unit-proof
+
+# The speed grade must rebuild exactly as released: routed DEF by SHA-256, GDS by a digest without
+# its dates
+fast-rebuild-check: $(FAST_RTL_DIR)/.done
+	$(FAST_MAKE) gds
+	sha256sum --check runs/rebuild_fast_def.sha256
+	@mkdir -p $(REBUILD_DIR)
+	$(PYTHON) flow/gds_digest.py $(FAST_DIR)/final.gds > $(REBUILD_DIR)/fast_gds.digest
+	diff runs/rebuild_fast_gds.digest $(REBUILD_DIR)/fast_gds.digest
+	@echo "rebuild: the speed grade matches its released DEF and GDS"
+.PHONY: fast-rebuild-check

@@ -323,13 +323,16 @@ fill.
      - 0
      - 2,362,885
      - ``fast.rst``
-   * - release-5, first try
-     - ``3f99c87``
-     - ``make signoff`` from a clean clone with CI running beside it: the
-       machine ran out of memory and the kernel stopped two of the router's
-       checks in the compact derivative's sign-off (``routing`` ERROR); the
-       run was stopped and made again with nothing beside it. The speed
-       grade's DEF had been rebuilt equal to fast-3's, byte for byte.
+   * - release-5, first tries
+     - ``3f99c87``, ``c1420c4``
+     - ``make signoff`` from a clean clone with three lanes and CI running
+       beside them: the machine ran out of memory and the kernel stopped two
+       of the router's checks in the compact derivative's sign-off
+       (``routing`` ERROR). Made again from ``c1420c4`` with nothing beside
+       the three lanes, it lost A0's router check the same way (about 10 GB
+       a check). Both runs were stopped, and ``make signoff`` went back to
+       two lanes. The speed grade's DEF had been rebuilt equal to fast-3's,
+       byte for byte.
      - not judged
      - not judged
      - not judged
