@@ -258,3 +258,94 @@ What is open
 * The loop's allowance at placement, restated as 5.6 ns, is missed by the
   placements of every level, which all route above 1.0 ns.
 * Release 1.1's open items stand for the revision as well.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``397084f``. One ``make signoff`` run from a clean clone
+of that commit (run release-5 in ``runs/``) signed off all five levels below,
+with exit 0 after 5,719 s. It adds the speed grade, level
+``chinaberry_acq-fast``: B1's function, cycle for cycle, at 98.208 MHz
+(10.182 ns) in A0's slot, with a timing patch on B1's RTL, synthesis for a
+shorter cycle, regions for the rotator and the north output registers, the
+loop's nets held during setup repair, and an upper clock tree with repeaters
+every 800 um. Its locked limits are A0's with the new period and the die
+bounded by A0's width and height. A0, B1, the compact derivative and the
+low-power revision stay as released and rebuild to the same routed DEF, byte
+for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off name
+     - Layout
+     - Verdict
+   * - A0
+     - ``chinaberry_acq``
+     - route-5, the same routed DEF
+     - ``SIGNOFF PASS``, 30 checks
+   * - B1
+     - ``chinaberry_acq-b1``
+     - b1-2, the same routed DEF
+     - ``SIGNOFF PASS``, 31 checks
+   * - Compact derivative
+     - ``chinaberry_acq-compact``
+     - compact-2, the same routed DEF
+     - ``SIGNOFF PASS``, 30 checks
+   * - Low-power revision
+     - ``chinaberry_acq-lp``
+     - lp-8, the same routed DEF
+     - ``SIGNOFF PASS``, 30 checks, with the power goal
+   * - Speed grade
+     - ``chinaberry_acq-fast``
+     - fast-3
+     - ``SIGNOFF PASS``, 30 checks
+
+The speed grade's plan, its reviews and its layouts are in the speed grade
+document, the design review and ``runs/fast.rst``. You build it with ``make
+fast-gds``, sign it off with ``make fast-signoff`` and write its views with
+``make fast-handoff`` into ``build/fast/handoff/``. Its ports, outline, pin
+places and grid are A0's, so a top level built for A0 takes it as it is,
+with the shorter period and a clock that arrives about 0.14 ns earlier at ss
+(the integration notes). Its RTL is ``rtl/`` with B1's patch and then
+``fast/timing.patch``, and its proof against B1's RTL, module by module, runs
+in CI and in ``make signoff``.
+
+The speed grade's views in run release-5, from ``build/fast/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``chinaberry_acq.gds``
+     - 108,204,578
+   * - ``chinaberry_acq.lef``
+     - 60,453
+   * - ``chinaberry_acq.v``
+     - 22,717,660
+   * - ``chinaberry_acq_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - 250,654, 281,475, 287,786
+   * - ``chinaberry_acq_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``,
+       ``_ff_n40C_1v95.spef``
+     - 31,586,185, 30,988,359, 30,633,140
+   * - ``chinaberry_acq_func.sdc``, ``chinaberry_acq_shift.sdc``
+     - 51,223, 46,252
+
+Their checksums stand in the folder's ``manifest.txt``; the routed DEF's
+SHA-256 is in ``runs/release_1_3.rst``, and the views of the other four
+levels were written again from the same DEF and checked in the same way.
+
+What is open
+~~~~~~~~~~~~
+
+* The proof of the speed grade's whole level against B1's RTL ended without
+  an answer in two tries, so the level is proved module by module.
+* A fourth mutant survives the top testbench in the speed grade's rotator;
+  the rotator's proof against B1 rejects it.
+* The speed grade's power (129.4 mW on the workload) and its SRAM margins
+  rest on the macros' typical-only view.
+* Release 1.2's open items stand, the low-power revision's global-route
+  overflow and insertion margin among them.

@@ -340,3 +340,17 @@ fill.
      - as released
      - as released
      - this table
+   * - release-5
+     - ``397084f``
+     - ``make signoff`` from a clean clone, two lanes, uninterrupted: A0, B1,
+       the compact derivative and the low-power revision rebuilt byte for
+       byte, the speed grade rebuilt to fast-3's DEF, all five ``SIGNOFF
+       PASS``; own checks and proofs pass; exit 0 after 5,719 s; views of
+       all five written and checked
+     - +1.219 (compact +0.718, lp +1.594, fast +0.958)
+     - 0
+     - +0.105 (compact +0.091, lp +0.100, fast +0.102)
+     - 7 (compact 0, lp 78, fast 0)
+     - 0
+     - 2,407,809 (compact 2,384,663, lp 2,380,763, fast 2,362,885)
+     - ``release_1_3.rst``

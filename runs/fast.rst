@@ -110,6 +110,15 @@ Layouts
        ``slack`` check, ``electrical`` passed; insertion 3.298 ns at ss
        routed
 
+No path class failed at any of the three placements (worst +0.357, +0.783
+and +0.291 ns at detailed placement, estimated wires, ideal clocks), so the
+class table of each is empty; the routed fast-3's worst slack by class is in
+``runs/release_1_3.rst``. Placed utilization was 49.9 % in fast-1 and 49.8 % in
+fast-3 at detailed placement, and 50.2 % in fast-3 routed (sign-off). fast-1 and fast-2 were not routed through
+sign-off, so their power was not measured; fast-3 draws 129.4 mW on the
+workload at tt (``make fast-power-report POWER_RUN=fast-3``), an estimate on
+the macros' typical view.
+
 Clock tree study
 ----------------
 
