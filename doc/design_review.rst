@@ -435,7 +435,8 @@ timing of the three routed databases at the new clock by class, B1's RTL
 synthesized at 10.182 ns and the two changed modules of B1, was reviewed
 again before the first layout of the level by a reviewer given the
 requirements, the plan, the limits and those reports. That review raised V1
-to V11, and the plan was corrected as below before the first layout. The plan
+to V11. Their fixes were in the first layout's scripts and settings, and the
+plan's text was corrected as below while that layout ran. The plan
 then changed with the layouts (the rotator's region takes its logic,
 routability-driven placement, repeaters every 800 um in the upper clock
 tree, the proof against B1 made module by module), and the plan as changed,
