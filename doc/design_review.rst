@@ -430,10 +430,10 @@ against the budgets by a reviewer given the requirements, the plan, the draft
 limits and the released records, which raised S1 to S5. The draft took its
 path classes from A0's five worst endpoints a group, blamed the drain path on
 wire, budgeted the multiplier from A0 alone and bounded the outline by area
-and aspect only. The plan as now written (the speed grade document), with the
-timing of the three routed databases at the new clock by class, B1's RTL
-synthesized at 10.182 ns and the two changed modules of B1, was reviewed
-again before the first layout of the level by a reviewer given the
+and aspect only. The first text of the speed grade document, with the timing
+of the three routed databases at the new clock by class, B1's RTL synthesized
+at 10.182 ns and the two modules of B1 that it changes or depends on most, was
+reviewed before the first layout of the level by a reviewer given the
 requirements, the plan, the limits and those reports. That review raised V1
 to V11. Their fixes were in the first layout's scripts and settings, and the
 plan's text was corrected as below while that layout ran. The plan
