@@ -28,7 +28,7 @@ fast-rtl: $(FAST_RTL_DIR)/.done
 FAST_THREADS := 8
 FAST_LEVEL ?= fast
 FAST_HOME = $(SYNTH_SDC_HOME)
-FAST_MAKE = $(FAST_HOME) $(MAKE) --no-print-directory FLOW_LEVEL="$(FAST_LEVEL)" FLOW_DIR=$(FAST_DIR) THREADS=$(FAST_THREADS) LEVEL_SCRIPTS=flow/loop_nets.tcl \
+FAST_MAKE = $(FAST_HOME) $(MAKE) --no-print-directory FLOW_LEVEL="$(FAST_LEVEL)" FLOW_DIR=$(FAST_DIR) THREADS=$(FAST_THREADS) LEVEL_SCRIPTS="flow/loop_nets.tcl flow/spares.tcl" \
 	SDC_FUNC=$(FAST_SDC) SDC_SYNTH=$(FAST_SYNTH_SDC) SDC_FILES="$(wildcard constraints/*.sdc) $(FAST_SDC) $(FAST_SYNTH_SDC)" \
 	DESIGN_JSON=designs/$(FAST_NAME).json SIGNOFF_CONFIG=$(FAST_CONFIG) REVISION=fast SIGNOFF_NAME=$(FAST_NAME) \
 	EARLY_OUT=$(BUILD)/ci/fast_early FLOOR_TARGETS="--max-utilization 70" \
@@ -264,3 +264,26 @@ fast-rebuild-check: $(FAST_RTL_DIR)/.done
 	diff runs/rebuild_fast_gds.digest $(REBUILD_DIR)/fast_gds.digest
 	@echo "rebuild: the speed grade matches its released DEF and GDS"
 .PHONY: fast-rebuild-check
+
+# Spare cells after routing: each as it was fixed after detailed placement, flops tied and in
+# their chains, gates tied and driving nothing
+FAST_MIN_SPARES := 1000
+fast-spare-check: $(FAST_RTL_DIR)/.done
+	$(FAST_MAKE) gds
+	$(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(FAST_DIR)/final.def --min-spares $(FAST_MIN_SPARES)
+
+# The spare check must fail on a routed DEF with a spare flop's data input cut from its tie and
+# a spare gate moved
+FAST_BAD_SPARES := $(FAST_DIR)/bad_spares
+fast-spare-check-bad:
+	@mkdir -p $(FAST_BAD_SPARES)
+	sed -e 's/ ( spare_00_flop_0 D )//' \
+	  -e 's/^\(    - spare_00_nand_0 sky130_fd_sc_hd__nand2_2 + FIXED ( \)[0-9]* /\10 /' \
+	  $(FAST_DIR)/final.def > $(FAST_BAD_SPARES)/final.def
+	@if $(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(FAST_BAD_SPARES)/final.def \
+	    > $(FAST_BAD_SPARES)/check.log 2>&1; then \
+	  echo "fast: the spare check passed a cut tie and a moved spare"; exit 1; fi
+	grep "check_spares: spare_00_flop_0/D is on None, not spare_00_low" $(FAST_BAD_SPARES)/check.log
+	grep "check_spares: spare_00_nand_0 stands at 0 " $(FAST_BAD_SPARES)/check.log
+	@echo "fast: the spare check fails on a cut tie and a moved spare, as it must"
+.PHONY: fast-spare-check fast-spare-check-bad

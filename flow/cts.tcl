@@ -308,6 +308,19 @@ foreach gate $gates {
     set_dont_touch [get_cells [$gate getName]]
 }
 
+# Keep the spare flops' masters from here on. The tree has taken them as sinks, and their scan
+# links, which the flow times at the functional clock, would otherwise have some resized.
+if {[info exists spare_flop_pattern]} {
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[string match $spare_flop_pattern [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "cts: $held spare flops held from repair"
+}
+
 # Time with the tree, and count port budgets from its mean arrival
 set ::clock_tree_built 1
 read_constraints

@@ -46,5 +46,17 @@ foreach net [list $power_net $ground_net] volts [list $supply_voltage 0.0] {
         -voltage_file $out/7_detail_place_$net.voltage.csv
 }
 
+# Fix the spare cells where legalizing put them, so that later steps leave them in place
+if {[info exists spare_pattern]} {
+    set fixed 0
+    foreach inst [$block getInsts] {
+        if {[string match $spare_pattern [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+            incr fixed
+        }
+    }
+    puts "detail_place: $fixed spare cells fixed in place"
+}
+
 write_verilog $out/7_detail_place.v
 save_stage 7_detail_place

@@ -161,6 +161,11 @@ foreach cell [get_cells -filter "ref_name == $macro_master" *] {
 }
 puts "place: $pulled read registers pulled before their pins"
 
+# Add the spare cells that a level plans, once the logic has its places
+if {[info exists spare_cluster]} {
+    source flow/spares.tcl
+}
+
 estimate_parasitics -placement
 report_stage 5_place
 save_stage 5_place

@@ -9,3 +9,6 @@ set loop_hold_holder u_rotator
 # within the slew limits, and each stage saved takes about 0.1 ns off the insertion over the
 # slot's 3 mm from the pin to the far corners (400 um gave 3.515 ns, 800 um 3.260 ns at ss)
 set buffer_distance 800
+
+# Spare flops, held from repair once they are sinks of the tree
+set spare_flop_pattern spare_*_flop_*

@@ -1,0 +1,4 @@
+# Detailed placement settings of the speed grade
+
+# Spare cells, fixed once legal
+set spare_pattern spare_*
