@@ -17,25 +17,28 @@ include eco/eco.mk
 include flow/compact.mk
 include lp/lp.mk
 include fast/fast.mk
+include eco/m1.mk
+include tb/m1.mk
 include flow/power.mk
 
 SIGNOFF := signoff
 
 # Test command of CI: sign-off's function checks with coverage, the flow of each level through
 # detailed placement with its own checks, equivalence and early sign-off, the proofs of the
-# low-power revision and of the speed grade against B1, the scheduler bench, the model's tests and
-# the four-state check
+# low-power revision and of the speed grade against B1, M1's benches and proofs, the scheduler
+# bench, the model's tests and the four-state check
 .PHONY: ci ci-function
-ci: ci-function flow-ci compact-ci lp-ci fast-ci sim-sched model-test xcheck xcheck-bad
+ci: ci-function flow-ci compact-ci lp-ci fast-ci m1-ci sim-sched model-test xcheck xcheck-bad
 	@echo "ci: PASS"
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-# Full sign-off of A0, of revision B1, of the compact derivative, of its low-power revision and of
-# the speed grade from the committed files, each followed by the project's own checks on its
-# database. The levels' sign-offs are independent, so two lanes run side by side: A0, B1 and then
-# the speed grade, and the derivative then the low-power revision. Each sign-off's router check
+# Full sign-off of A0, of revision B1, of the compact derivative, of its low-power revision, of
+# the speed grade and of its revision M1 from the committed files, each followed by the project's
+# own checks on its database. The levels' sign-offs are independent, except that M1 is an ECO on
+# the speed grade's database, so two lanes run side by side: A0, B1 and then the low-power
+# revision, and the speed grade, M1 and then the compact derivative. Each sign-off's router check
 # takes about 10 GB at its peak; with three lanes, or with CI beside two, the kernel stopped it for
 # want of memory, so run nothing else beside them.
 .PHONY: signoff signoff-own signoff-a0-b1 signoff-derivatives signoff-fast
@@ -49,14 +52,15 @@ signoff-a0-b1:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) -j1 b1-signoff b1-own b1-equiv-bad
 	$(MAKE) -j1 signoff-own
-	$(MAKE) -j1 signoff-fast
+	$(MAKE) -j1 lp-signoff lp-rebuild-check
 
 signoff-derivatives:
+	$(MAKE) -j1 signoff-fast
 	$(MAKE) -j1 compact-signoff
-	$(MAKE) -j1 lp-signoff lp-rebuild-check
 
 signoff-fast:
 	$(MAKE) -j1 fast-signoff fast-rebuild-check
+	$(MAKE) -j1 m1-signoff m1-rebuild-check
 
 signoff-own: gds
 	$(MAKE) clock-report clock-check-bad clock-paths CLOCK_STAGE=11_finish

@@ -50,7 +50,8 @@
       "+test=headers,held_result,held_abort",
       "+test=doppler,code_doppler",
       "+test=prns",
-      "+test=interrupts"
+      "+test=interrupts",
+      "+test=late_windows"
     ]
   },
   "spec": "doc/specification.rst",

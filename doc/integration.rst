@@ -855,3 +855,44 @@ with the views scaled as for A0, are +2.971 ns on the ``dout1`` setup at ss
 (``u_coh2``, the macro launching on the falling edge, so the read keeps half a
 cycle less than A0's) and +0.206 ns on the ``csb1`` hold at ff. They are
 estimates, as for A0.
+
+Late-dump count of revision M1
+------------------------------
+
+Revision M1 of the speed grade, level ``chinaberry_acq-fast-m1``, sends one
+more field in every normal result packet, the late-dump count in status 0
+bits 29:24. It is the number of windows of the search whose dump had to wait
+for the previous window's dump, up to 63. The interface document gives its
+definition (North link packets) and its value at full rate (Throughput).
+
+The count tells you how far the dumps have fallen behind the correlator in a
+search. The correlator itself waits only after about a hundred 1 ms windows,
+so until then the wait count in status 1 stays 0 and the link keeps full
+rate, while the late-dump count already rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search
+     - Count
+     - What it tells you
+   * - windows of 2 ms or more
+     - 0
+     - the dumps keep up, and the correlator never waits
+   * - 1 ms windows, count above 0
+     - up to 63
+     - the dumps are falling behind. A longer search of 1 ms windows will
+       make the correlator wait and take its samples more slowly.
+   * - 1 ms windows, count below the full-rate value
+     - lower
+     - the samples arrived slower than full rate, which gave the dumps time
+       to catch up
+   * - aborted search
+     - 0
+     - nothing, because an aborted packet carries 0
+
+If your software needs the full link rate, you can keep searches of 1 ms
+windows short enough that the correlator does not wait, or use windows of
+2 ms, which never fall behind. Every other level sends 0 in these bits, so a
+0 does not tell you which level sent it, and your software must know the
+level it drives.

@@ -418,6 +418,11 @@ North link packets
      - 30
      - winning set (0 for an aborted search)
    * - status 0
+     - 29:24
+     - late-dump count: windows whose dump could not start when the window
+       ended, because the previous window's dump had not finished, saturating
+       at 63 (level ``chinaberry_acq-fast-m1`` only, 0 for an aborted search)
+   * - status 0
      - 23:16
      - windows whose samples were all taken (N for a result)
    * - status 0
@@ -441,6 +446,14 @@ configuration taken before any sample of the search it aborts gives 0 windows
 and 0 milliseconds. The wait count depends on how fast samples
 arrive and on the memory schedule, so it is not part of the exact result. With
 windows of 2 ms or more and samples offered at full rate it is 0.
+
+The late-dump count is sent only by revision M1, level
+``chinaberry_acq-fast-m1``. Every other level, the speed grade included,
+sends 0 in bits 29:24. The count clears when a search starts and rises by
+one for each late window of that search. It can't change while
+its packet is sent, because the next configuration waits until the packet
+has been taken. Like the wait count, it depends on how fast samples arrive.
+Its value at full rate is given under Throughput.
 
 ``done``
 --------
@@ -473,6 +486,17 @@ millisecond leaves 816, so the dumps fall slowly behind. After several tens of
 windows (about a hundred in the test cases) the correlator starts to wait at
 millisecond boundaries, the link sees ``in_ready`` low, and the wait count in
 status 1 rises. Results stay exact.
+
+Revision M1's late-dump count shows the dumps falling behind from the start.
+With windows of 2 ms or more it is 0 however the samples arrive, because a
+dump then has at least 1,632 free slots of each bank (two milliseconds less
+two drains) before the next window ends, and needs 832. With 1 ms windows at
+full rate, B1's rule gives each running dump one slot in five of the next
+drain, so the dumps of the first two windows finish before the next window
+ends, and every window from the fourth on is late. A search of N windows of 1 ms
+therefore reports N - 3 (0 for N of 3 or less), which holds at 63 from N = 66
+(reference model, ``make model-test``). Samples that arrive slower than full
+rate can give a lower count.
 
 Where requests meet
 -------------------

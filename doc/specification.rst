@@ -22,6 +22,9 @@ The block is closed flat as one level, ``chinaberry_acq``, on sky130hd at
 B1's function in the same slot with ``acq_clk`` at 98.208 MHz (10.182 ns), six
 times the front-end sample clock. Its constraints are
 ``constraints/fast/func.sdc``, and the speed grade document describes it.
+Revision M1 of the speed grade, level ``chinaberry_acq-fast-m1``, adds one
+status field, the late-dump count, as a metal-only change on spare cells of
+the speed grade's layout.
 
 Units
 -----
@@ -79,6 +82,10 @@ Units
      - Sequences the dumps in window order, squares each coherent cell, keeps
        the four strongest cells of each set's last window, and sends the result
        packets on the north link.
+   * - Late count
+     - ``acq_late_count``, inside ``acq_dump``
+     - Revision M1 only. Counts the windows whose dump could not start at
+       their ``landed`` pulse.
    * - Wrappers
      - ``acq_sram_512x32``, ``acq_clock_gate``, ``acq_reset_sync``
      - The SRAM macro, the kit's ``sdlclkp`` clock gate with its test enable on
@@ -283,6 +290,12 @@ need more slots than a millisecond leaves. The bench's ``short_windows`` case
 measured 1,036 cycles a millisecond on the B1 RTL (``make sim-b1``) and 1,035
 on A0.
 
+Revision M1 reports this pressure from the first late dump, long before the
+correlator waits. Its dump unit counts each window whose ``landed`` pulse
+finds the previous window's dump still running, and sends the count in the
+result packet. The interface document (Throughput) gives the count at full
+rate.
+
 Internal interfaces
 -------------------
 
@@ -360,6 +373,32 @@ formed when ``dump_done`` of the search's last window arrives, and a normal
 packet waits while an aborted one is still being sent. ``res_ready`` drives the
 load enable of the north output registers and the set of ``done``, and nothing
 else.
+
+In revision M1, ``acq_late_count`` watches the dump unit's pending flag. A
+window is late when its ``landed`` pulse arrives while a dump runs and that
+dump's ``dump_done`` is not in the same cycle, or while the window before it
+is still pending. Either way the window becomes pending, so the count rises by
+one in each cycle in which the pending flag is set and either was clear the
+cycle before or shows beside a ``dump_start`` (a new window has taken the
+place of the one whose dump has just started).
+
+.. list-table:: Late count of revision M1
+   :header-rows: 1
+
+   * - Property
+     - Value
+   * - Width
+     - 6 bits, holds at 63
+   * - Cleared
+     - at reset and on ``search_start``, not on ``search_abort``
+   * - Sent
+     - status 0 bits 29:24 of a normal result packet. An aborted packet
+       carries 0.
+   * - Stable
+     - from the search's last ``dump_done`` until the packet has been taken,
+       because the next configuration waits for that
+   * - Other levels
+     - not built, and the bits read 0
 
 The scheduler takes its own register copies of ``search_start`` and
 ``search_abort``, set in the same cycle as the originals, and the dump's cell
@@ -444,7 +483,9 @@ Revision B1 is not a change to ``rtl/``. It is a patch in ``eco/`` that make
 applies to a copy of the RTL, and an ECO script on the routed A0 database, so
 that make still rebuilds A0 from the frozen RTL. The low-power revision and
 the speed grade are patches on B1's RTL too (``lp/power.patch`` and
-``fast/timing.patch``), each applied by make to a copy.
+``fast/timing.patch``), each applied by make to a copy. Revision M1 is
+``eco/m1_late_count.patch`` on the speed grade's patched RTL, applied the
+same way (``make m1-rtl``).
 
 Cell count
 ----------

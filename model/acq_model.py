@@ -267,11 +267,11 @@ def run_search(cfg, sample_words, lanes=LANES, detail=False):
     return winner, peaks, steps
 
 
-def result_packet(cfg, winner, peaks, discards):
+def result_packet(cfg, winner, peaks, discards, late=0):
     words = [SYNC << 16 | TYPE_RESULT << 12 | 6 << 8 | cfg.tag]
     for power, lane, bin_index in peaks:
         words.append(power << 16 | lane << 8 | bin_index)
-    words.append(winner << 30 | cfg.windows << 16 | min(discards, 65535))
+    words.append(winner << 30 | late << 24 | cfg.windows << 16 | min(discards, 65535))
     words.append(cfg.search_ms << 16)
     return words
 
@@ -286,6 +286,124 @@ def aborted_packet(cfg, samples_taken, discards):
     ]
 
 
+# Revision M1's count of late dumps
+
+LATE_LIMIT = 63
+
+
+class LateCount:
+    """Late windows of a search, fed one scheduler-port row (inputs and outputs) a cycle.
+
+    A window is late when its landed pulse shows while a dump runs and its
+    dump_done is not showing in the same cycle, or while an earlier window still
+    waits for its dump. search_start clears the count, and search_abort only the
+    dump state, as in the RTL.
+    """
+
+    def __init__(self):
+        self.count = 0
+        self.running = False
+        self.waiting = 0
+
+    def step(self, row):
+        if row["search_start"] or row["search_abort"]:
+            self.running = False
+            self.waiting = 0
+            if row["search_start"]:
+                self.count = 0
+            return
+        if row["dump_start"]:
+            self.running = True
+            self.waiting = max(self.waiting - 1, 0)
+        if row["landed"]:
+            if self.is_late(row):
+                self.count = min(self.count + 1, LATE_LIMIT)
+            self.waiting += 1
+        if row["dump_done"]:
+            self.running = False
+
+    def is_late(self, row):
+        return self.waiting > 0 or (self.running and not row["dump_done"])
+
+
+def late_counts(rows):
+    """The count at the end of each search in a scheduler trace."""
+    late = LateCount()
+    counts = []
+    for row in rows:
+        if row["search_start"] and counts:
+            counts[-1] = late.count
+        if row["search_start"]:
+            counts.append(0)
+        late.step(row)
+    if counts:
+        counts[-1] = late.count
+    return counts
+
+
+def full_rate_rows(window_ms, windows, lanes=LANES):
+    """Scheduler-port rows of one search whose samples arrive at full rate.
+
+    The scheduler model runs with B1's rule on, as in the speed grade. The
+    rotator offers a millisecond's requests back to back, 1,024 cycles after
+    the previous millisecond's, and the dump unit starts each dump in the cycle
+    after its landed pulse or after the previous dump_done.
+    """
+
+    # Import here, so that the model without M1 loads as before
+    import sched_model as sched
+
+    scenario = sched.Scenario("m1", [], lanes=lanes, b1=True)
+    plan = sched.SearchPlan(window_ms, windows)
+    scheduler = sched.BankScheduler(lanes, b1=True)
+    drain = dump = None
+    t = 0
+    while dump is None or not dump.last_done:
+        inputs = sched.idle_inputs()
+        if t == 4:
+            inputs["search_start"] = 1
+            drain = sched.DrainSource(scenario, plan, t, None)
+            dump = sched.DumpSource(scenario, plan, None)
+        elif drain is not None:
+            inputs.update(drain.request(t) or {})
+            inputs.update(dump.inputs(t))
+        outputs = scheduler.step(inputs)
+        yield {**inputs, **outputs}
+
+        if drain is not None:
+            if outputs["acc_take"]:
+                drain.taken(t)
+            dump.observe(t, outputs)
+        t += 1
+
+
+@lru_cache(maxsize=None)
+def late_windows(window_ms, windows, lanes=LANES):
+    """Status 0 bits 29:24 of revision M1's result packet, at full rate.
+
+    The count comes from the scheduler model's landed, dump_start and dump_done
+    pulses for the same window length and count, with the samples offered at
+    full rate and B1's rule on. The result link does not enter, because the
+    count is final before the packet is formed and the next search starts only
+    after the packet has been taken. Gaps on the west link are left out. They
+    lengthen the milliseconds, so with 1 ms windows the block can report fewer
+    late windows than this. How long the correlator waits is the drain source's
+    own estimate, but the waits start long after the count has saturated.
+    """
+
+    # Windows of 2 ms or more leave a dump at least 1,632 free slots before the next
+    # landed pulse, against the 832 it needs, so skip the simulation
+    if window_ms >= 2:
+        return 0
+
+    late = LateCount()
+    for row in full_rate_rows(window_ms, windows, lanes):
+        late.step(row)
+        if late.count == LATE_LIMIT:
+            break
+    return late.count
+
+
 @dataclass
 class Search:
     cfg: Config
@@ -297,8 +415,9 @@ class Search:
 class AcqModel:
     """Parses the west-link stream and gives the north-link words."""
 
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, m1=False):
         self.lanes = lanes
+        self.m1 = m1
         self.out = []
         self.packets = []
         self.reset()
@@ -337,7 +456,8 @@ class AcqModel:
             self._discard(len(words) - wanted)
         if search.samples == search.cfg.search_samples:
             winner, peaks = run_search(search.cfg, search.words, self.lanes)
-            self._emit(result_packet(search.cfg, winner, peaks, search.discards), "result")
+            late = late_windows(search.cfg.window_ms, search.cfg.windows, self.lanes) if self.m1 else 0
+            self._emit(result_packet(search.cfg, winner, peaks, search.discards, late), "result")
             self.search = None
 
     def feed(self, words):
@@ -386,13 +506,14 @@ class AcqModel:
         return self.out[start:]
 
 
-def run(words, cut=None, lanes=LANES):
+def run(words, cut=None, lanes=LANES, m1=False):
     """Result words of a stream, with an optional reset before word cut.
 
     A reset drops the search that is taking samples. The caller must place the
-    cut where no result packet is waiting, as the cases do.
+    cut where no result packet is waiting, as the cases do. With m1 set, result
+    packets carry revision M1's count of late windows.
     """
-    model = AcqModel(lanes)
+    model = AcqModel(lanes, m1)
     if cut is None:
         return model.feed(words)
     model.feed(words[:cut])

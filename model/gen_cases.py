@@ -618,6 +618,25 @@ def case_interrupts():
     return Case("interrupts", stream, FLAG_RES_RANDOM | FLAG_TEST_RESET)
 
 
+def case_late_windows():
+    first = make_config(2, 1, 70, 4, 18, 0xA8, doppler_hz=1400.0, start_chip=515)
+    second = make_config(11, 1, 10, 4, 14, 0xA9, doppler_hz=-2100.0, start_chip=88,
+                         start_frac=0x5A5A5A5A)
+    stream = Stream()
+    stream.align()
+
+    # Enough 1 ms windows at full rate for the late count to saturate
+    stream.config(first)
+    stream.samples(first.tag, synthesize(first, Signal(prn=2, lane=64, bin=3, seed=241), 70),
+                   sizes=(256,))
+
+    # Then a shorter search right behind it, whose count must start again from 0
+    stream.config(second)
+    stream.samples(second.tag, synthesize(second, Signal(prn=11, lane=17, bin=6, seed=242), 10),
+                   sizes=(256,))
+    return Case("late_windows", stream)
+
+
 def lane_of_peak(power):
     return int(np.argmax(power.max(axis=1)))
 
@@ -696,7 +715,7 @@ CASES = (
     case_config_first, case_stream_stop, case_short_windows, case_saturate, case_headers,
     case_doppler, case_b2b, case_prns, case_interrupts, case_wait_result, case_held_result,
     case_held_abort, case_abort_queue, case_reset_payload, case_reset_pulse, case_code_doppler,
-    case_coherent_limits,
+    case_coherent_limits, case_late_windows,
 )
 
 

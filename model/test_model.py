@@ -349,3 +349,168 @@ def test_b1_rule_limits_refusals():
     longest_b1 = check_trace(trace_of(sched.Scenario("b1", plan, b1=True, seed=1))[0], b1=True)
     print(f"longest run of refused dump cycles: A0 {longest_a0}, B1 {longest_b1}")
     assert longest_a0 > sched.LOST_LIMIT and longest_b1 == sched.LOST_LIMIT
+
+
+# Revision M1's count of late windows
+
+def pulse_rows(*cycles):
+    """Scheduler-port rows, one a cycle, with the named pulses set."""
+    rows = []
+    for names in cycles:
+        row = {**sched.idle_inputs(), **sched.idle_outputs()}
+        for name in names:
+            row[name] = 1
+        rows.append(row)
+    return rows
+
+
+# Each cycle's pulses, and the count after it
+HAND_CYCLES = (
+    (("search_start",), 0),
+    (("landed",), 0),
+    (("dump_start",), 0),
+    (("landed", "dump_done"), 0),
+    (("dump_start",), 0),
+    (("landed",), 1),
+    (("landed", "dump_done"), 2),
+    (("dump_start",), 2),
+    (("dump_done",), 2),
+    (("dump_start",), 2),
+    (("search_abort",), 2),
+    (("landed",), 2),
+    (("search_start",), 0),
+    (("landed",), 0),
+    (("dump_start",), 0),
+) + tuple((("landed",), min(n, 63)) for n in range(1, 70))
+
+# Count after each landed pulse of a search at full rate, by window length and count
+FULL_RATE = {
+    (10, 2): [0, 0],
+    (2, 6): [0] * 6,
+    (1, 3): [0, 0, 0],
+    (1, 70): [0, 0, 0] + list(range(1, 64)) + [63] * 4,
+}
+
+
+def late_by_window(window_ms, windows, counter):
+    late = counter()
+    counts = []
+    for row in acq.full_rate_rows(window_ms, windows):
+        late.step(row)
+        if row["landed"]:
+            counts.append(late.count)
+    return counts
+
+
+def late_count_misses(counter):
+    """Where a counter differs from the hand-made cycles and the full-rate counts."""
+    misses = []
+    late = counter()
+    for t, (row, (names, expected)) in enumerate(zip(pulse_rows(*[c[0] for c in HAND_CYCLES]),
+                                                     HAND_CYCLES)):
+        late.step(row)
+        if late.count != expected:
+            misses.append(f"cycle {t} ({', '.join(names)}): count {late.count}, expected {expected}")
+    for (window_ms, windows), expected in FULL_RATE.items():
+        counts = late_by_window(window_ms, windows, counter)
+        if counts != expected:
+            misses.append(f"W = {window_ms}, N = {windows}: counts {counts}, expected {expected}")
+    return misses
+
+
+class LateOnDone(acq.LateCount):
+    """Counts a window late although the dump before it ends in its landed cycle."""
+
+    def is_late(self, row):
+        return self.waiting > 0 or self.running
+
+
+class LateRunningOnly(acq.LateCount):
+    """Misses a window that lands behind one still waiting for its dump."""
+
+    def is_late(self, row):
+        return self.running and not row["dump_done"]
+
+
+class LateWaitingOnly(acq.LateCount):
+    """Counts only windows that land behind one still waiting."""
+
+    def is_late(self, row):
+        return self.waiting > 0
+
+
+class LateWraps(acq.LateCount):
+    """Wraps to 0 after 63 instead of holding."""
+
+    def step(self, row):
+        full = self.count == acq.LATE_LIMIT and row["landed"] and self.is_late(row)
+        super().step(row)
+        if full and not (row["search_start"] or row["search_abort"]):
+            self.count = 0
+
+
+def test_late_count_follows_its_definition():
+    misses = late_count_misses(acq.LateCount)
+    for miss in misses:
+        print(miss)
+    assert not misses
+    print(f"{len(HAND_CYCLES)} hand-made cycles and {len(FULL_RATE)} full-rate searches match")
+
+
+@pytest.mark.parametrize("counter", (LateOnDone, LateRunningOnly, LateWaitingOnly, LateWraps),
+                         ids=lambda c: c.__name__)
+def test_late_count_check_fails_on_bad_counter(counter):
+    misses = late_count_misses(counter)
+    print(f"{counter.__name__}: {len(misses)} misses, first: {misses[0] if misses else None}")
+    assert misses
+
+
+def test_late_windows_by_window_length():
+    expected = {(10, 2): 0, (10, 255): 0, (2, 255): 0, (255, 255): 0, (1, 1): 0, (1, 3): 0,
+                (1, 4): 1, (1, 8): 5, (1, 65): 62, (1, 66): 63, (1, 255): 63}
+    for (window_ms, windows), count in expected.items():
+        print(f"W = {window_ms}, N = {windows}: {acq.late_windows(window_ms, windows)} late")
+        assert acq.late_windows(window_ms, windows) == count
+
+    # Windows of 2 ms or more skip the simulation, so simulate some in full
+    for window_ms, windows in ((2, 8), (3, 5), (10, 3)):
+        assert late_by_window(window_ms, windows, acq.LateCount) == [0] * windows
+
+
+def test_late_count_runs_on_the_committed_scheduler_model():
+    def rows_of(name):
+        lines = (gen_cases.CASES_DIR / f"{name}.trace.hex").read_text().split()
+        return [int(line, 16) for line in lines]
+
+    # The full-rate search is the B1 trace sched_w1_long, cycle for cycle
+    trace = rows_of("b1/sched_w1_long")
+    rows = [sched.pack_line(row, row) for row in acq.full_rate_rows(1, 12)]
+    assert rows == trace[:len(rows)]
+    assert acq.late_windows(1, 12) == 9
+
+    # Counts of the committed traces, gaps and delays included
+    expected = {"sched_w10": [0], "sched_w2": [0], "b1/sched_w1_long": [9], "b1/sched_gaps": [0],
+                "b1/sched_abort": [0, 0]}
+    for name, counts in expected.items():
+        found = acq.late_counts([sched.unpack_line(line) for line in rows_of(name)])
+        print(f"{name}: {found}")
+        assert found == counts
+
+
+def test_m1_switch_sets_only_late_field():
+    first = small_config(window_ms=1, windows=8, tag=0x31)
+    aborted = small_config(window_ms=1, windows=8, tag=0x32)
+    last = small_config(window_ms=2, windows=3, tag=0x33)
+    words = stream_of(
+        config_packet(first), [acq.header(acq.TYPE_SAMPLES, 2048)] + [0] * 2048,
+        config_packet(aborted), [acq.header(acq.TYPE_SAMPLES, 1500)] + [0] * 1500,
+        config_packet(last), [acq.header(acq.TYPE_SAMPLES, 1536)] + [0] * 1536)
+    base = acq.run(words)
+    m1 = acq.run(words, m1=True)
+    assert base == acq.AcqModel().feed(words)
+    assert len(base) == len(m1) == 7 + 3 + 7
+    changed = [index for index in range(len(base)) if base[index] != m1[index]]
+    assert changed == [5]
+    assert m1[5] ^ base[5] == 5 << 24
+    assert (m1[8] >> 24) & 0x3F == 0 and (m1[15] >> 24) & 0x3F == 0
+    print(f"status 0 words with the switch on: {m1[5]:08x}, {m1[8]:08x}, {m1[15]:08x}")

@@ -1,0 +1,224 @@
+# Chinaberry-ACQ revision M1 sign-off configuration
+include = "signoff/chinaberry_acq-fast.limits.toml"
+name = "chinaberry_acq-fast-m1"
+design = "designs/chinaberry_acq-fast-m1.json"
+
+[files]
+synth = "build/fast_m1/1_synth.v"
+def = "build/fast_m1/final.def"
+gds = "build/fast_m1/final.gds"
+
+# The kit's density rules as well
+[decks]
+density = true
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fast/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Drivers and loads of every port, and the link budgets in shift as in func
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 6.1]
+output_ns = [0.0, 6.1]
+
+[[timing.port]]
+name = "done"
+modes = ["shift"]
+output_ns = [0.0, 6.1]
+
+# Scan ports: the tester's share of the shift period, and as much in func, where scan_en is low
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["u_*.u_sram/addr0*", "u_*.u_sram/addr1*", "u_*.u_sram/wmask0*"]
+reason = "the SRAM's own 0.04 ns input slew limit lies below what any cell of the kit drives; the SDC's design limit holds these pins"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/fast/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# Scan flops, chains and their ports come with the layout; functional mode holds scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement after the floorplan and stitching after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so that the tester drives every reset from the pin"
+
+# Feed points: the ends of the met5 stripes, where the chip grid joins them (flow/power_sources.py)
+[power]
+mode = "func"
+sources.VGND = [
+    ["met5", 11.12, 41.48],
+    ["met5", 2603.52, 41.48],
+    ["met5", 11.12, 102.68],
+    ["met5", 2603.52, 102.68],
+    ["met5", 11.12, 163.88],
+    ["met5", 2603.52, 163.88],
+    ["met5", 11.12, 225.08],
+    ["met5", 2603.52, 225.08],
+    ["met5", 11.12, 286.28],
+    ["met5", 2603.52, 286.28],
+    ["met5", 11.12, 347.48],
+    ["met5", 2603.52, 347.48],
+    ["met5", 11.12, 408.68],
+    ["met5", 2603.52, 408.68],
+    ["met5", 11.12, 469.88],
+    ["met5", 2603.52, 469.88],
+    ["met5", 11.12, 531.08],
+    ["met5", 2603.52, 531.08],
+    ["met5", 11.12, 592.28],
+    ["met5", 2603.52, 592.28],
+    ["met5", 11.12, 653.48],
+    ["met5", 2603.52, 653.48],
+    ["met5", 11.12, 714.68],
+    ["met5", 2603.52, 714.68],
+    ["met5", 11.12, 775.88],
+    ["met5", 2603.52, 775.88],
+    ["met5", 11.12, 837.08],
+    ["met5", 2603.52, 837.08],
+    ["met5", 11.12, 898.28],
+    ["met5", 2603.52, 898.28],
+    ["met5", 11.12, 959.48],
+    ["met5", 2603.52, 959.48],
+    ["met5", 11.12, 1020.68],
+    ["met5", 2603.52, 1020.68],
+    ["met5", 11.12, 1081.88],
+    ["met5", 2603.52, 1081.88],
+    ["met5", 11.12, 1143.08],
+    ["met5", 2603.52, 1143.08],
+    ["met5", 11.12, 1204.28],
+    ["met5", 2603.52, 1204.28],
+    ["met5", 11.12, 1265.48],
+    ["met5", 2603.52, 1265.48],
+    ["met5", 11.12, 1326.68],
+    ["met5", 2603.52, 1326.68],
+    ["met5", 11.12, 1387.88],
+    ["met5", 2603.52, 1387.88],
+    ["met5", 11.12, 1449.08],
+    ["met5", 2603.52, 1449.08],
+    ["met5", 11.12, 1510.28],
+    ["met5", 2603.52, 1510.28],
+    ["met5", 11.12, 1571.48],
+    ["met5", 2603.52, 1571.48],
+    ["met5", 11.12, 1632.68],
+    ["met5", 2603.52, 1632.68],
+    ["met5", 11.12, 1693.88],
+    ["met5", 2603.52, 1693.88],
+    ["met5", 11.12, 1755.08],
+    ["met5", 2603.52, 1755.08],
+    ["met5", 11.12, 1816.28],
+    ["met5", 2603.52, 1816.28],
+    ["met5", 363.92, 1830.9],
+    ["met5", 2593.92, 1830.9],
+]
+sources.VPWR = [
+    ["met5", 336.72, 32.3],
+    ["met5", 2603.52, 32.3],
+    ["met5", 11.12, 72.08],
+    ["met5", 2603.52, 72.08],
+    ["met5", 11.12, 133.28],
+    ["met5", 2603.52, 133.28],
+    ["met5", 11.12, 194.48],
+    ["met5", 2603.52, 194.48],
+    ["met5", 11.12, 255.68],
+    ["met5", 2603.52, 255.68],
+    ["met5", 11.12, 316.88],
+    ["met5", 2603.52, 316.88],
+    ["met5", 11.12, 378.08],
+    ["met5", 2603.52, 378.08],
+    ["met5", 11.12, 439.28],
+    ["met5", 2603.52, 439.28],
+    ["met5", 11.12, 500.48],
+    ["met5", 2603.52, 500.48],
+    ["met5", 11.12, 561.68],
+    ["met5", 2603.52, 561.68],
+    ["met5", 11.12, 622.88],
+    ["met5", 2603.52, 622.88],
+    ["met5", 11.12, 684.08],
+    ["met5", 2603.52, 684.08],
+    ["met5", 11.12, 745.28],
+    ["met5", 2603.52, 745.28],
+    ["met5", 11.12, 806.48],
+    ["met5", 2603.52, 806.48],
+    ["met5", 11.12, 867.68],
+    ["met5", 2603.52, 867.68],
+    ["met5", 11.12, 928.88],
+    ["met5", 2603.52, 928.88],
+    ["met5", 11.12, 990.08],
+    ["met5", 2603.52, 990.08],
+    ["met5", 11.12, 1051.28],
+    ["met5", 2603.52, 1051.28],
+    ["met5", 11.12, 1112.48],
+    ["met5", 2603.52, 1112.48],
+    ["met5", 11.12, 1173.68],
+    ["met5", 2603.52, 1173.68],
+    ["met5", 11.12, 1234.88],
+    ["met5", 2603.52, 1234.88],
+    ["met5", 11.12, 1296.08],
+    ["met5", 2603.52, 1296.08],
+    ["met5", 11.12, 1357.28],
+    ["met5", 2603.52, 1357.28],
+    ["met5", 11.12, 1418.48],
+    ["met5", 2603.52, 1418.48],
+    ["met5", 11.12, 1479.68],
+    ["met5", 2603.52, 1479.68],
+    ["met5", 11.12, 1540.88],
+    ["met5", 2603.52, 1540.88],
+    ["met5", 11.12, 1602.08],
+    ["met5", 2603.52, 1602.08],
+    ["met5", 11.12, 1663.28],
+    ["met5", 2603.52, 1663.28],
+    ["met5", 11.12, 1724.48],
+    ["met5", 2603.52, 1724.48],
+    ["met5", 11.12, 1785.68],
+    ["met5", 2603.52, 1785.68],
+    ["met5", 11.12, 1846.88],
+    ["met5", 2603.52, 1846.88],
+]
+
+# Metal and vias only: every base layer, cell and place of the speed grade's routed database, its
+# ports, pins, outline and clock tree kept, and met5 and via4 untouched; the spare flops that the
+# revision uses were sinks of the tree already
+[frozen]
+start = "build/fast/final.def"
+keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["met5", "via4"]
