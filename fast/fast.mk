@@ -85,11 +85,13 @@ fast-study-bad:
 .PHONY: fast-study fast-study-bad
 
 # What CI runs for this level: the flow through detailed placement, its floorplan check and the
-# check's bad input, equivalence of the placed netlist with the patched RTL, early sign-off, and the
+# check's bad input, equivalence of the placed netlist with the patched RTL, early sign-off, the
+# spare check on the placed design with its bad input, and the
 # proof against B1 module by module: the rotator proved against B1's with its bad inputs, every
 # other module B1's file for file. The whole-level proof gave no answer and runs nowhere.
 fast-ci: $(FAST_RTL_DIR)/.done
 	$(FAST_MAKE) flow flow-check flow-check-bad flow-equiv flow-early
+	$(MAKE) --no-print-directory fast-spare-check-placed fast-spare-check-bad
 	$(MAKE) --no-print-directory fast-b1-same fast-b1-same-bad fast-b1-equiv-units fast-b1-equiv-bad fast-study-bad
 .PHONY: fast-ci
 
@@ -99,7 +101,7 @@ fast-signoff: $(FAST_RTL_DIR)/.done
 	$(FAST_MAKE) gds
 	$(SIGNOFF) run $(FAST_CONFIG)
 	$(FAST_MAKE) signoff-own
-	$(MAKE) --no-print-directory fast-loop-checks fast-loop-added-bad fast-clock-aim-bad
+	$(MAKE) --no-print-directory fast-loop-checks fast-loop-added-bad fast-clock-aim-bad fast-spare-check fast-spare-check-bad
 	$(MAKE) --no-print-directory fast-sim fast-sim-sched fast-xcheck fast-b1-same fast-b1-same-bad fast-b1-equiv-units fast-b1-equiv-bad
 .PHONY: fast-signoff
 
@@ -221,9 +223,10 @@ fast-b1-equiv-units: $(FAST_RTL_DIR)/.done $(VIEWS_DIR)/.done
 # The unit proof must end in a counterexample on each wrong change: the coefficients selected by
 # the half that the lane register holds now, so taken a cycle late; a coefficient register that
 # holds while the pipeline stalls, so that it misses a phase step; the saturation mask shifted by
-# one bit; one bank's copy of the head's load decision differing from the others; and the bank
-# copies' state stepping as if a product were always valid, a mutant that the top testbench lets
-# through. $(call fast_bad_unit,NAME,SED_SCRIPT)
+# one bit; one bank's copy of the head's load decision differing from the others; the bank
+# copies' state stepping as if a product were always valid; and the spare copy alone taking the
+# head's state when no product is valid, which is sign-off's surviving mutant 102 of the rotator
+# and which the top testbench lets through. $(call fast_bad_unit,NAME,SED_SCRIPT)
 FAST_B1_BAD_DIR := $(FAST_DIR)/b1_equiv_bad
 define fast_bad_unit
 	@rm -rf $(FAST_B1_BAD_DIR)/$(1) && mkdir -p $(FAST_B1_BAD_DIR)/$(1)/rtl
@@ -245,12 +248,14 @@ FAST_BAD_HOLD_SED := "s/^      coef_cos\[k\] <= phasor_cos\[{half_next, 2'(k)}\]
 FAST_BAD_MASK_SED := "s/^      keep_mask\[position\] = 4'(position) >= cfg_coh_shift;$$/      keep_mask[position] = 4'(position) > cfg_coh_shift;/"
 FAST_BAD_GRANT_SED := "s/^      head_load\[k\] = spare_valid_bank\[k\] ? acc_take : prod_valid \& (~head_valid_bank\[k\] | acc_take);$$/      head_load[k] = spare_valid_bank[k] ? acc_take : prod_valid \& (~head_valid_bank[k] | (acc_take \&\& k != 3));/"
 FAST_BAD_COPY_SED := "s/^        end else if (prod_valid) begin$$/        end else if (1'b1) begin/"
+FAST_BAD_SPARE_SED := "/^        end else if (acc_take) begin$$/,/^        end$$/s/^        end$$/        end else begin\n          spare_valid_bank[k] <= head_valid_bank[k];\n        end/"
 fast-b1-equiv-bad: $(FAST_RTL_DIR)/.done $(VIEWS_DIR)/.done
 	$(call fast_bad_unit,late_coefficient,$(FAST_BAD_LATE_SED))
 	$(call fast_bad_unit,held_coefficient,$(FAST_BAD_HOLD_SED))
 	$(call fast_bad_unit,saturation_mask,$(FAST_BAD_MASK_SED))
 	$(call fast_bad_unit,grant_copy,$(FAST_BAD_GRANT_SED))
 	$(call fast_bad_unit,copy_state,$(FAST_BAD_COPY_SED))
+	$(call fast_bad_unit,spare_copy,$(FAST_BAD_SPARE_SED))
 	@echo "fast: every wrong change differs from B1's rotator, as it must"
 .PHONY: fast-b1-equiv fast-b1-equiv-run fast-b1-equiv-units fast-b1-equiv-bad fast-unit-proof
 
@@ -268,22 +273,31 @@ fast-rebuild-check: $(FAST_RTL_DIR)/.done
 # Spare cells after routing: each as it was fixed after detailed placement, flops tied and in
 # their chains, gates tied and driving nothing
 FAST_MIN_SPARES := 1000
+FAST_SPARE_REACH := 150
 fast-spare-check: $(FAST_RTL_DIR)/.done
 	$(FAST_MAKE) gds
-	$(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(FAST_DIR)/final.def --min-spares $(FAST_MIN_SPARES)
+	$(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(FAST_DIR)/final.def \
+	  --min-spares $(FAST_MIN_SPARES) --max-reach $(FAST_SPARE_REACH)
 
-# The spare check must fail on a routed DEF with a spare flop's data input cut from its tie and
-# a spare gate moved
+# The same on the placed design, as CI has it
+fast-spare-check-placed: $(FAST_RTL_DIR)/.done
+	$(FAST_MAKE) flow
+	$(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(FAST_DIR)/7_detail_place.def \
+	  --min-spares $(FAST_MIN_SPARES) --max-reach $(FAST_SPARE_REACH)
+
+# The spare check must fail on a DEF with a spare flop's data input cut from its tie and a spare
+# gate moved
 FAST_BAD_SPARES := $(FAST_DIR)/bad_spares
-fast-spare-check-bad:
+fast-spare-check-bad: $(FAST_RTL_DIR)/.done
+	$(FAST_MAKE) flow
 	@mkdir -p $(FAST_BAD_SPARES)
 	sed -e 's/ ( spare_00_flop_0 D )//' \
 	  -e 's/^\(    - spare_00_nand_0 sky130_fd_sc_hd__nand2_2 + FIXED ( \)[0-9]* /\10 /' \
-	  $(FAST_DIR)/final.def > $(FAST_BAD_SPARES)/final.def
-	@if $(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(FAST_BAD_SPARES)/final.def \
+	  $(FAST_DIR)/7_detail_place.def > $(FAST_BAD_SPARES)/bad.def
+	@if $(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(FAST_BAD_SPARES)/bad.def \
 	    > $(FAST_BAD_SPARES)/check.log 2>&1; then \
 	  echo "fast: the spare check passed a cut tie and a moved spare"; exit 1; fi
 	grep "check_spares: spare_00_flop_0/D is on None, not spare_00_low" $(FAST_BAD_SPARES)/check.log
 	grep "check_spares: spare_00_nand_0 stands at 0 " $(FAST_BAD_SPARES)/check.log
 	@echo "fast: the spare check fails on a cut tie and a moved spare, as it must"
-.PHONY: fast-spare-check fast-spare-check-bad
+.PHONY: fast-spare-check fast-spare-check-placed fast-spare-check-bad

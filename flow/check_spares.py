@@ -98,6 +98,8 @@ def main():
     parser.add_argument("--base", help="routed DEF of the base, for a metal-only revision: spares "
                         "whose pins changed from it are listed as used and not checked for ties")
     parser.add_argument("--min-spares", type=int, default=1)
+    parser.add_argument("--max-reach", type=float, help="most that a register may lie from a spare, um")
+    parser.add_argument("--dbu", type=int, default=1000, help="DEF units per um")
     args = parser.parse_args()
 
     print(f"check_spares: reading {args.placed}")
@@ -165,6 +167,50 @@ def main():
                     faults.append(f"{name}/{pin} drives {len(others)} pins on {net}")
             elif pin not in ("VPWR", "VGND", "VPB", "VNB") and net != f"{cluster}_low":
                 faults.append(f"{name}/{pin} is on {net}, not {cluster}_low")
+
+    # Measure how far each register lies from the nearest spare, and from the nearest spare flop
+    if args.max_reach:
+        register_pattern = re.compile(r"__(s?df|s?edf|s?dlclkp|dlx)\w*_\d+$")
+        scale = float(args.dbu)
+        spares_at = [(int(routed[name][2]), int(routed[name][3]), SPARE.match(name).group(2))
+                     for name in spares if name in routed and routed[name][2] is not None]
+        cell = int(args.max_reach * scale)
+        buckets = {}
+        for x, y, kind in spares_at:
+            buckets.setdefault((x // cell, y // cell), []).append((x, y, kind))
+
+        def nearest(x, y, kinds=None):
+            best = None
+            for dx in (-1, 0, 1):
+                for dy in (-1, 0, 1):
+                    for sx, sy, kind in buckets.get((x // cell + dx, y // cell + dy), []):
+                        if kinds and kind not in kinds:
+                            continue
+                        d = ((sx - x) ** 2 + (sy - y) ** 2) ** 0.5 / scale
+                        if best is None or d < best:
+                            best = d
+            return best
+
+        worst = (0.0, None)
+        worst_flop = (0.0, None)
+        registers = 0
+        for name, (master, _, x, y, _) in routed.items():
+            if SPARE.match(name) or x is None or not register_pattern.search(master):
+                continue
+            registers += 1
+            x, y = int(x), int(y)
+            d = nearest(x, y)
+            d = float("inf") if d is None else d
+            if d > worst[0]:
+                worst = (d, name)
+            d = nearest(x, y, {"flop"})
+            d = float("inf") if d is None else d
+            if d > worst_flop[0]:
+                worst_flop = (d, name)
+        print(f"check_spares: {registers} registers, the farthest {worst[0]:.1f} um from a spare ({worst[1]}), "
+              f"{worst_flop[0]:.1f} um from a spare flop ({worst_flop[1]})")
+        if worst[0] > args.max_reach:
+            faults.append(f"{worst[1]} lies {worst[0]:.1f} um from the nearest spare, more than {args.max_reach} um")
 
     for master in sorted(counts):
         print(f"check_spares: {counts[master]} x {master}")

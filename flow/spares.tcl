@@ -59,15 +59,20 @@ proc spare_grid {x1 y1 x2 y2 pitch} {
 set spare_sites [spare_grid [$spare_core xMin] [$spare_core yMin] [$spare_core xMax] [$spare_core yMax] $spare_pitch]
 puts "spares: [llength $spare_sites] sites on the $spare_pitch um grid"
 
-# Add sites at the pitch of each dense box, apart from the sites already there
+# Add sites at the pitch of each dense box, apart from the sites already there. A box may give
+# its clusters extra cells, which every site inside it then holds.
+set spare_extras {}
 foreach entry $spare_dense {
-    lassign $entry name box pitch
+    lassign $entry name box pitch extra
     lassign [lmap value $box { expr {round($value * $spare_dbu)} }] x1 y1 x2 y2
     set added 0
     foreach site [spare_grid $x1 $y1 $x2 $y2 $pitch] {
         if {[spare_nearest {*}$site $spare_sites] < $pitch * $spare_dbu / 2} continue
         lappend spare_sites $site
         incr added
+    }
+    if {[llength $extra]} {
+        lappend spare_extras [list $x1 $y1 $x2 $y2 $extra]
     }
     puts "spares: $added sites added in $name at a $pitch um pitch"
 }
@@ -105,6 +110,7 @@ set row_height [[[lindex [$spare_block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$spare_block getRows] 0] getSite] getWidth]
 set spare_count 0
 set spare_area 0
+set spare_grouped 0
 set index 0
 foreach site [lsort -integer -index 1 [lsort -integer -index 0 $spare_sites]] {
     lassign $site site_x site_y
@@ -118,13 +124,23 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $spare_sites]] {
     [$tie findITerm LO] connect $low
     [$tie findITerm HI] connect $high
     $tie setDoNotTouch 1
-    foreach entry $spare_cluster {
+    set cells_of_site $spare_cluster
+    foreach box $spare_extras {
+        lassign $box x1 y1 x2 y2 extra
+        if {$site_x >= $x1 && $site_x <= $x2 && $site_y >= $y1 && $site_y <= $y2} {
+            set cells_of_site [concat $cells_of_site $extra]
+        }
+    }
+    set numbers {}
+    foreach entry $cells_of_site {
         lassign $entry kind master_name number
         set master [$spare_db findMaster $master_name]
         if {$master eq "NULL"} {
             error "spares: no cell $master_name"
         }
-        for {set n 0} {$n < $number} {incr n} {
+        for {set count 0} {$count < $number} {incr count} {
+            set n [expr {[dict exists $numbers $kind] ? [dict get $numbers $kind] : 0}]
+            dict set numbers $kind [expr {$n + 1}]
             set inst [odb::dbInst_create $spare_block $master ${cluster}_${kind}_$n]
             lappend cells $inst
             foreach iterm [$inst getITerms] {
@@ -148,6 +164,20 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $spare_sites]] {
         }
     }
 
+    # Put the cluster in the group of a region that holds its site, or legalizing pushes it out
+    foreach group [$spare_block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$site_x >= [$box xMin] && $site_x <= [$box xMax] && $site_y >= [$box yMin] && $site_y <= [$box yMax]} {
+                foreach inst $cells {
+                    $group addInst $inst
+                }
+                incr spare_grouped
+            }
+        }
+    }
+
     # Stack the cells in rows of about the cluster's width beside the site
     set x $site_x
     set y [expr {$site_y / $row_height * $row_height}]
@@ -166,4 +196,5 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $spare_sites]] {
     }
 }
 connect_supplies
-puts [format "spares: %d clusters, %d cells, %.0f um2" [llength $spare_sites] $spare_count [expr {$spare_area / $spare_dbu / $spare_dbu}]]
+puts [format "spares: %d clusters, %d cells, %.0f um2, %d clusters in placement regions" [llength $spare_sites] $spare_count \
+    [expr {$spare_area / $spare_dbu / $spare_dbu}] $spare_grouped]

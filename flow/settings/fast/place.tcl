@@ -35,9 +35,11 @@ set spare_cluster {
 set spare_tie_master sky130_fd_sc_hd__conb_1
 set spare_pitch 210
 set spare_reach 150
+# The clusters beside the north output registers hold two more AND-ORs each, so that a second
+# change to the result word still finds them within reach after M1
 set spare_dense {
-    {rotator_scheduler {930 560 1270 1310} 105}
-    {north_outputs {1700 1200 2000 1356} 70}
+    {rotator_scheduler {930 560 1270 1310} 105 {}}
+    {north_outputs {1700 1200 2000 1356} 70 {{ao sky130_fd_sc_hd__a21o_2 2}}}
 }
 set spare_macro_clearance 10
 set spare_row_width 30
