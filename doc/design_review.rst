@@ -646,3 +646,124 @@ the patch, the make rules and those records. That review raised W1 to W7.
      - The plan says what each bench covers: the top testbench on the RTL
        and on the netlist (sign-off), the traces on the scheduler's RTL.
      - ``make fast-sim-sched``; sign-off ``bench``, ``gatesim``
+
+Spare cells and revision M1
+---------------------------
+
+The plan's section on spare cells and the metal-only revision M1 was reviewed
+against the requirements before design work, which raised E1 to E3. The
+spare plan (the spare document) and the ECO stage were then reviewed by a
+reviewer given the requirements, the plan, the speed grade's records and the
+scripts. That review came after two trial layouts with spares, which had been
+run to measure what M1's logic needs once mapped onto the spare kinds (trials
+s2 and s3 in the run table), and before the recorded base, fast-4. It raised
+F1 to F8, whose fixes are in fast-4's scripts and in M1's ECO stage, m1-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A field that counted the anti-starvation rule's refusals reads
+       min(63, 21 (N - 1)) on ordinary 10 ms searches, since the rule refuses
+       21 accumulates at every window boundary, so it saturates in four
+       windows as short windows do.
+     - high
+     - The field counts the windows whose dump could not start at their
+       ``landed`` pulse. With windows of 2 ms or more it is 0. With 1 ms
+       windows at full rate the reference model and M1's RTL give N - 3: B1's
+       rule lets the first three dumps finish in time, so the count rises
+       from the fourth window, not the second as the plan first said.
+     - ``make m1-sim`` (rule in every case), ``make m1-sim-late`` (the count
+       against the scheduler traces' pulses), ``make model-test``
+   * - E2
+     - A ``dont_touch`` spare flop stops the clock tree builder (ODB-0370).
+     - high
+     - ``dont_touch`` on spare gates and tie cells from insertion. Spare flops
+       are left free through the tree's construction, then held from repair
+       (the setup repair resized 18 of 144 in trial s1). The spare check after
+       routing confirms master, place, tied data input, reset tie and chain
+       link of every spare flop, with a bad input.
+     - ``make fast-spare-check``, ``make fast-spare-check-bad``; the tree
+       stage's log of fast-4
+   * - E3
+     - The wrong changes touch only the field, which the masked proof of M1
+       against the speed grade hides, and a whole-level proof would not reach
+       them.
+     - high
+     - The masked proof stands for the unchanged function only. The wrong
+       changes (the count on the wrong condition, the field in an aborted
+       packet) are applied to M1's dump unit and proved against M1's RTL with
+       registers matched; each ends in a counterexample.
+     - ``make m1-equiv-units``, ``make m1-equiv-bad``
+   * - F1
+     - The trial ECO loaded unbuffered register outputs with branches of
+       650 to 710 um and left 54 slew and load misses, and the stage did not
+       stop on them.
+     - high
+     - Loads beyond 350 um from every pin of their net are driven through
+       spare buffers, the first beside the nearest pin. Inputs are taken from
+       the true copy nearest their new loads. The mapped flops are reset
+       through one spare buffer. After routing, each net over a limit is
+       relieved by a spare buffer and routed again, for up to three rounds,
+       and the stage stops on any miss or on negative slack.
+     - ``make m1-eco`` (m1-1: 0 misses, 7 spare buffers)
+   * - F2
+     - The extra load on ``dump_start`` and ``search_start`` took 1.34 ns
+       from a scheduler path, though the plan said the loop's slack could not
+       move.
+     - medium
+     - The fix of F1 keeps each base net's new branch short. The loop report
+       runs on the base and on M1's database.
+     - ``make m1-loop``
+   * - F3
+     - The spares sited in the rotator and scheduler band were legalized out
+       of its region, and 14 registers ended more than 150 um from a spare.
+     - high
+     - Each cluster joins the group of the placement region its site lies in.
+       The spare check measures the reach on the routed DEF and fails over
+       150 um (fast-4: 135.1 um to a spare, 143.5 um to a spare flop).
+     - ``make fast-spare-check``
+   * - F4
+     - M1 took 11 AND-ORs, one from every cluster near the result registers,
+       so a second change to the result word would find none within reach.
+     - medium
+     - The clusters beside the north output registers hold three AND-ORs
+       each. After m1-1, 82 of 93 AND-ORs are free.
+     - ``make m1-eco`` log
+   * - F5
+     - The 400 um reach lets a splice gate stand far enough from the result
+       registers to fail the res_ready budget, and the stage checked no
+       slack.
+     - high
+     - The cells next to res_ready and the result registers pull eight times
+       harder in the mapping, the synthesis of the new logic is told that
+       res_ready and the result word's inputs arrive late, and the stage
+       stops on negative slack.
+     - ``make m1-eco`` (m1-1: setup +0.489 ns in the stage's own timing)
+   * - F6
+     - The router rerouted 13 nets whose pins did not change, and whole nets
+       rather than their new branches.
+     - low
+     - The spare document says so. Sign-off's ``frozen`` reports the nets
+       rerouted, and the record lists them.
+     - sign-off ``frozen``; ``runs/fast_m1.rst``
+   * - F7
+     - Figures of the spare document rested on no committed run, and the
+       spare check did not exist.
+     - medium
+     - The check and its bad input are in ``fast/fast.mk``; the figures name
+       fast-4 and m1-1, which the run table and records hold.
+     - ``runs/fast_m1.rst``
+   * - F8
+     - Synthesis could map logic onto a spare scan flop's scan mux, and the
+       stage ignored assignments in the netlist.
+     - low
+     - The scan flops are barred in synthesis and only plain flops are mapped
+       onto them; the stage stops on an assignment or on a scan pin.
+     - ``eco/spare_dont_use.py``, ``eco/m1_eco.tcl``

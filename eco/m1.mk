@@ -61,6 +61,11 @@ $(M1_DIR)/11_finish.odb: $(M1_DIR)/11_finish.inputs
 # Reach of the mapping, um: a spare farther than this from its cell's pull stops the ECO
 M1_REACH := 400
 
+# M1's synthesized RTL with the new registers named after the spare flops that hold them, which
+# sign-off's equivalence check compares with the revision's netlist
+$(M1_DIR)/1_synth_named.v: $(M1_DIR)/11_finish.odb $(M1_DIR)/1_synth.v eco/register_names.py
+	$(PYTHON) eco/register_names.py $(M1_DIR)/1_synth.v --names $(M1_DIR)/m1_registers.txt --out $@
+
 $(M1_DIR)/final.gds: $(M1_DIR)/11_finish.odb flow/gds_merge.py
 	$(PYTHON) flow/gds_merge.py --def $(M1_DIR)/final.def --tech $(GDS_TECH) \
 	  --lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) --lef $(FLOW_MACRO_LEF) \
@@ -75,7 +80,7 @@ M1_MAKE = $(FAST_MAKE) FLOW_DIR=$(M1_DIR) DESIGN_JSON=designs/$(M1_NAME).json SI
 m1-eco: $(M1_RTL_DIR)/.done
 	$(FAST_MAKE) gds
 	$(M1_MAKE) $(M1_DIR)/1_synth.v
-	$(MAKE) --no-print-directory $(M1_DIR)/final.gds
+	$(MAKE) --no-print-directory $(M1_DIR)/final.gds $(M1_DIR)/1_synth_named.v
 .PHONY: m1-eco
 
 # The mapping must stop when no spare of a kind lies within reach
@@ -177,8 +182,14 @@ m1-equiv-bad: $(M1_RTL_DIR)/.done $(VIEWS_DIR)/.done
 # used ones listed
 m1-spare-check: $(M1_DIR)/11_finish.odb
 	$(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(M1_DIR)/final.def \
-	  --base $(FAST_DIR)/final.def --min-spares $(FAST_MIN_SPARES)
-.PHONY: m1-spare-check
+	  --base $(FAST_DIR)/final.def --min-spares $(FAST_MIN_SPARES) | tee $(M1_DIR)/spares.rpt
+	sed -n 's/^check_spares: used \([^ ]*\) .*/\1/p' $(M1_DIR)/spares.rpt > $(M1_DIR)/spares_used.txt
+
+# Picture of M1's spare clusters, the used spares in red, for the record
+m1-picture: m1-spare-check
+	$(PYTHON) flow/spare_picture.py --def $(M1_DIR)/final.def --used $(M1_DIR)/spares_used.txt \
+	  --lef $(FLOW_MACRO_LEF) --out runs/fast_m1_spares.png --width 900
+.PHONY: m1-spare-check m1-picture
 
 # The loop before and after the ECO: the base's routed database, then M1's
 m1-loop:

@@ -84,6 +84,27 @@ foreach bit {0 1 2} {
     bind "send_word\[$bit\]" [pin_net $register Q] $register
 }
 
+# Find a net's true copies: the net and every net that repeaters drive from it with an even
+# number of inversions. Hold buffers are left out, since they are sized for delay, not load.
+proc true_copies {net} {
+    set copies [list [list $net 0]]
+    for {set index 0} {$index < [llength $copies]} {incr index} {
+        lassign [lindex $copies $index] copy inverted
+        foreach iterm [$copy getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp $::repeater_pattern $master]} continue
+            if {[string match spare_* [$inst getName]] || [string match hold* [$inst getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend copies [list [$output getNet] [expr {$inverted ^ [regexp {__(inv|clkinv|bufinv)_\d+$} $master]}]]
+                }
+            }
+        }
+    }
+    lmap entry $copies { if {[lindex $entry 1]} continue; lindex $entry 0 }
+}
+
 # res_ready comes late, at 6.1 ns of the budget, so the cells between it and the result word pull
 # hardest towards the result registers. The pin lies at the north edge, and repeaters carry it down
 # to the registers: the logic takes the true copy nearest the result link's registers.
@@ -100,24 +121,9 @@ proc net_middle {net} {
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 lassign [middle_of [find_register u_dump.res_valid]] link_x link_y
-set copies [list [list [[$block findBTerm res_ready] getNet] 0]]
-for {set index 0} {$index < [llength $copies]} {incr index} {
-    lassign [lindex $copies $index] net inverted
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || ![regexp $repeater_pattern $master]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend copies [list [$output getNet] [expr {$inverted ^ [regexp {__(inv|clkinv)_} $master]}]]
-            }
-        }
-    }
-}
+set copies [true_copies [[$block findBTerm res_ready] getNet]]
 set ready {}
-foreach entry $copies {
-    lassign $entry net inverted
-    if {$inverted} continue
+foreach net $copies {
     lassign [net_middle $net] x y
     set distance [expr {hypot($x - $link_x, $y - $link_y)}]
     if {$ready eq {} || $distance < $best_distance} {
@@ -258,6 +264,17 @@ dict for {name inst} $mapped {
     $inst setDoNotTouch 0
 }
 
+# Record which spare flop holds each register of the new logic, under its name in M1's RTL, so
+# that the equivalence check can pair them: the dump unit holds the new count
+set eco_instance u_dump
+set names [open $eco_out/m1_registers.txt w]
+dict for {name inst} $mapped {
+    if {[[$inst getMaster] isSequential]} {
+        puts $names "$eco_instance.[lindex [split $name \$] 0] [$inst getName]"
+    }
+}
+close $names
+
 # Open the incremental routing before the edits
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -370,27 +387,6 @@ if {[llength $resets]} {
         }
     }
     set reset_net $best
-}
-
-# Find a net's true copies: the net and every net that repeaters drive from it with an even
-# number of inversions. Hold buffers are left out, since they are sized for delay, not load.
-proc true_copies {net} {
-    set copies [list [list $net 0]]
-    for {set index 0} {$index < [llength $copies]} {incr index} {
-        lassign [lindex $copies $index] copy inverted
-        foreach iterm [$copy getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {![$iterm isInputSignal] || ![regexp $::repeater_pattern $master]} continue
-            if {[string match spare_* [$inst getName]] || [string match hold* [$inst getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend copies [list [$output getNet] [expr {$inverted ^ [regexp {__(inv|clkinv)_} $master]}]]
-                }
-            }
-        }
-    }
-    lmap entry $copies { if {[lindex $entry 1]} continue; lindex $entry 0 }
 }
 
 # Distance from a place to the nearest pin of a net
@@ -580,9 +576,15 @@ proc route_changes {round} {
     read_spef $::eco_out/final.spef
 }
 
-# Find the nets with a pin over its slew or load limit
+# Find the nets of the new logic with a pin over its slew or load limit. The stage holds them to
+# 90 % of the slew limit, because sign-off's extraction read 6 ps more than this session's on two
+# spare pins of m1-1, which this session had passed at 0.75 ns.
+set slew_limit 0.75
+set eco_slew_limit [expr {0.9 * $slew_limit}]
 proc limit_nets {} {
+    set_max_transition $::eco_slew_limit [current_design]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::eco_out/m1_limits.rpt
+    set_max_transition $::slew_limit [current_design]
     set nets {}
     set report [open $::eco_out/m1_limits.rpt]
     foreach line [split [read $report] \n] {
@@ -595,8 +597,12 @@ proc limit_nets {} {
             error "eco: the limit report names $name, which the database lacks"
         }
         set net [[$inst findITerm $pin] getNet]
-        if {$net ne "NULL" && $net ni $nets} {
-            lappend nets $net
+        if {$net eq "NULL" || $net in $nets} continue
+        foreach iterm [$net getITerms] {
+            if {[string match spare_* [[$iterm getInst] getName]]} {
+                lappend nets $net
+                break
+            }
         }
     }
     close $report
@@ -661,7 +667,7 @@ proc relieve {net} {
 for {set round 1} {1} {incr round} {
     route_changes $round
     set over [limit_nets]
-    puts "eco: round $round, [llength $over] nets over their slew, load or fanout limits"
+    puts "eco: round $round, [llength $over] nets of the new logic over their slew, load or fanout limits"
     if {![llength $over] || $round == 3} break
     global_route -start_incremental -congestion_iterations $congestion_iterations
     foreach net $over {
@@ -676,8 +682,12 @@ report_checks -to $result_pins -path_delay max -corner slow -format full_clock_e
 report_checks -to $result_pins -path_delay min -format full_clock_expanded > $eco_out/m1_hold.rpt
 report_slacks M1
 
-# Stop on a slew, load or fanout miss and on negative slack, which metal alone can't mend later
+# Stop on a slew, load or fanout miss and on negative slack, which metal alone can't mend later:
+# any pin over its limit, or a pin of the new logic over 90 % of the slew limit
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set near_misses [llength [limit_nets]]
+puts "eco: $near_misses nets of the new logic over [format %.3f $eco_slew_limit] ns of slew"
+incr limit_misses $near_misses
 puts "eco: $limit_misses slew, load and fanout misses"
 if {$limit_misses} {
     error "eco: M1 misses $limit_misses slew, load or fanout limits (m1_limits.rpt)"

@@ -1,10 +1,12 @@
 # Chinaberry-ACQ revision M1 sign-off configuration
+# files.synth is M1's synthesized RTL with its seven new registers named after the spare flops that
+# the ECO put them on (eco/register_names.py), so that equivalence pairs them by name
 include = "signoff/chinaberry_acq-fast.limits.toml"
 name = "chinaberry_acq-fast-m1"
 design = "designs/chinaberry_acq-fast-m1.json"
 
 [files]
-synth = "build/fast_m1/1_synth.v"
+synth = "build/fast_m1/1_synth_named.v"
 def = "build/fast_m1/final.def"
 gds = "build/fast_m1/final.gds"
 
