@@ -41,6 +41,9 @@ $(M1_ECO_DIR)/m1_eco_logic.v: $(M1_ECO_DIR)/synth.inputs
 $(M1_ECO_DIR)/cells.tcl: $(M1_ECO_DIR)/m1_eco_logic.v eco/eco_netlist.py
 	$(PYTHON) eco/eco_netlist.py $< --top m1_eco_logic --out $@
 
+# The revision's database, unless this make is the one that checks it as a flow folder
+ifneq ($(FLOW_DIR),$(M1_DIR))
+
 # The ECO on the base's routed database: each new cell on a free spare, only the changed nets
 # routed. The own checks read the base's floorplan log beside the revision's database.
 M1_ECO_INPUTS = $(FAST_DIR)/11_finish.odb $(M1_ECO_DIR)/cells.tcl eco/m1_eco.tcl flow/common.tcl flow/settings/common.tcl \
@@ -71,10 +74,12 @@ $(M1_DIR)/final.gds: $(M1_DIR)/11_finish.odb flow/gds_merge.py
 	  --lef $(FLOW_TECH_LEF) --lef $(FLOW_CELL_LEF) --lef $(FLOW_MACRO_LEF) \
 	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --top $(TOP) --out $@
 
+endif
+
 # Synthesis of M1's whole RTL, the reference of sign-off's equivalence check
 M1_MAKE = $(FAST_MAKE) FLOW_DIR=$(M1_DIR) DESIGN_JSON=designs/$(M1_NAME).json SIGNOFF_CONFIG=$(M1_CONFIG) \
 	REVISION=fast-m1 SIGNOFF_NAME=$(M1_NAME) LAYOUT_IMAGE=runs/fast_m1_layout.png NETLIST=$(M1_DIR)/final.v \
-	CHECKS_BUILD=$(M1_DIR)/checks EARLY_OUT=$(BUILD)/ci/fast_m1_early -o $(M1_DIR)/11_finish.odb -o $(M1_DIR)/final.gds
+	CHECKS_BUILD=$(M1_DIR)/checks EARLY_OUT=$(BUILD)/ci/fast_m1_early FLOW_GIVEN=11_finish
 
 # The base, the revision's synthesis and the ECO, to GDS
 m1-eco: $(M1_RTL_DIR)/.done

@@ -277,7 +277,7 @@ FAST_SPARE_REACH := 150
 fast-spare-check: $(FAST_RTL_DIR)/.done
 	$(FAST_MAKE) gds
 	$(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(FAST_DIR)/final.def \
-	  --min-spares $(FAST_MIN_SPARES) --max-reach $(FAST_SPARE_REACH)
+	  --min-spares $(FAST_MIN_SPARES) --max-reach $(FAST_SPARE_REACH) --lef $(FLOW_CELL_LEF)
 
 # The same on the placed design, as CI has it
 fast-spare-check-placed: $(FAST_RTL_DIR)/.done

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-SPARE = re.compile(r"^(spare_\d+)_(\w+)_(\d+)$")
+SPARE = re.compile(r"^(spare_\d+)_([a-z]+)(?:_(\d+))?$")
 REPEATER = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*)_\d+$")
 FLOP_INPUTS = {"D": "low", "RESET_B": "high"}
 
@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--min-spares", type=int, default=1)
     parser.add_argument("--max-reach", type=float, help="most that a register may lie from a spare, um")
     parser.add_argument("--dbu", type=int, default=1000, help="DEF units per um")
+    parser.add_argument("--lef", action="append", default=[], help="cell LEF, to count the area of logic and spares apart")
     args = parser.parse_args()
 
     print(f"check_spares: reading {args.placed}")
@@ -211,6 +212,28 @@ def main():
               f"{worst_flop[0]:.1f} um from a spare flop ({worst_flop[1]})")
         if worst[0] > args.max_reach:
             faults.append(f"{worst[1]} lies {worst[0]:.1f} um from the nearest spare, more than {args.max_reach} um")
+
+    # Count logic and spares apart, leaving out fill, decap, taps and diodes
+    if args.lef:
+        sizes = {}
+        for lef in args.lef:
+            for block in re.split(r"^MACRO ", open(lef).read(), flags=re.M)[1:]:
+                size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", block, re.M)
+                if size:
+                    sizes[block.split()[0]] = float(size.group(1)) * float(size.group(2))
+        physical = re.compile(r"__(fill|decap|tapvpwrvgnd|diode)")
+        logic = [0, 0.0]
+        spare = [0, 0.0]
+        for name, (master, *_rest) in routed.items():
+            if physical.search(master) or master.startswith("sky130_sram"):
+                continue
+            if master not in sizes:
+                sys.exit(f"check_spares: no size for {master} in the LEF files")
+            entry = spare if name.startswith("spare_") else logic
+            entry[0] += 1
+            entry[1] += sizes[master]
+        print(f"check_spares: logic {logic[0]} cells, {logic[1]:.0f} um2; spares {spare[0]} cells, {spare[1]:.0f} um2, "
+              f"{100 * spare[1] / logic[1]:.2f} % of the logic's area")
 
     for master in sorted(counts):
         print(f"check_spares: {counts[master]} x {master}")

@@ -69,8 +69,14 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 # Cells the synthesis leaves to the layout: scan twins come with scan replacement
 SYNTH_DONT_USE := sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
 
-# One layout stage: name, script, the stage before
+# One layout stage: name, script, the stage before. A stage that a level lists in FLOW_GIVEN,
+# such as a revision's database that an ECO stage makes, is taken as it stands.
+FLOW_GIVEN ?=
 define layout_stage
+ifneq ($(filter $(1),$(FLOW_GIVEN)),)
+$(FLOW_DIR)/$(1).odb:
+	@test -f $$@ || { echo "flow: $$@ is given to this level, and missing"; exit 1; }
+else
 $(FLOW_DIR)/$(1).inputs: $(3) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(3) flow/$(2).tcl flow/settings/$(2).tcl $(FLOW_COMMON)
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
@@ -78,6 +84,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 	$(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/$(1).log; exit 1; }
 	@grep "^flow: " $(FLOW_DIR)/$(1).log || true
 	$(PYTHON) flow/check_log.py $(FLOW_DIR)/$(1).log $(STOP_LIST)
+endif
 $(2): $(FLOW_DIR)/$(1).odb
 endef
 

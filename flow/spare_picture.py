@@ -34,8 +34,10 @@ def main():
 
     sizes = {}
     for lef in args.lef:
-        for master, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.M | re.S):
-            sizes[master] = (round(float(width) * 1000), round(float(height) * 1000))
+        for block in re.split(r"^MACRO ", open(lef).read(), flags=re.M)[1:]:
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", block, re.M)
+            if size:
+                sizes[block.split()[0]] = (round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000))
 
     layout = db.Layout()
     layout.dbu = 0.001
