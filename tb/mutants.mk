@@ -1,0 +1,134 @@
+# Surviving mutants
+
+MUTANTS_DIR := $(BUILD)/mutants
+MUTANTS_THREADS := 4
+
+# Sub-makes read the same top makefile as this run
+MUTANTS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: mutant-proofs mutant-proofs-bad mutant-tests mutant-equiv-run mutant-unit-proof mutant-sched-run
+mutant-proofs: mutant-wipe-set mutant-link-ready
+	@echo "mutants: every proof passed"
+
+mutant-proofs-bad: mutant-wipe-set-bad mutant-link-ready-bad
+	@echo "mutants: every bad input failed its proof, as it must"
+
+mutant-tests: mutant-sweep-delay
+	@echo "mutants: every test catches its mutant"
+
+mutant-equiv-run:
+	$(call equiv_run,$(MUTANT_NETLIST),$(MUTANT_WORK),$(MUTANT_STAGES))
+
+# Copy a file and apply a mutant's change, which must change it
+# $(call mutant_copy,SOURCE,TARGET,SED_EXPRESSIONS)
+define mutant_copy
+	@mkdir -p $(dir $(2))
+	sed $(3) $(1) > $(2)
+	! cmp -s $(1) $(2)
+endef
+
+# Synthesize the mutant's side, prove its netlist equal to its own RTL, then to the design's side
+# from reset, so that the chain does not rest on synthesis alone.
+# $(call mutant_proof,NAME,TOP,DESIGN_FILES,MUTANT_FILES,RESET)
+define mutant_proof
+	@mkdir -p $(MUTANTS_DIR)/$(1)
+	@echo "mutants: synthesis of $(2) with mutant $(1)"
+	SYNTH_TOP=$(2) SYNTH_OUT=$(MUTANTS_DIR)/$(1)/synth SYNTH_THREADS=$(MUTANTS_THREADS) \
+	SYNTH_LIBS="$(FLOW_LIB_SLOW) $(FLOW_MACRO_LIB)" \
+	SYNTH_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(4)" SYNTH_INCLUDES="" \
+	SYNTH_SDC="$(SDC_FUNC)" SDC_HELPER_DIR=/opt/signoff \
+	$(SYNTH_RUN) > $(MUTANTS_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(MUTANTS_DIR)/$(1)/synth.log; exit 1; }
+	@echo "mutants: proving the netlist of $(2) with mutant $(1) against its own RTL"
+	$(MUTANTS_MAKE) mutant-equiv-run TOP=$(2) RTL_FILES="$(4)" THREADS=$(MUTANTS_THREADS) \
+	  EQUIV_CLOCK=clk EQUIV_REMOVE= EQUIV_TIE_LOW= EQUIV_CONSTANTS= EQUIV_RESET= \
+	  MUTANT_NETLIST=$(MUTANTS_DIR)/$(1)/synth/$(2).v MUTANT_WORK=$(MUTANTS_DIR)/$(1)/work_own MUTANT_STAGES=$(MUTANTS_DIR)/$(1)/synth/stages
+	@echo "mutants: proving the netlist of $(2) with mutant $(1) against the design's RTL from reset"
+	$(MUTANTS_MAKE) mutant-equiv-run TOP=$(2) RTL_FILES="$(3)" THREADS=$(MUTANTS_THREADS) \
+	  EQUIV_CLOCK=clk EQUIV_REMOVE= EQUIV_TIE_LOW= EQUIV_CONSTANTS= EQUIV_RESET="$(5)" \
+	  MUTANT_NETLIST=$(MUTANTS_DIR)/$(1)/synth/$(2).v MUTANT_WORK=$(MUTANTS_DIR)/$(1)/work MUTANT_STAGES=$(MUTANTS_DIR)/$(1)/synth/stages
+	@echo "mutants: mutant $(1) shows nothing at the ports of $(2)"
+endef
+
+mutant-unit-proof:
+	$(call mutant_proof,$(MUTANT_NAME),$(MUTANT_TOP),$(MUTANT_DESIGN_FILES),$(MUTANT_FILES),$(MUTANT_RESET))
+
+# The same proof on a bad input must end in a counterexample against the design's side
+# $(call mutant_bad_proof,NAME,TOP,DESIGN_FILES,MUTANT_FILES,RESET)
+define mutant_bad_proof
+	@mkdir -p $(MUTANTS_DIR)/$(1)
+	@echo "mutants: proving the bad input $(1), which must fail"
+	@$(MUTANTS_MAKE) mutant-unit-proof MUTANT_NAME=$(1) MUTANT_TOP=$(2) MUTANT_DESIGN_FILES="$(3)" \
+	  MUTANT_FILES="$(4)" MUTANT_RESET="$(5)" > $(MUTANTS_DIR)/$(1)/proof.log 2>&1 || true
+	@grep "^equiv: " $(MUTANTS_DIR)/$(1)/proof.log || true
+	@grep -q "^mutants: proving the netlist of $(2) with mutant $(1) against the design's RTL" $(MUTANTS_DIR)/$(1)/proof.log \
+	  || { tail -20 $(MUTANTS_DIR)/$(1)/proof.log; echo "mutants: the bad input $(1) did not reach the proof against the design"; exit 1; }
+	@grep -qx "equiv: FAIL, not equivalent" $(MUTANTS_DIR)/$(1)/proof.log \
+	  || { tail -20 $(MUTANTS_DIR)/$(1)/proof.log; echo "mutants: the proof of the bad input $(1) did not end in a counterexample"; exit 1; }
+	@grep -m1 "Found difference" $(MUTANTS_DIR)/$(1)/work/run.log || true
+	@echo "mutants: the bad input $(1) differs from the design, as it must"
+endef
+
+# Mutant 8: wipe_set cleared in a cycle without a sample pair. The wrapper shows wipe_set only
+# where the correlator array reads it.
+MUTANT_WIPE_SET_SED := -e "/^      wipe_search_last <= pair_search_last;$$/{n;s/^    end$$/    end else begin\n      wipe_set <= 1'b0;\n    end/}"
+MUTANT_WIPE_SET_RTL := $(MUTANTS_DIR)/wipe_set/rtl/acq_wipeoff.sv
+MUTANT_WIPE_SET_WRAPPER := tb/mutants/acq_wipeoff_read.sv
+
+.PHONY: mutant-wipe-set mutant-wipe-set-bad
+mutant-wipe-set: $(VIEWS_DIR)/.done
+	$(call mutant_copy,rtl/acq_wipeoff.sv,$(MUTANT_WIPE_SET_RTL),$(MUTANT_WIPE_SET_SED))
+	$(call mutant_proof,wipe_set,acq_wipeoff_read,rtl/acq_wipeoff.sv $(MUTANT_WIPE_SET_WRAPPER),$(MUTANT_WIPE_SET_RTL) $(MUTANT_WIPE_SET_WRAPPER),rst_n: 0)
+
+# Bad input: the same mutant with the wrapper's gate taken off, so that the raw wipe_set is shown
+MUTANT_UNGATED_SED := -e "s/^  assign wipe_set_read = wipe_valid & wipe_last & wipe_set;$$/  assign wipe_set_read = wipe_set;/"
+MUTANT_UNGATED_WRAPPER := $(MUTANTS_DIR)/wipe_set_ungated/rtl/acq_wipeoff_read.sv
+mutant-wipe-set-bad: $(VIEWS_DIR)/.done
+	$(call mutant_copy,rtl/acq_wipeoff.sv,$(MUTANT_WIPE_SET_RTL),$(MUTANT_WIPE_SET_SED))
+	$(call mutant_copy,$(MUTANT_WIPE_SET_WRAPPER),$(MUTANT_UNGATED_WRAPPER),$(MUTANT_UNGATED_SED))
+	$(call mutant_bad_proof,wipe_set_ungated,acq_wipeoff_read,rtl/acq_wipeoff.sv $(MUTANT_UNGATED_WRAPPER),$(MUTANT_WIPE_SET_RTL) $(MUTANT_UNGATED_WRAPPER),rst_n: 0)
+
+# Mutant 103: link_ready without reset. It leaves the reset block and loads in_ready at every
+# edge, reset or not. Deleting only its reset value would instead leave rst_n as the register's
+# enable. That form differs only where the reset ends at a clock edge, which this proof allows
+# and the reset synchronizer rules out.
+MUTANT_LINK_READY_SED := -e "/^      link_ready <= 1'b0;$$/d" -e "/^      link_ready <= in_ready;$$/d" \
+	-e "s/^    link_data <= in_data;$$/    link_data  <= in_data;\n    link_ready <= in_ready;/"
+MUTANT_LINK_READY_RTL := $(MUTANTS_DIR)/link_ready/rtl/acq_stream_port.sv
+
+.PHONY: mutant-link-ready mutant-link-ready-bad
+mutant-link-ready: $(VIEWS_DIR)/.done
+	$(call mutant_copy,rtl/acq_stream_port.sv,$(MUTANT_LINK_READY_RTL),$(MUTANT_LINK_READY_SED))
+	$(call mutant_proof,link_ready,acq_stream_port,rtl/acq_stream_port.sv,$(MUTANT_LINK_READY_RTL),rst_n: 0)
+
+# Bad input: link_valid taken out of the reset as well, so that a stale word can be taken after
+# reset
+MUTANT_LINK_BOTH_SED := -e "/^      link_\(valid\|ready\) <= \(1'b0\|in_valid\|in_ready\);$$/d" \
+	-e "s/^    link_data <= in_data;$$/    link_data  <= in_data;\n    link_valid <= in_valid;\n    link_ready <= in_ready;/"
+MUTANT_LINK_BOTH_RTL := $(MUTANTS_DIR)/link_both/rtl/acq_stream_port.sv
+mutant-link-ready-bad: $(VIEWS_DIR)/.done
+	$(call mutant_copy,rtl/acq_stream_port.sv,$(MUTANT_LINK_BOTH_RTL),$(MUTANT_LINK_BOTH_SED))
+	$(call mutant_bad_proof,link_both,acq_stream_port,rtl/acq_stream_port.sv,$(MUTANT_LINK_BOTH_RTL),rst_n: 0)
+
+# Mutant 2: bit 2 of sweep_delay inverted wherever it is read. The scheduler testbench compares
+# the scheduler's ports with the model every cycle and must miss on every trace.
+MUTANT_SWEEP_SED := -e "s/\(<= \)sweep_delay \([!=-]\)/\1(sweep_delay ^ 3'b100) \2/"
+MUTANT_SWEEP_DIR := $(MUTANTS_DIR)/sweep_delay
+MUTANT_SWEEP_RTL := $(MUTANT_SWEEP_DIR)/rtl/acq_bank_sched.sv
+
+.PHONY: mutant-sweep-delay
+mutant-sweep-delay:
+	test -n "$(TB_TRACES)"
+	$(call mutant_copy,rtl/acq_bank_sched.sv,$(MUTANT_SWEEP_RTL),$(MUTANT_SWEEP_SED))
+	test $$(diff rtl/acq_bank_sched.sv $(MUTANT_SWEEP_RTL) | grep -c '^>') -eq 3
+	@echo "mutants: scheduler testbench on mutant sweep_delay, $(words $(TB_TRACES)) traces"
+	@$(MUTANTS_MAKE) mutant-sched-run > $(MUTANT_SWEEP_DIR)/sched.log 2>&1 || true
+	@grep "^== .* in [0-9]* s" $(MUTANT_SWEEP_DIR)/sched.log || true
+	@missed=$$(for run in $(TB_TRACES); do grep -l "^BENCH FAIL" $(MUTANT_SWEEP_DIR)/sched/$$run.log; done | wc -l); \
+	  if [ "$$missed" -ne $(words $(TB_TRACES)) ]; then \
+	    echo "mutants: the scheduler testbench missed on $$missed of $(words $(TB_TRACES)) traces with mutant sweep_delay"; exit 1; fi
+	@echo "mutants: the scheduler testbench catches mutant sweep_delay on every trace"
+
+mutant-sched-run:
+	@mkdir -p $(MUTANT_SWEEP_DIR)/sched
+	$(call tb_run_all,$(MUTANT_SWEEP_DIR)/sched,$(TB_TRACES),$(call sim_run,$(MUTANT_SWEEP_DIR)/sched/cache,acq_bank_sched_tb,$(TB_THREADS)) $(patsubst rtl/acq_bank_sched.sv,$(MUTANT_SWEEP_RTL),$(TB_SCHED_FILES)) +trace=$$run +period_ns=$(TB_PERIOD_NS))
