@@ -334,3 +334,37 @@ Power and drop
 Power on the workload rises with the clock, to about 130 mW by scaling A0's
 dynamic share, and the static drop to about 0.45 %. Both are reported, not
 bounded.
+
+Spare cells and revision M1
+---------------------------
+
+From release 1.4 the level's base carries 77 clusters of spare cells, placed
+after global placement and fixed once legal, so that a later change costs
+metal and via masks only (the spare document). Revision M1,
+``chinaberry_acq-fast-m1``, is the first such change: the late-window count of
+the specification, built from 60 spares by the ECO stage ``make m1-eco`` on
+this level's routed database. The spares cost the level 0.18 ns of setup at
+ss in sign-off (+0.779 ns on fast-4 against +0.958 ns on fast-3), 0.15 ns of
+loop slack and 21 ps of insertion (``runs/fast_m1.rst``).
+
+The project's own timing session reads the worst setup path 0.29 ns worse
+than sign-off on this level (+0.489 ns against +0.779 ns on fast-4, +0.667
+against +0.958 ns on fast-3), against 66 ps on A0. The whole gap is
+extraction: the router's extraction with the max rules gives small nets about
+a third more capacitance than sign-off's extractor with the same rules, and
+the worst path here is a chain of small gates on short nets (the dump's
+squares), where A0's is a chain of full adders whose delay is mostly their
+own. Timing the flow's session on sign-off's SPEF gives sign-off's figure to
+within 1 ps on fast-4, fast-3 and A0. The placement judgments of this level
+therefore carry about 0.29 ns of pessimism.
+
+The reset tree in mode ``shift`` is a chain of 35 buffers and the bypass mux
+on fast-4 (37 on fast-3), which leaves +6.000 ns of recovery at ss against
+A0's +9.623 ns, and +1.205 ns of recovery in mode ``func``. It is built one
+level a stage by the repair's guard on nets ahead of set and reset pins,
+which puts a larger buffer behind each flagged driver and shrinks the driver:
+the tree is 10 cells deep after global placement, 22 after detailed
+placement, 30 after the tree stage and 36 after global routing. fast-4 keeps
+it. Holding the reset tree's nets after detailed placement, as the loop's
+nets are held, kept it 22 deep at the tree stage in a trial run of that stage
+alone, which was not carried through routing.

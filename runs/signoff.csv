@@ -47,20 +47,36 @@ chinaberry_acq-compact,timed_endpoints,52275
 chinaberry_acq-compact,wire_length_um,2.55888e+06
 chinaberry_acq-fast,bench_cycles_per_ms,1024
 chinaberry_acq-fast,bench_search_overhead_cycles,1210
-chinaberry_acq-fast,cell_area_um2,655654
+chinaberry_acq-fast,cell_area_um2,670417
 chinaberry_acq-fast,core_area_um2,4.80651e+06
 chinaberry_acq-fast,die_area_um2,4.90091e+06
 chinaberry_acq-fast,die_aspect,1.3954
 chinaberry_acq-fast,excepted_endpoints,838
 chinaberry_acq-fast,exceptions,6
-chinaberry_acq-fast,hold_slack_ns,0.102248
+chinaberry_acq-fast,hold_slack_ns,0.099652
 chinaberry_acq-fast,max_delays_ns,20
 chinaberry_acq-fast,period_ns,10.182
-chinaberry_acq-fast,power_mw,129.436
-chinaberry_acq-fast,setup_slack_ns,0.958197
+chinaberry_acq-fast,power_mw,131.109
+chinaberry_acq-fast,setup_slack_ns,0.779273
 chinaberry_acq-fast,synth_cells,52134
-chinaberry_acq-fast,timed_endpoints,51883
-chinaberry_acq-fast,wire_length_um,2.58358e+06
+chinaberry_acq-fast,timed_endpoints,52191
+chinaberry_acq-fast,wire_length_um,2.61302e+06
+chinaberry_acq-fast-m1,bench_cycles_per_ms,1024
+chinaberry_acq-fast-m1,bench_search_overhead_cycles,1210
+chinaberry_acq-fast-m1,cell_area_um2,670417
+chinaberry_acq-fast-m1,core_area_um2,4.80651e+06
+chinaberry_acq-fast-m1,die_area_um2,4.90091e+06
+chinaberry_acq-fast-m1,die_aspect,1.3954
+chinaberry_acq-fast-m1,excepted_endpoints,852
+chinaberry_acq-fast-m1,exceptions,6
+chinaberry_acq-fast-m1,hold_slack_ns,0.099652
+chinaberry_acq-fast-m1,max_delays_ns,20
+chinaberry_acq-fast-m1,period_ns,10.182
+chinaberry_acq-fast-m1,power_mw,131.113
+chinaberry_acq-fast-m1,setup_slack_ns,0.59383
+chinaberry_acq-fast-m1,synth_cells,51966
+chinaberry_acq-fast-m1,timed_endpoints,52219
+chinaberry_acq-fast-m1,wire_length_um,2.61903e+06
 chinaberry_acq-lp,bench_cycles_per_ms,1024
 chinaberry_acq-lp,bench_search_overhead_cycles,1210
 chinaberry_acq-lp,cell_area_um2,642601
