@@ -354,3 +354,60 @@ fill.
      - 0
      - 2,407,809 (compact 2,384,663, lp 2,380,763, fast 2,362,885)
      - ``release_1_3.rst``
+   * - s1 to s4
+     - working trees before ``5fd17ad``
+     - trial bases of the speed grade with spares, each routed; s1's whole
+       sign-off (without ``--record``) passed every check it reached before
+       it was stopped in ``drc``, ``equiv`` and ``rtl`` among them; ECO tries
+       on s1 and s2 missed setup on ``res_ready`` into the result word
+       (−2.364, −0.616, −0.083 ns) until AND-ORs were added to the clusters
+       and a 70 um grid beside the north outputs (+0.208 ns); s4 has fast-4's
+       settings
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     - not measured
+     - ``fast_m1.rst``
+   * - fast-4
+     - ``5fd17ad`` settings, built again at ``d7c586d``
+     - GDS of the speed grade with 77 spare clusters (1,325 cells, 1.93 % of
+       the logic's area); whole sign-off ``SIGNOFF PASS`` at 10.182 ns
+       (``--record``); own checks and spare check pass; loop 2.586 ns
+       placed, 2.265 ns routed; insertion margin 181 ps at ss
+     - +0.779
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 2,377,648
+     - ``fast_m1.rst``
+   * - m1-1
+     - ``107bcd3`` stage, built again at ``d7c586d``
+     - revision M1 by the metal-only ECO on fast-4's routed database: 60
+       spares used (7 flops, 43 gates, 10 buffers), 94 nets rerouted; whole
+       sign-off ``SIGNOFF PASS chinaberry_acq-fast-m1`` (``--record``) with
+       ``frozen``: 0 cells added, removed, resized or moved, met5 and via4
+       untouched; own checks pass
+     - +0.594
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 2,377,648
+     - ``fast_m1.rst``
+   * - rebuild-6
+     - ``d7c586d``
+     - on a new machine, from an empty build folder: A0, B1 and the compact
+       derivative rebuilt to their released DEF and GDS, and the speed grade
+       and M1 to fast-4's and m1-1's, byte for byte (``make rebuild-check
+       fast-rebuild-check m1-rebuild-check``); CI passed in 941 s from a
+       clean clone with an empty ``HOME``
+     - as fast-4 and m1-1
+     - 0
+     - as fast-4 and m1-1
+     - as released
+     - as released
+     - as released
+     - this table
