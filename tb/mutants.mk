@@ -13,7 +13,7 @@ mutant-proofs: mutant-wipe-set mutant-link-ready
 mutant-proofs-bad: mutant-wipe-set-bad mutant-link-ready-bad
 	@echo "mutants: every bad input failed its proof, as it must"
 
-mutant-tests: mutant-sweep-delay
+mutant-tests: mutant-sweep-delay mutant-rotator-clean mutant-skid-copy mutant-skid-copy-bad
 	@echo "mutants: every test catches its mutant"
 
 mutant-equiv-run:
@@ -132,3 +132,66 @@ mutant-sweep-delay:
 mutant-sched-run:
 	@mkdir -p $(MUTANT_SWEEP_DIR)/sched
 	$(call tb_run_all,$(MUTANT_SWEEP_DIR)/sched,$(TB_TRACES),$(call sim_run,$(MUTANT_SWEEP_DIR)/sched/cache,acq_bank_sched_tb,$(TB_THREADS)) $(patsubst rtl/acq_bank_sched.sv,$(MUTANT_SWEEP_RTL),$(TB_SCHED_FILES)) +trace=$$run +period_ns=$(TB_PERIOD_NS))
+
+# Mutant 102: in the speed grade's rotator, a bank's copy of the spare entry takes the head's
+# state when no product is valid. The rotator testbench compares the speed grade's rotator with
+# B1's every cycle from random stimulus and must miss on every seed. The seeds are pinned so that
+# runs repeat.
+MUTANT_SKID_DIR := $(MUTANTS_DIR)/skid_copy
+MUTANT_SKID_SEEDS := 1 2 3
+MUTANT_SKID_CYCLES := 40000
+MUTANT_SKID_REF := $(MUTANT_SKID_DIR)/ref/acq_rotator_ref.sv
+
+# Rename B1's rotator, so that it can run beside the speed grade's
+$(MUTANT_SKID_REF): $(B1_RTL_DIR)/.done
+	@mkdir -p $(dir $@)
+	sed -e "s/^module acq_rotator #($$/module acq_rotator_ref #(/" $(B1_RTL_DIR)/acq_rotator.sv > $@
+	grep -q "^module acq_rotator_ref #($$" $@
+
+.PHONY: mutant-rotator-clean mutant-rotator-run mutant-skid-copy mutant-skid-copy-bad
+mutant-rotator-clean: $(FAST_RTL_DIR)/.done $(MUTANT_SKID_REF)
+	@echo "mutants: rotator testbench on the speed grade's rotator, seeds $(MUTANT_SKID_SEEDS)"
+	@$(MUTANTS_MAKE) mutant-rotator-run ROTATOR_RUN_DIR=$(MUTANT_SKID_DIR)/clean \
+	  ROTATOR_FILES="$(FAST_RTL_DIR)/acq_prefix_add.sv $(FAST_RTL_DIR)/acq_rotator.sv"
+	@echo "mutants: the speed grade's rotator matches B1's on every seed"
+
+mutant-rotator-run:
+	@mkdir -p $(ROTATOR_RUN_DIR)
+	$(call tb_run_all,$(ROTATOR_RUN_DIR),$(MUTANT_SKID_SEEDS),$(call sim_run,$(ROTATOR_RUN_DIR)/cache,acq_rotator_tb,$(TB_THREADS)) $(ROTATOR_FILES) $(MUTANT_SKID_REF) tb/acq_rotator_tb.sv +seed=$$run +cycles=$(MUTANT_SKID_CYCLES) +period_ns=$(FAST_PERIOD_NS))
+
+# Run the rotator testbench on a changed copy of the speed grade's rotator. Each seed must end
+# in a mismatch and BENCH FAIL, so that a copy that does not build or run is not taken as caught.
+# $(call rotator_caught,NAME,ROTATOR_FILE)
+define rotator_caught
+	@echo "mutants: rotator testbench on $(1), seeds $(MUTANT_SKID_SEEDS)"
+	@$(MUTANTS_MAKE) mutant-rotator-run ROTATOR_RUN_DIR=$(MUTANT_SKID_DIR)/$(1)/sim \
+	  ROTATOR_FILES="$(FAST_RTL_DIR)/acq_prefix_add.sv $(2)" > $(MUTANT_SKID_DIR)/$(1)/sim.log 2>&1 || true
+	@grep "^== .* in [0-9]* s" $(MUTANT_SKID_DIR)/$(1)/sim.log || true
+	@caught=0; \
+	for seed in $(MUTANT_SKID_SEEDS); do \
+	  log=$(MUTANT_SKID_DIR)/$(1)/sim/$$seed.log; \
+	  status=$$(cat $$log.status 2>/dev/null || echo none); \
+	  if [ "$$status" != none ] && [ "$$status" -ne 0 ] && grep -q "^MISMATCH cycle" $$log && grep -q "^BENCH FAIL" $$log; then \
+	    echo "mutants: seed $$seed: $$(grep -m1 '^MISMATCH cycle' $$log)"; caught=$$((caught + 1)); \
+	  else \
+	    echo "mutants: seed $$seed did not end in a mismatch (exit $$status, log $$log)"; \
+	  fi; \
+	done; \
+	if [ $$caught -ne $(words $(MUTANT_SKID_SEEDS)) ]; then \
+	  echo "mutants: the rotator testbench caught $(1) on $$caught of $(words $(MUTANT_SKID_SEEDS)) seeds"; exit 1; fi
+	@echo "mutants: the rotator testbench catches $(1) on every seed"
+endef
+
+MUTANT_SKID_RTL := $(MUTANT_SKID_DIR)/spare_copy/rtl/acq_rotator.sv
+mutant-skid-copy: $(FAST_RTL_DIR)/.done $(MUTANT_SKID_REF)
+	$(call mutant_copy,$(FAST_RTL_DIR)/acq_rotator.sv,$(MUTANT_SKID_RTL),-e $(FAST_BAD_SPARE_SED))
+	test $$(diff $(FAST_RTL_DIR)/acq_rotator.sv $(MUTANT_SKID_RTL) | grep -c '^>') -eq 2
+	$(call rotator_caught,spare_copy,$(MUTANT_SKID_RTL))
+
+# Bad input: the bank copies keep the head full after a grant, a second change in the same state
+MUTANT_BANK_TAKE_SED := -e "/^        end else if (acc_take) begin$$/,/^          head_valid_bank\[k\] <= 1'b0;$$/d"
+MUTANT_BANK_TAKE_RTL := $(MUTANT_SKID_DIR)/bank_take/rtl/acq_rotator.sv
+mutant-skid-copy-bad: $(FAST_RTL_DIR)/.done $(MUTANT_SKID_REF)
+	$(call mutant_copy,$(FAST_RTL_DIR)/acq_rotator.sv,$(MUTANT_BANK_TAKE_RTL),$(MUTANT_BANK_TAKE_SED))
+	test $$(diff $(FAST_RTL_DIR)/acq_rotator.sv $(MUTANT_BANK_TAKE_RTL) | grep -c '^<') -eq 2
+	$(call rotator_caught,bank_take,$(MUTANT_BANK_TAKE_RTL))
