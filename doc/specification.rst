@@ -382,6 +382,14 @@ one in each cycle in which the pending flag is set and either was clear the
 cycle before or shows beside a ``dump_start`` (a new window has taken the
 place of the one whose dump has just started).
 
+The second form can't arise in the block. It needs a window to land in the
+cycle of the ``dump_done`` that starts the dump of the window two before it,
+which uses the same set. The scheduler's rule 4 blocks the window's first
+accumulate until that dump has cleared the set's dirty bit, so the window
+lands at least 213 cycles after the ``dump_done``, and the scheduler traces
+show no shorter gap. The unit's proof covers the term,
+but no simulation reaches it.
+
 .. list-table:: Late count of revision M1
    :header-rows: 1
 

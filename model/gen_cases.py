@@ -637,6 +637,25 @@ def case_late_windows():
     return Case("late_windows", stream)
 
 
+def case_late_gaps():
+    cfg = make_config(6, 1, 24, 4, 16, 0xAB, doppler_hz=2300.0, start_chip=707,
+                      start_frac=0x3C3C3C3C)
+    words = synthesize(cfg, Signal(prn=6, lane=31, bin=5, seed=251), cfg.search_ms)
+    half = len(words) // 2
+    stream = Stream()
+    stream.align()
+    stream.config(cfg)
+
+    # Send the first half in full packets, which the gaps still offer faster than the
+    # correlator takes them, so that the dumps fall behind
+    stream.samples(cfg.tag, words[:half], sizes=(256,))
+
+    # Send the second half with a header before each sample word, so that with the gaps the
+    # input is slower than the correlator and the dumps catch up
+    stream.samples(cfg.tag, words[half:], sizes=(1,))
+    return Case("late_gaps", stream, FLAG_IN_GAPS)
+
+
 def lane_of_peak(power):
     return int(np.argmax(power.max(axis=1)))
 
@@ -715,7 +734,7 @@ CASES = (
     case_config_first, case_stream_stop, case_short_windows, case_saturate, case_headers,
     case_doppler, case_b2b, case_prns, case_interrupts, case_wait_result, case_held_result,
     case_held_abort, case_abort_queue, case_reset_payload, case_reset_pulse, case_code_doppler,
-    case_coherent_limits, case_late_windows,
+    case_coherent_limits, case_late_windows, case_late_gaps,
 )
 
 

@@ -113,6 +113,10 @@ module acq_dump_late_tb;
   int searches_ended = 0;
   int aborts_seen = 0;
 
+  // Cycles in which each term of the late condition holds
+  int first_term_cycles = 0;
+  int second_term_cycles = 0;
+
   // Result packets at the port
   int packet_position = 0;
   int packet_length = 0;
@@ -140,6 +144,8 @@ module acq_dump_late_tb;
   task automatic finish_run(input string reason);
     $display("%s: %0d cycles, %0d searches, %0d normal and %0d aborted packets, %0d misses", reason, cycle,
              search_count, normal_packets, aborted_packets, misses);
+    $display("late condition: first term held in %0d cycles, second term in %0d", first_term_cycles,
+             second_term_cycles);
     if (misses == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -302,6 +308,19 @@ module acq_dump_late_tb;
                      u_dut.late_windows, low, high, late_count, late_started));
   endtask
 
+  // Count the cycles of each late term
+  // The second term needs a window to land in the cycle of the dump_done that starts the pending
+  // dump, which is the dump of the window two before it. The scheduler holds that window's first
+  // drain until this dump_done has cleared its set, so a trace in window order keeps the term at 0.
+  task automatic count_terms();
+    if (u_dut.u_late_count.dump_pending !== 1'b1)
+      return;
+    if (u_dut.u_late_count.pending_seen === 1'b0)
+      first_term_cycles++;
+    else if (u_dut.u_late_count.dump_start === 1'b1)
+      second_term_cycles++;
+  endtask
+
   // Check the late field of every packet taken at the port
   task automatic check_packet();
     if ($isunknown(res_valid)) begin
@@ -381,6 +400,7 @@ module acq_dump_late_tb;
       #(period_ns / 4.0);
       step_reference(t);
       check_count();
+      count_terms();
       check_packet();
       late_started_before[1] = late_started_before[0];
       late_started_before[0] = late_started;

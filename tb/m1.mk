@@ -2,7 +2,7 @@
 
 M1_TB_RTL = $(sort $(wildcard $(M1_RTL_DIR)/*.sv)) $(sort $(wildcard tb/models/*.v))
 M1_TB_TOP = $(M1_DIR)/tb_top
-M1_TESTS ?= $(TB_TESTS) late_windows
+M1_TESTS ?= $(TB_TESTS) late_windows late_gaps
 
 # Top testbench on M1's RTL, with status 0 bits 29:24 checked by the late field rule
 m1-sim: $(M1_RTL_DIR)/.done
