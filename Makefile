@@ -20,6 +20,8 @@ include fast/fast.mk
 include eco/m1.mk
 include tb/m1.mk
 include tb/mutants.mk
+include tb/proofs/late_term.mk
+include tb/proofs/queue_gate.mk
 include flow/power.mk
 
 SIGNOFF := signoff

@@ -7,10 +7,10 @@ MUTANTS_THREADS := 4
 MUTANTS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: mutant-proofs mutant-proofs-bad mutant-tests mutant-equiv-run mutant-unit-proof mutant-sched-run
-mutant-proofs: mutant-wipe-set mutant-link-ready
+mutant-proofs: mutant-wipe-set mutant-link-ready mutant-queue-gate late-term-proof
 	@echo "mutants: every proof passed"
 
-mutant-proofs-bad: mutant-wipe-set-bad mutant-link-ready-bad
+mutant-proofs-bad: mutant-wipe-set-bad mutant-link-ready-bad mutant-queue-gate-bad late-term-proof-bad
 	@echo "mutants: every bad input failed its proof, as it must"
 
 mutant-tests: mutant-sweep-delay mutant-rotator-clean mutant-skid-copy mutant-skid-copy-bad
