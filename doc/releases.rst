@@ -349,3 +349,108 @@ What is open
   rest on the macros' typical-only view.
 * Release 1.2's open items stand, the low-power revision's global-route
   overflow and insertion margin among them.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``d7c586d``. One ``make signoff`` run from a clean clone
+of that commit (run release-7 in ``runs/``) signed off all six levels below,
+with exit 0 after 1:33:01. It gives the speed grade's base 77 clusters of spare
+cells (1,325 cells, 1.93 % of the logic's area), so that a late change costs
+metal masks only, and adds revision M1, level ``chinaberry_acq-fast-m1``: the
+speed grade's function plus the late-dump count in status 0 bits 29:24 of a
+normal result packet, built from spares in metal and via layers on the speed
+grade's routed database. A0, B1, the compact derivative and the low-power
+revision stay as released and rebuild to the same routed DEF, byte for byte.
+The speed grade's routed DEF changes. Release 1.3's (``35014fa0…``, layout
+fast-3) stays reproducible from commit ``397084f``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off name
+     - Layout
+     - Verdict
+   * - A0
+     - ``chinaberry_acq``
+     - route-5, the same routed DEF
+     - ``SIGNOFF PASS``, 30 checks
+   * - B1
+     - ``chinaberry_acq-b1``
+     - b1-2, the same routed DEF
+     - ``SIGNOFF PASS``, 31 checks
+   * - Compact derivative
+     - ``chinaberry_acq-compact``
+     - compact-2, the same routed DEF
+     - ``SIGNOFF PASS``, 30 checks
+   * - Low-power revision
+     - ``chinaberry_acq-lp``
+     - lp-8, the same routed DEF
+     - ``SIGNOFF PASS``, 30 checks, with the power goal
+   * - Speed grade
+     - ``chinaberry_acq-fast``
+     - fast-4, with spares
+     - ``SIGNOFF PASS``, 30 checks
+   * - Revision M1
+     - ``chinaberry_acq-fast-m1``
+     - m1-1, fast-4 with a metal-only ECO
+     - ``SIGNOFF PASS``, 31 checks, with ``frozen`` against fast-4
+
+The spare plan is the spare document, the layouts and the ECO are in
+``runs/fast_m1.rst``, and the review findings E1 to E3 and F1 to F8 are in the
+design review. You build the speed grade with ``make fast-gds`` as before, and
+M1 with ``make m1-eco``, which synthesizes M1's RTL (``rtl/`` with B1's patch,
+``fast/timing.patch`` and then ``eco/m1_late_count.patch``), maps the new cells
+onto named spares, routes the changed nets with every other wire held and
+writes DEF and GDS. ``make m1-signoff`` signs it off with its own checks, and
+``make fast-m1-handoff`` writes its views into ``build/fast_m1/handoff/``.
+Its ports, outline, pin places, grid and clock tree are the speed grade's, so
+a top level built for the speed grade takes M1 as it is. Software reads the
+new field as described in the interface document (North link packets); every
+other level sends 0 there.
+
+The views of M1 in run release-7, from ``build/fast_m1/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``chinaberry_acq.gds``
+     - 108,356,642
+   * - ``chinaberry_acq.lef``
+     - 60,370
+   * - ``chinaberry_acq.v``
+     - 22,811,270
+   * - ``chinaberry_acq_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - 250,116, 280,435, 287,301
+   * - ``chinaberry_acq_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``,
+       ``_ff_n40C_1v95.spef``
+     - 32,135,155, 31,524,206, 31,163,810
+   * - ``chinaberry_acq_func.sdc``, ``chinaberry_acq_shift.sdc``
+     - 46,375, 41,404
+
+Their checksums stand in the folder's ``manifest.txt``; the routed DEF's
+SHA-256 is in ``runs/release_1_4.rst``, and the views of the other five
+levels were written again from their routed DEF and checked in the same way.
+
+What is open
+~~~~~~~~~~~~
+
+* After routing, one hold buffer stands on a worst path of the scheduler
+  loop in the speed grade and M1, between two registers of the scheduler's
+  ``done_set``. The loop keeps 2.265 ns routed.
+* The speed grade's reset tree in mode ``shift`` is a chain of 35 buffers
+  and the bypass mux, built by the flow's repairs of slew and load. It meets
+  its bound with +6.000 ns of recovery at ss.
+* The second term of M1's late condition never holds in the block, so no
+  simulation reaches it. A property proof written after this release's
+  commit shows that it never holds, under stated assumptions on the
+  scheduler's inputs.
+* M1's power (131.1 mW on the workload) and SRAM margins rest on the macros'
+  typical-only view, as for the other levels.
+* Release 1.3's open items stand. The surviving mutants of every level
+  are answered by tests and proofs written after this release's commit
+  (``runs/release_1_4.rst``).

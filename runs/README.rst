@@ -411,3 +411,31 @@ fill.
      - as released
      - as released
      - this table
+   * - release-6
+     - ``d7c586d``
+     - ``make signoff`` from a clean clone, two lanes: A0, B1, the compact
+       derivative and the low-power revision rebuilt byte for byte, the
+       speed grade and M1 to fast-4's and m1-1's DEF, all six ``SIGNOFF
+       PASS``; own checks and proofs pass; exit 0 after 1:24:53. Its reports
+       went with that machine
+     - as release-7
+     - 0
+     - as release-7
+     - as released
+     - as released
+     - as released
+     - ``release_1_4.rst``
+   * - release-7
+     - ``d7c586d``
+     - ``make signoff`` from a clean clone on a new machine, two lanes,
+       uninterrupted: A0, B1, the compact derivative and the low-power
+       revision rebuilt byte for byte, the speed grade and M1 to fast-4's and
+       m1-1's DEF, all six ``SIGNOFF PASS``; own checks and proofs pass; exit
+       0 after 1:33:01; views of all six written and checked
+     - +1.219 (compact +0.718, lp +1.594, fast +0.779, M1 +0.594)
+     - 0
+     - +0.105 (compact +0.091, lp +0.100, fast +0.100, M1 +0.100)
+     - as released (fast 0)
+     - 0
+     - as release-5 for the released levels; fast and M1 2,377,648
+     - ``release_1_4.rst``

@@ -51,7 +51,10 @@ flow's own session, the same as fast-3), zero global-route overflow before
 detailed routing, 0 router violations and 0 antenna violations. The own checks
 passed on its database (``make fast-signoff-own fast-loop-checks
 fast-spare-check``): the clock report, the loop report at every stage with no
-repair cell on the loop's nets, the floorplan and scan check, the scan shift
+cell of setup repair on the loop's worst paths (after routing, one hold
+buffer, ``hold13154``, stands there between ``u_bank_sched.done_set[1]`` and
+``done_set[2]``, which the report counts apart), the floorplan and scan
+check, the scan shift
 through all 16 chains and 154 spare flops, the four-state check, the SRAM
 margins and the spare check.
 
@@ -63,6 +66,7 @@ margins and the spare check.
    check_spares: 11478 registers, the farthest 135.1 um from a spare, 143.5 um from a spare flop
    check_spares: logic 60684 cells, 657247 um2; spares 1325 cells, 12665 um2, 1.93 % of the logic's area
    loop: 8_cts: 0 cells on the loop added after 7_detail_place.def, and 0 hold buffers
+   loop: 11_finish: 0 cells on the loop added after 7_detail_place.def, and 1 hold buffers
    aim met  ss_100C_1v60 insertion margin 181 ps, aim 150 ps
 
 .. list-table:: fast-4 against fast-3 (own sessions unless marked sign-off)
