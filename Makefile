@@ -31,7 +31,7 @@ SIGNOFF := signoff
 # low-power revision and of the speed grade against B1, M1's benches and proofs, the scheduler
 # bench, the model's tests and the four-state check
 .PHONY: ci ci-function
-ci: ci-function flow-ci compact-ci lp-ci fast-ci m1-ci mutant-proofs mutant-proofs-bad mutant-tests sim-sched model-test xcheck xcheck-bad
+ci: ci-function flow-ci compact-ci lp-ci fast-ci m1-ci mutant-proofs mutant-proofs-bad mutant-tests sim-sched order-check-bad model-test xcheck xcheck-bad
 	@echo "ci: PASS"
 
 ci-function:

@@ -7,14 +7,14 @@ M1_TESTS ?= $(TB_TESTS) late_windows late_gaps
 # Top testbench on M1's RTL, with status 0 bits 29:24 checked by the late field rule
 m1-sim: $(M1_RTL_DIR)/.done
 	@mkdir -p $(M1_TB_TOP)
-	$(call tb_run_all,$(M1_TB_TOP),$(M1_TESTS),$(call sim_run,$(M1_TB_TOP)/cache,chinaberry_acq_tb,$(TB_THREADS)) $(M1_TB_RTL) tb/chinaberry_acq_tb.sv +test=$$run +period_ns=$(FAST_PERIOD_NS) +late_field)
+	$(call tb_run_all,$(M1_TB_TOP),$(M1_TESTS),$(call sim_run,$(M1_TB_TOP)/cache,chinaberry_acq_tb,$(TB_THREADS)) $(M1_TB_RTL) tb/chinaberry_acq_tb.sv $(TB_ORDER_CHECK) +test=$$run +period_ns=$(FAST_PERIOD_NS) +late_field)
 
 # The same bench in Verilator, built as sign-off builds it
-$(M1_DIR)/tb_verilator/chinaberry_acq_tb: $(M1_RTL_DIR)/.done tb/chinaberry_acq_tb.sv
+$(M1_DIR)/tb_verilator/chinaberry_acq_tb: $(M1_RTL_DIR)/.done tb/chinaberry_acq_tb.sv $(TB_ORDER_CHECK)
 	@mkdir -p $(M1_DIR)/tb_verilator
 	@echo "m1: building the top testbench in Verilator"
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) --top-module chinaberry_acq_tb -Mdir $(M1_DIR)/tb_verilator \
-	  -o chinaberry_acq_tb $(M1_TB_RTL) tb/chinaberry_acq_tb.sv > $(M1_DIR)/tb_verilator/build.log 2>&1 \
+	  -o chinaberry_acq_tb $(M1_TB_RTL) tb/chinaberry_acq_tb.sv $(TB_ORDER_CHECK) > $(M1_DIR)/tb_verilator/build.log 2>&1 \
 	  || (tail -n 40 $(M1_DIR)/tb_verilator/build.log; exit 1)
 
 m1-sim-verilator: $(M1_DIR)/tb_verilator/chinaberry_acq_tb

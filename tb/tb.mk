@@ -7,7 +7,8 @@ TB_THREADS := 2
 TB_RTL := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
           $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
           $(sort $(wildcard tb/models/*.v))
-TB_TOP_FILES := $(TB_RTL) tb/chinaberry_acq_tb.sv
+TB_ORDER_CHECK := tb/acq_order_check.sv
+TB_TOP_FILES := $(TB_RTL) tb/chinaberry_acq_tb.sv $(TB_ORDER_CHECK)
 TB_SCHED_FILES := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) rtl/acq_bank_sched.sv tb/acq_bank_sched_tb.sv
 
 TB_TESTS := workload backpressure reset_before,reset_after,reset_payload,reset_pulse \
@@ -19,7 +20,9 @@ TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps -Wn
 
 # Run one command a run, print its output as it goes, and list the runs that missed.
 # A run passes when it exits 0 and its last line is BENCH PASS. Closing lines that start
-# with "- " are the simulator's own report and are skipped.
+# with "- " are the simulator's own report and are skipped, as is the order check's summary,
+# which its final block prints after the bench ends. A run of a target that sets
+# TB_ORDER_CHECKED must also show that summary as passed, so that a run without the check fails.
 define tb_run_all
 	@failed=""; \
 	for run in $(2); do \
@@ -28,7 +31,8 @@ define tb_run_all
 	  start=$$(date +%s); \
 	  { $(3) 2>&1; echo $$? > $$log.status; } | tee $$log; \
 	  status=$$(cat $$log.status); \
-	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- \|^order check: ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q '^BENCH FAIL\|^ORDER FAIL' $$log $(if $(TB_ORDER_CHECKED),&& grep -q '^order check: passed' $$log); then \
 	    echo "== $$run passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    echo "== $$run FAILED in $$(( $$(date +%s) - start )) s (exit $$status, log $$log)"; \
@@ -56,6 +60,35 @@ $(TB_BUILD)/verilator/top/chinaberry_acq_tb: $(TB_TOP_FILES)
 
 sim-verilator: $(TB_BUILD)/verilator/top/chinaberry_acq_tb
 	$(call tb_run_all,$(TB_BUILD)/verilator/top,$(TB_TESTS),$< +test=$$run +period_ns=$(TB_PERIOD_NS))
+
+# Order check on the top-bench runs of every level
+# The levels' file lists are kept in their own make files, so the check joins them here, for
+# these targets only. Each of these runs must show the check's summary as passed.
+TB_ORDER_TARGETS := sim sim-verilator sim-b1 fast-sim lp-sim m1-sim m1-sim-verilator
+$(TB_ORDER_TARGETS): TB_ORDER_CHECKED := 1
+sim-b1: B1_TB_TOP_FILES += $(TB_ORDER_CHECK)
+fast-sim: FAST_TB_RTL += $(TB_ORDER_CHECK)
+lp-sim: LP_TB_TOP_FILES += $(TB_ORDER_CHECK)
+
+# The order check must fail on a rotator copy that never sets acc_win_first
+TB_ORDER_BAD_DIR := $(TB_BUILD)/order_bad
+TB_ORDER_BAD_SED := s/^  assign acc_win_first = head_tag.win_first;$$/  assign acc_win_first = 1'b0;/
+TB_ORDER_BAD_MISS := A3: millisecond starts with win_first 0 while a window is not open
+order-check-bad: $(TB_TOP_FILES)
+	@rm -rf $(TB_ORDER_BAD_DIR) && mkdir -p $(TB_ORDER_BAD_DIR)/rtl
+	cp rtl/*.sv $(TB_ORDER_BAD_DIR)/rtl/
+	sed -i -e "$(TB_ORDER_BAD_SED)" $(TB_ORDER_BAD_DIR)/rtl/acq_rotator.sv
+	! cmp -s rtl/acq_rotator.sv $(TB_ORDER_BAD_DIR)/rtl/acq_rotator.sv
+	@echo "order check: running workload on a rotator without win_first"
+	@if $(call sim_run,$(TB_ORDER_BAD_DIR)/cache,chinaberry_acq_tb,$(TB_THREADS)) \
+	    $(patsubst rtl/%,$(TB_ORDER_BAD_DIR)/rtl/%,$(TB_TOP_FILES)) \
+	    +test=workload +period_ns=$(TB_PERIOD_NS) > $(TB_ORDER_BAD_DIR)/run.log 2>&1; then \
+	  echo "order check: the workload passed on a rotator without win_first"; exit 1; fi
+	@grep -m 1 -F "$(TB_ORDER_BAD_MISS)" $(TB_ORDER_BAD_DIR)/run.log \
+	  || { tail -n 20 $(TB_ORDER_BAD_DIR)/run.log; echo "order check: the bad run failed for another reason"; exit 1; }
+	@echo "order check: fails on a rotator without win_first, as it must"
+
+.PHONY: order-check-bad
 
 # Scheduler unit testbench, one run a trace
 sim-sched: $(TB_SCHED_FILES)
