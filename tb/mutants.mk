@@ -7,10 +7,10 @@ MUTANTS_THREADS := 4
 MUTANTS_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: mutant-proofs mutant-proofs-bad mutant-tests mutant-equiv-run mutant-unit-proof mutant-sched-run
-mutant-proofs: mutant-wipe-set mutant-link-ready mutant-queue-gate late-term-proof
+mutant-proofs: mutant-wipe-set mutant-link-ready mutant-link-ready-lp mutant-queue-gate late-term-proof
 	@echo "mutants: every proof passed"
 
-mutant-proofs-bad: mutant-wipe-set-bad mutant-link-ready-bad mutant-queue-gate-bad late-term-proof-bad
+mutant-proofs-bad: mutant-wipe-set-bad mutant-link-ready-bad mutant-link-ready-lp-bad mutant-queue-gate-bad late-term-proof-bad
 	@echo "mutants: every bad input failed its proof, as it must"
 
 mutant-tests: mutant-sweep-delay mutant-rotator-clean mutant-skid-copy mutant-skid-copy-bad
@@ -195,3 +195,36 @@ mutant-skid-copy-bad: $(FAST_RTL_DIR)/.done $(MUTANT_SKID_REF)
 	$(call mutant_copy,$(FAST_RTL_DIR)/acq_rotator.sv,$(MUTANT_BANK_TAKE_RTL),$(MUTANT_BANK_TAKE_SED))
 	test $$(diff $(FAST_RTL_DIR)/acq_rotator.sv $(MUTANT_BANK_TAKE_RTL) | grep -c '^<') -eq 2
 	$(call rotator_caught,bank_take,$(MUTANT_BANK_TAKE_RTL))
+
+# Mutant 103 on the low-power revision's stream port, which gates its queue words: the mutated
+# copy is proved equal to B1's stream port from reset, with the gates taken as enables, as the
+# revision's own unit proof does. The bad input takes link_valid out of the reset as well.
+MUTANT_LP_LINK_DIR := $(MUTANTS_DIR)/link_ready_lp
+define mutant_lp_link_copy
+	@rm -rf $(MUTANT_LP_LINK_DIR)/$(1) && mkdir -p $(MUTANT_LP_LINK_DIR)/$(1)/rtl
+	cp $(LP_RTL_DIR)/acq_clock_gate.sv $(MUTANT_LP_LINK_DIR)/$(1)/rtl/
+	sed $(2) $(LP_RTL_DIR)/acq_stream_port.sv > $(MUTANT_LP_LINK_DIR)/$(1)/rtl/acq_stream_port.sv
+	! cmp -s $(LP_RTL_DIR)/acq_stream_port.sv $(MUTANT_LP_LINK_DIR)/$(1)/rtl/acq_stream_port.sv
+endef
+
+.PHONY: mutant-link-ready-lp mutant-link-ready-lp-bad
+mutant-link-ready-lp: $(LP_RTL_DIR)/.done $(VIEWS_DIR)/.done
+	$(call mutant_lp_link_copy,mutant,$(MUTANT_LINK_READY_SED))
+	@echo "mutants: proving the low-power stream port with mutant link_ready against B1's from reset"
+	@$(MUTANTS_MAKE) lp-unit-proof UNIT=acq_stream_port UNIT_RTL=$(MUTANT_LP_LINK_DIR)/mutant/rtl \
+	  UNIT_WORK=$(MUTANT_LP_LINK_DIR)/mutant UNIT_RESET="rst_n: 0" > $(MUTANT_LP_LINK_DIR)/mutant/proof.log 2>&1 \
+	  || { tail -20 $(MUTANT_LP_LINK_DIR)/mutant/proof.log; echo "mutants: the low-power link_ready proof did not pass"; exit 1; }
+	@grep "^equiv: " $(MUTANT_LP_LINK_DIR)/mutant/proof.log || true
+	@grep -qx "equiv: PASS" $(MUTANT_LP_LINK_DIR)/mutant/proof.log \
+	  || { tail -20 $(MUTANT_LP_LINK_DIR)/mutant/proof.log; echo "mutants: the low-power link_ready proof did not pass"; exit 1; }
+	@echo "mutants: mutant link_ready shows nothing at the low-power stream port's ports"
+
+mutant-link-ready-lp-bad: $(LP_RTL_DIR)/.done $(VIEWS_DIR)/.done
+	$(call mutant_lp_link_copy,bad,$(MUTANT_LINK_BOTH_SED))
+	@echo "mutants: proving the bad input link_both on the low-power stream port, which must fail"
+	@$(MUTANTS_MAKE) lp-unit-proof UNIT=acq_stream_port UNIT_RTL=$(MUTANT_LP_LINK_DIR)/bad/rtl \
+	  UNIT_WORK=$(MUTANT_LP_LINK_DIR)/bad UNIT_RESET="rst_n: 0" > $(MUTANT_LP_LINK_DIR)/bad/proof.log 2>&1 || true
+	@grep "^equiv: " $(MUTANT_LP_LINK_DIR)/bad/proof.log || true
+	@grep -qx "equiv: FAIL, not equivalent" $(MUTANT_LP_LINK_DIR)/bad/proof.log \
+	  || { tail -20 $(MUTANT_LP_LINK_DIR)/bad/proof.log; echo "mutants: the bad input link_both did not end in a counterexample"; exit 1; }
+	@echo "mutants: the bad input link_both differs from B1's stream port, as it must"
