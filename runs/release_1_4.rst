@@ -86,7 +86,8 @@ numbers on other levels:
        A0's module (``make mutant-proofs``)
    * - ``link_ready`` without reset
      - all (103, or 104 at the speed grade and M1)
-     - proof that the stream port's ports show nothing, run on A0's module
+     - proof that the stream port's ports show nothing, run on A0's module,
+       and on the low-power revision's against B1's (``mutant-link-ready-lp``)
    * - queue word 10's gate clock inverted
      - low-power revision (20)
      - proof that the stream port's ports show nothing in mode ``func``, by
@@ -102,9 +103,10 @@ numbers on other levels:
 
 The speed grade and M1 carry A0's wipe-off unit and stream port file for
 file, so the proofs of ``wipe_set`` and ``link_ready`` hold for them. The
-low-power revision's stream port gates its queue words, and the proof of
-``link_ready`` was not run on it. The rotator testbench and the two property
-proofs were written after ``d7c586d`` and were not part of release-7; they run
+low-power revision's stream port gates its queue words, so its mutated copy
+is proved equal to B1's stream port from reset, with the gates taken as
+enables. The rotator testbench, that proof and the two property proofs were
+written after ``d7c586d`` and were not part of release-7; they run
 in CI and in ``make mutant-tests`` and ``make mutant-proofs``. The late
 term's check against vacuous assumptions runs there with 4 lanes; with 104
 lanes (``make late-term-reach``, about ten minutes) it ran once, at commit
