@@ -1,19 +1,19 @@
 {
   "top": "chinaberry_acq",
   "files": [
-    "build/b1/rtl/acq_reset_sync.sv",
-    "build/b1/rtl/acq_clock_gate.sv",
-    "build/b1/rtl/acq_sram_512x32.sv",
-    "build/b1/rtl/acq_stream_port.sv",
-    "build/b1/rtl/acq_wipeoff.sv",
-    "build/b1/rtl/acq_code_replica.sv",
-    "build/b1/rtl/acq_corr_lane.sv",
-    "build/b1/rtl/acq_corr_array.sv",
-    "build/b1/rtl/acq_rotator.sv",
-    "build/b1/rtl/acq_bank_sched.sv",
-    "build/b1/rtl/acq_bank_slice.sv",
-    "build/b1/rtl/acq_dump.sv",
-    "build/b1/rtl/chinaberry_acq.sv"
+    "build/win/b1/rtl/acq_reset_sync.sv",
+    "build/win/b1/rtl/acq_clock_gate.sv",
+    "build/win/b1/rtl/acq_sram_512x32.sv",
+    "build/win/b1/rtl/acq_stream_port.sv",
+    "build/win/b1/rtl/acq_wipeoff.sv",
+    "build/win/b1/rtl/acq_code_replica.sv",
+    "build/win/b1/rtl/acq_corr_lane.sv",
+    "build/win/b1/rtl/acq_corr_array.sv",
+    "build/win/b1/rtl/acq_rotator.sv",
+    "build/win/b1/rtl/acq_bank_sched.sv",
+    "build/win/b1/rtl/acq_bank_slice.sv",
+    "build/win/b1/rtl/acq_dump.sv",
+    "build/win/b1/rtl/chinaberry_acq.sv"
   ],
   "inc": [],
   "clocks": [
@@ -45,7 +45,7 @@
       "+test=abort,config_first,abort_queue",
       "+test=stream_stop,b2b,wait_result",
       "+test=short_windows",
-      "+test=saturate,coherent_limits",
+      "+test=saturate,coherent_limits,bit_edges,saturate_max",
       "+test=headers,held_result,held_abort",
       "+test=doppler,code_doppler",
       "+test=prns",
@@ -59,7 +59,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/compact.mk",
+    "config": "eco/win.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -47,7 +47,7 @@
       "+test=abort,config_first,abort_queue +late_field",
       "+test=stream_stop,b2b,wait_result +late_field",
       "+test=short_windows +late_field",
-      "+test=saturate,coherent_limits +late_field",
+      "+test=saturate,coherent_limits,bit_edges,saturate_max +late_field",
       "+test=headers,held_result,held_abort +late_field",
       "+test=doppler,code_doppler +late_field",
       "+test=prns +late_field",

@@ -1,20 +1,20 @@
 {
   "top": "chinaberry_acq",
   "files": [
-    "build/fast/rtl/acq_reset_sync.sv",
-    "build/fast/rtl/acq_clock_gate.sv",
-    "build/fast/rtl/acq_sram_512x32.sv",
-    "build/fast/rtl/acq_stream_port.sv",
-    "build/fast/rtl/acq_wipeoff.sv",
-    "build/fast/rtl/acq_code_replica.sv",
-    "build/fast/rtl/acq_corr_lane.sv",
-    "build/fast/rtl/acq_corr_array.sv",
-    "build/fast/rtl/acq_prefix_add.sv",
-    "build/fast/rtl/acq_rotator.sv",
-    "build/fast/rtl/acq_bank_sched.sv",
-    "build/fast/rtl/acq_bank_slice.sv",
-    "build/fast/rtl/acq_dump.sv",
-    "build/fast/rtl/chinaberry_acq.sv"
+    "build/win/fast/rtl/acq_reset_sync.sv",
+    "build/win/fast/rtl/acq_clock_gate.sv",
+    "build/win/fast/rtl/acq_sram_512x32.sv",
+    "build/win/fast/rtl/acq_stream_port.sv",
+    "build/win/fast/rtl/acq_wipeoff.sv",
+    "build/win/fast/rtl/acq_code_replica.sv",
+    "build/win/fast/rtl/acq_corr_lane.sv",
+    "build/win/fast/rtl/acq_corr_array.sv",
+    "build/win/fast/rtl/acq_prefix_add.sv",
+    "build/win/fast/rtl/acq_rotator.sv",
+    "build/win/fast/rtl/acq_bank_sched.sv",
+    "build/win/fast/rtl/acq_bank_slice.sv",
+    "build/win/fast/rtl/acq_dump.sv",
+    "build/win/fast/rtl/chinaberry_acq.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,7 +46,7 @@
       "+test=abort,config_first,abort_queue",
       "+test=stream_stop,b2b,wait_result",
       "+test=short_windows",
-      "+test=saturate,coherent_limits",
+      "+test=saturate,coherent_limits,bit_edges,saturate_max",
       "+test=headers,held_result,held_abort",
       "+test=doppler,code_doppler",
       "+test=prns",
@@ -61,7 +61,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "fast/fast.mk",
+    "config": "eco/win.mk",
     "sdc": [
       "constraints/fast/func.sdc"
     ]

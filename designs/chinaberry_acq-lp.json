@@ -1,19 +1,19 @@
 {
   "top": "chinaberry_acq",
   "files": [
-    "build/lp/rtl/acq_reset_sync.sv",
-    "build/lp/rtl/acq_clock_gate.sv",
-    "build/lp/rtl/acq_sram_512x32.sv",
-    "build/lp/rtl/acq_stream_port.sv",
-    "build/lp/rtl/acq_wipeoff.sv",
-    "build/lp/rtl/acq_code_replica.sv",
-    "build/lp/rtl/acq_corr_lane.sv",
-    "build/lp/rtl/acq_corr_array.sv",
-    "build/lp/rtl/acq_rotator.sv",
-    "build/lp/rtl/acq_bank_sched.sv",
-    "build/lp/rtl/acq_bank_slice.sv",
-    "build/lp/rtl/acq_dump.sv",
-    "build/lp/rtl/chinaberry_acq.sv"
+    "build/win/lp/rtl/acq_reset_sync.sv",
+    "build/win/lp/rtl/acq_clock_gate.sv",
+    "build/win/lp/rtl/acq_sram_512x32.sv",
+    "build/win/lp/rtl/acq_stream_port.sv",
+    "build/win/lp/rtl/acq_wipeoff.sv",
+    "build/win/lp/rtl/acq_code_replica.sv",
+    "build/win/lp/rtl/acq_corr_lane.sv",
+    "build/win/lp/rtl/acq_corr_array.sv",
+    "build/win/lp/rtl/acq_rotator.sv",
+    "build/win/lp/rtl/acq_bank_sched.sv",
+    "build/win/lp/rtl/acq_bank_slice.sv",
+    "build/win/lp/rtl/acq_dump.sv",
+    "build/win/lp/rtl/chinaberry_acq.sv"
   ],
   "inc": [],
   "clocks": [
@@ -45,7 +45,7 @@
       "+test=abort,config_first,abort_queue",
       "+test=stream_stop,b2b,wait_result",
       "+test=short_windows",
-      "+test=saturate,coherent_limits",
+      "+test=saturate,coherent_limits,bit_edges,saturate_max",
       "+test=headers,held_result,held_abort",
       "+test=doppler,code_doppler",
       "+test=prns",
@@ -59,7 +59,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "lp/lp.mk",
+    "config": "eco/win.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -62,8 +62,8 @@ sim-sched-b1-bad:
 	echo "every B1 trace fails on the A0 scheduler"
 
 # Top testbench on the patched RTL, with A0's runs
-B1_TB_TOP_FILES = $(patsubst rtl/%,$(B1_RTL_DIR)/%,$(TB_RTL)) tb/chinaberry_acq_tb.sv
-sim-b1: $(B1_RTL_DIR)/.done
+B1_TB_TOP_FILES = $(patsubst $(WIN_BUILD)/a0/rtl/%,$(WIN_BUILD)/b1/rtl/%,$(TB_RTL)) tb/chinaberry_acq_tb.sv
+sim-b1: $(WIN_BUILD)/b1/rtl/.done
 	@mkdir -p $(B1_DIR)/tb/top
 	$(call tb_run_all,$(B1_DIR)/tb/top,$(TB_TESTS),$(call sim_run,$(B1_DIR)/tb/top/cache,chinaberry_acq_tb,$(TB_THREADS)) $(B1_TB_TOP_FILES) +test=$$run +period_ns=$(TB_PERIOD_NS))
 
@@ -144,12 +144,13 @@ b1-equiv-bad-run:
 b1-signoff-partial: b1 b1-synth
 	$(SIGNOFF) run $(B1_SIGNOFF_CONFIG) --only lock,design,frozen,equiv,slack --out $(B1_DIR)/signoff_partial
 
-# Whole sign-off of revision B1, after A0's
-b1-signoff: b1 b1-synth b1-rtl
+# Whole sign-off of revision B1 with the winning set's rule, after A0's
+b1-signoff: b1-rtl
+	$(MAKE) --no-print-directory win-b1
 	$(SIGNOFF) run $(B1_SIGNOFF_CONFIG)
 .PHONY: b1-signoff
 
-# The project's own checks on the B1 database: clock insertion and skew, scan shift, four-state ports
+# Clock insertion and skew of the B1 database without the winning set's rule
 b1-clock-report: $(B1_DIR)/11_finish.odb
 	@for corner in $(CLOCK_CORNERS); do \
 	  $(RCX_RULES_OF); \
@@ -160,8 +161,9 @@ b1-clock-report: $(B1_DIR)/11_finish.odb
 	done
 	$(PYTHON) flow/check_clock.py --max-insertion 3.5 --max-skew 0.6 $(foreach corner,$(CLOCK_CORNERS),$(B1_DIR)/clock_11_finish_$(corner).rpt)
 
-b1-own: b1-clock-report
-	$(MAKE) scan-sim xcheck-netlist NETLIST=$(B1_DIR)/final.v CHECKS_BUILD=$(B1_DIR)/checks
+# The own checks on B1's database with the winning set's rule
+b1-own: win-b1
+	$(WIN_b1_MAKE) own-checks
 .PHONY: b1-clock-report b1-own
 
 # Hand-off views of B1, written by A0's script and named for the same top, whose pins and outline

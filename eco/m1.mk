@@ -6,12 +6,16 @@ M1_RTL_DIR := $(M1_DIR)/rtl
 M1_PATCH := eco/m1_late_count.patch
 M1_CONFIG := signoff/$(M1_NAME).toml
 
+# The base is the speed grade with the winning set's rule, its RTL and its routed database
+M1_BASE_RTL_DIR := $(WIN_BUILD)/fast/rtl
+M1_BASE_DIR := $(WIN_BUILD)/fast
+
 # Patched copy of the speed grade's RTL: the patch must apply exactly, without fuzz
-$(M1_RTL_DIR)/.done: $(FAST_RTL_DIR)/.done $(M1_PATCH)
-	@echo "m1: copying $(FAST_RTL_DIR) to $(M1_RTL_DIR) and applying $(M1_PATCH)"
+$(M1_RTL_DIR)/.done: $(M1_BASE_RTL_DIR)/.done $(M1_PATCH)
+	@echo "m1: copying $(M1_BASE_RTL_DIR) to $(M1_RTL_DIR) and applying $(M1_PATCH)"
 	rm -rf $(M1_RTL_DIR)
 	mkdir -p $(M1_DIR)
-	cp -r $(FAST_RTL_DIR) $(M1_RTL_DIR)
+	cp -r $(M1_BASE_RTL_DIR) $(M1_RTL_DIR)
 	rm -f $(M1_RTL_DIR)/.done
 	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(M1_DIR) < $(M1_PATCH) \
 	  || { echo "m1: $(M1_PATCH) does not apply to the speed grade's RTL"; rm -rf $(M1_RTL_DIR); exit 1; }
@@ -46,13 +50,13 @@ ifneq ($(FLOW_DIR),$(M1_DIR))
 
 # The ECO on the base's routed database: each new cell on a free spare, only the changed nets
 # routed. The own checks read the base's floorplan log beside the revision's database.
-M1_ECO_INPUTS = $(FAST_DIR)/11_finish.odb $(M1_ECO_DIR)/cells.tcl eco/m1_eco.tcl flow/common.tcl flow/settings/common.tcl \
+M1_ECO_INPUTS = $(M1_BASE_DIR)/11_finish.odb $(M1_ECO_DIR)/cells.tcl eco/m1_eco.tcl flow/common.tcl flow/settings/common.tcl \
 	flow/settings/global_route.tcl flow/settings/detail_route.tcl $(FAST_SDC) $(wildcard constraints/*.sdc) $(FLOW_MACRO_LIB)
 $(M1_DIR)/11_finish.inputs: $(M1_ECO_DIR)/cells.tcl $(VIEWS_DIR)/.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(M1_ECO_INPUTS) THREADS=$(M1_THREADS) REACH=$(M1_REACH)
 $(M1_DIR)/11_finish.odb: $(M1_DIR)/11_finish.inputs
-	@echo "m1: ECO on $(FAST_DIR)/11_finish.odb"
-	FLOW_OUT=$(FAST_DIR) FLOW_THREADS=$(M1_THREADS) FLOW_SDC=$(FAST_SDC) FLOW_LEVEL=fast \
+	@echo "m1: ECO on $(M1_BASE_DIR)/11_finish.odb"
+	FLOW_OUT=$(M1_BASE_DIR) FLOW_THREADS=$(M1_THREADS) FLOW_SDC=$(FAST_SDC) FLOW_LEVEL=fast \
 	ECO_OUT=$(M1_DIR) ECO_CELLS=$(M1_ECO_DIR)/cells.tcl ECO_REACH=$(M1_REACH) \
 	  $(PNR) -threads $(M1_THREADS) -no_splash -exit eco/m1_eco.tcl > $(M1_DIR)/m1_eco.log 2>&1 \
 	  || { grep "^eco: " $(M1_DIR)/m1_eco.log | tail -5; tail -5 $(M1_DIR)/m1_eco.log; exit 1; }
@@ -83,7 +87,7 @@ M1_MAKE = $(FAST_MAKE) FLOW_DIR=$(M1_DIR) DESIGN_JSON=designs/$(M1_NAME).json SI
 
 # The base, the revision's synthesis and the ECO, to GDS
 m1-eco: $(M1_RTL_DIR)/.done
-	$(FAST_MAKE) gds
+	$(MAKE) --no-print-directory win-fast
 	$(M1_MAKE) $(M1_DIR)/1_synth.v
 	$(MAKE) --no-print-directory $(M1_DIR)/final.gds $(M1_DIR)/1_synth_named.v
 .PHONY: m1-eco
@@ -91,7 +95,7 @@ m1-eco: $(M1_RTL_DIR)/.done
 # The mapping must stop when no spare of a kind lies within reach
 m1-eco-bad: $(M1_ECO_DIR)/cells.tcl
 	@mkdir -p $(M1_DIR)/bad_reach
-	@if FLOW_OUT=$(FAST_DIR) FLOW_THREADS=$(M1_THREADS) FLOW_SDC=$(FAST_SDC) FLOW_LEVEL=fast \
+	@if FLOW_OUT=$(M1_BASE_DIR) FLOW_THREADS=$(M1_THREADS) FLOW_SDC=$(FAST_SDC) FLOW_LEVEL=fast \
 	    ECO_OUT=$(M1_DIR)/bad_reach ECO_CELLS=$(M1_ECO_DIR)/cells.tcl ECO_REACH=5 \
 	    $(PNR) -threads $(M1_THREADS) -no_splash -exit eco/m1_eco.tcl > $(M1_DIR)/bad_reach/eco.log 2>&1; then \
 	  echo "m1: the ECO ran with a reach of 5 um"; exit 1; fi
@@ -103,12 +107,12 @@ m1-eco-bad: $(M1_ECO_DIR)/cells.tcl
 # that it instantiates, so every other module is the speed grade's, file for file.
 M1_CHANGED := acq_dump.sv acq_late_count.sv
 m1-fast-same: $(M1_RTL_DIR)/.done
-	@for file in $(notdir $(wildcard $(FAST_RTL_DIR)/*.sv)); do \
+	@for file in $(notdir $(wildcard $(M1_BASE_RTL_DIR)/*.sv)); do \
 	  case " $(M1_CHANGED) " in *" $$file "*) continue ;; esac; \
-	  cmp -s $(FAST_RTL_DIR)/$$file $(M1_RTL_DIR)/$$file || { echo "m1: $$file differs from the speed grade's"; exit 1; }; \
+	  cmp -s $(M1_BASE_RTL_DIR)/$$file $(M1_RTL_DIR)/$$file || { echo "m1: $$file differs from the speed grade's"; exit 1; }; \
 	done
 	@for file in $(notdir $(wildcard $(M1_RTL_DIR)/*.sv)); do \
-	  case " $(M1_CHANGED) $(notdir $(wildcard $(FAST_RTL_DIR)/*.sv)) " in *" $$file "*) ;; *) echo "m1: $$file is new and unproved"; exit 1 ;; esac; \
+	  case " $(M1_CHANGED) $(notdir $(wildcard $(M1_BASE_RTL_DIR)/*.sv)) " in *" $$file "*) ;; *) echo "m1: $$file is new and unproved"; exit 1 ;; esac; \
 	done
 	@echo "m1: every module but $(M1_CHANGED) is the speed grade's, file for file"
 
@@ -153,7 +157,7 @@ m1-equiv-units: $(M1_RTL_DIR)/.done $(VIEWS_DIR)/.done
 	sed -i -e $(M1_MASK_SED) $(M1_PROOF_DIR)/masked/rtl/acq_dump.sv
 	! cmp -s $(M1_RTL_DIR)/acq_dump.sv $(M1_PROOF_DIR)/masked/rtl/acq_dump.sv
 	grep -q "u_late_count" $(M1_PROOF_DIR)/masked/rtl/acq_dump.sv
-	$(call m1_unit_proof,$(M1_PROOF_DIR)/masked,$(M1_PROOF_DIR)/masked/rtl/acq_late_count.sv $(M1_PROOF_DIR)/masked/rtl/acq_dump.sv,$(FAST_RTL_DIR)/acq_dump.sv,rst_n: 0)
+	$(call m1_unit_proof,$(M1_PROOF_DIR)/masked,$(M1_PROOF_DIR)/masked/rtl/acq_late_count.sv $(M1_PROOF_DIR)/masked/rtl/acq_dump.sv,$(M1_BASE_RTL_DIR)/acq_dump.sv,rst_n: 0)
 	@echo "m1: the dump unit equals M1's RTL, and the speed grade's with the field masked"
 
 # The wrong changes, each applied to a copy of M1's two changed files and proved against M1's RTL
@@ -187,7 +191,7 @@ m1-equiv-bad: $(M1_RTL_DIR)/.done $(VIEWS_DIR)/.done
 # used ones listed
 m1-spare-check: $(M1_DIR)/11_finish.odb
 	$(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(M1_DIR)/final.def \
-	  --base $(FAST_DIR)/final.def --min-spares $(FAST_MIN_SPARES) | tee $(M1_DIR)/spares.rpt
+	  --base $(M1_BASE_DIR)/final.def --min-spares $(FAST_MIN_SPARES) | tee $(M1_DIR)/spares.rpt
 	sed -n 's/^check_spares: used \([^ ]*\) .*/\1/p' $(M1_DIR)/spares.rpt > $(M1_DIR)/spares_used.txt
 
 # Picture of M1's spare clusters, the used spares in red, for the record
@@ -198,13 +202,13 @@ m1-picture: m1-spare-check
 
 # The loop before and after the ECO: the base's routed database, then M1's
 m1-loop:
-	$(FAST_MAKE) loop-report LOOP_STAGE=11_finish
+	$(WIN_fast_MAKE) loop-report LOOP_STAGE=11_finish
 	$(M1_MAKE) loop-report LOOP_STAGE=11_finish
 .PHONY: m1-loop
 
 # The project's own checks on M1's database, its benches and its proofs
 m1-own:
-	$(M1_MAKE) signoff-own
+	$(M1_MAKE) own-checks
 	$(MAKE) --no-print-directory m1-loop m1-spare-check m1-eco-bad
 	$(MAKE) --no-print-directory m1-sim m1-sim-bad m1-sim-late m1-sim-late-bad
 	$(MAKE) --no-print-directory m1-fast-same m1-fast-same-bad m1-equiv-units m1-equiv-bad

@@ -30,7 +30,7 @@ FAST_LEVEL ?= fast
 FAST_HOME = $(SYNTH_SDC_HOME)
 FAST_MAKE = $(FAST_HOME) $(MAKE) --no-print-directory FLOW_LEVEL="$(FAST_LEVEL)" FLOW_DIR=$(FAST_DIR) THREADS=$(FAST_THREADS) LEVEL_SCRIPTS="flow/loop_nets.tcl flow/spares.tcl" \
 	SDC_FUNC=$(FAST_SDC) SDC_SYNTH=$(FAST_SYNTH_SDC) SDC_FILES="$(wildcard constraints/*.sdc) $(FAST_SDC) $(FAST_SYNTH_SDC)" \
-	DESIGN_JSON=designs/$(FAST_NAME).json SIGNOFF_CONFIG=$(FAST_CONFIG) REVISION=fast SIGNOFF_NAME=$(FAST_NAME) \
+	DESIGN_JSON=designs/base/$(FAST_NAME).json SIGNOFF_CONFIG=$(FAST_CONFIG) REVISION=fast SIGNOFF_NAME=$(FAST_NAME) \
 	EARLY_OUT=$(BUILD)/ci/fast_early FLOOR_TARGETS="--max-utilization 70" \
 	LAYOUT_IMAGE=runs/fast_layout.png NETLIST=$(FAST_DIR)/final.v CHECKS_BUILD=$(FAST_DIR)/checks \
 	TB_PERIOD_NS=$(FAST_PERIOD_NS) CHECKS_PERIOD_NS=$(FAST_PERIOD_NS) CLOCK_AIM="--aim-margin 0.150"
@@ -95,12 +95,13 @@ fast-ci: $(FAST_RTL_DIR)/.done
 	$(MAKE) --no-print-directory fast-b1-same fast-b1-same-bad fast-b1-equiv-units fast-b1-equiv-bad fast-study-bad
 .PHONY: fast-ci
 
-# Sign-off of this level from its routed database, then the project's own checks on it, the loop
+# Sign-off of this level from its routed database with the winning set's rule, then the
+# project's own checks on that database, the loop
 # without repair cells, the benches on the patched RTL and the proof against B1 module by module
 fast-signoff: $(FAST_RTL_DIR)/.done
-	$(FAST_MAKE) gds
+	$(MAKE) --no-print-directory win-fast
 	$(SIGNOFF) run $(FAST_CONFIG)
-	$(FAST_MAKE) signoff-own
+	$(WIN_fast_MAKE) own-checks
 	$(MAKE) --no-print-directory fast-loop-checks fast-loop-added-bad fast-clock-aim-bad fast-spare-check fast-spare-check-bad
 	$(MAKE) --no-print-directory fast-sim fast-sim-sched fast-xcheck fast-b1-same fast-b1-same-bad fast-b1-equiv-units fast-b1-equiv-bad
 .PHONY: fast-signoff
@@ -112,12 +113,13 @@ fast-loop-checks: $(FAST_RTL_DIR)/.done
 	@for stage in 8_cts 11_finish; do \
 	  $(FAST_MAKE) loop-report LOOP_STAGE=$$stage LOOP_BEFORE=$(FAST_DIR)/7_detail_place.def LOOP_MAX_ADDED=0 || exit 1; \
 	done
+	$(WIN_fast_MAKE) loop-report LOOP_STAGE=11_finish LOOP_BEFORE=$(FAST_DIR)/7_detail_place.def LOOP_MAX_ADDED=0
 	$(FAST_MAKE) loop-compare
 
 # The clock check must report the insertion aim as missed on a report with 99 ps of margin
 fast-clock-aim-bad:
 	@mkdir -p $(FAST_DIR)/bad_clock
-	sed -e 's/^insertion [0-9.]* ns/insertion 3.401 ns/' $(FAST_DIR)/clock_11_finish_ss_100C_1v60.rpt > $(FAST_DIR)/bad_clock/aim.rpt
+	sed -e 's/^insertion [0-9.]* ns/insertion 3.401 ns/' $(WIN_BUILD)/fast/clock_11_finish_ss_100C_1v60.rpt > $(FAST_DIR)/bad_clock/aim.rpt
 	$(PYTHON) flow/check_clock.py --max-insertion 3.5 --max-skew 0.6 --aim-margin 0.150 $(FAST_DIR)/bad_clock/aim.rpt \
 	  | grep "AIM MISSED  ss_100C_1v60 insertion margin 99 ps, aim 150 ps"
 	@echo "fast: the clock check reports a missed insertion aim, as it must"
@@ -135,9 +137,9 @@ fast-loop-added-bad:
 
 # Top testbench on the patched RTL with every run of A0's, and the scheduler traces of B1 on
 # the patched scheduler
-FAST_TB_RTL = $(sort $(wildcard $(FAST_RTL_DIR)/*.sv)) $(sort $(wildcard tb/models/*.v))
+FAST_TB_RTL = $(sort $(wildcard $(WIN_BUILD)/fast/rtl/*.sv)) $(sort $(wildcard tb/models/*.v))
 FAST_TESTS ?= $(TB_TESTS)
-fast-sim: $(FAST_RTL_DIR)/.done
+fast-sim: $(WIN_BUILD)/fast/rtl/.done
 	@mkdir -p $(FAST_DIR)/tb/top
 	$(call tb_run_all,$(FAST_DIR)/tb/top,$(FAST_TESTS),$(call sim_run,$(FAST_DIR)/tb/top/cache,chinaberry_acq_tb,$(TB_THREADS)) $(FAST_TB_RTL) tb/chinaberry_acq_tb.sv +test=$$run +period_ns=$(FAST_PERIOD_NS))
 
@@ -146,7 +148,7 @@ fast-sim-sched: $(FAST_RTL_DIR)/.done
 	$(call tb_run_all,$(FAST_DIR)/tb/sched,$(B1_TRACES),$(call sim_run,$(FAST_DIR)/tb/sched/cache,acq_bank_sched_tb,$(TB_THREADS)) $(FAST_RTL_DIR)/acq_bank_sched.sv tb/acq_bank_sched_tb.sv +trace=$$run +cases=$(B1_CASES) +period_ns=$(FAST_PERIOD_NS))
 
 # Four-state check of the patched RTL, with its bad input
-fast-xcheck: $(FAST_RTL_DIR)/.done
+fast-xcheck: $(WIN_BUILD)/fast/rtl/.done
 	$(MAKE) --no-print-directory xcheck xcheck-bad CHECKS_RTL="$(FAST_TB_RTL)" CHECKS_BUILD=$(FAST_DIR)/checks CHECKS_PERIOD_NS=$(FAST_PERIOD_NS)
 .PHONY: fast-sim fast-sim-sched fast-xcheck
 
@@ -275,8 +277,8 @@ fast-rebuild-check: $(FAST_RTL_DIR)/.done
 FAST_MIN_SPARES := 1000
 FAST_SPARE_REACH := 150
 fast-spare-check: $(FAST_RTL_DIR)/.done
-	$(FAST_MAKE) gds
-	$(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(FAST_DIR)/final.def \
+	$(MAKE) --no-print-directory win-fast
+	$(PYTHON) flow/check_spares.py --placed $(FAST_DIR)/7_detail_place.def --routed $(WIN_BUILD)/fast/final.def \
 	  --min-spares $(FAST_MIN_SPARES) --max-reach $(FAST_SPARE_REACH) --lef $(FLOW_CELL_LEF)
 
 # The same on the placed design, as CI has it

@@ -6,7 +6,7 @@ COMPACT_CONFIG := signoff/$(COMPACT_NAME).toml
 
 # The A0 flow's rules, run on the patched RTL with the derivative's settings, folder and targets
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_LEVEL=compact FLOW_DIR=$(COMPACT_DIR) \
-	DESIGN_JSON=designs/$(COMPACT_NAME).json SIGNOFF_CONFIG=$(COMPACT_CONFIG) REVISION=compact SIGNOFF_NAME=$(COMPACT_NAME) \
+	DESIGN_JSON=designs/base/$(COMPACT_NAME).json SIGNOFF_CONFIG=$(COMPACT_CONFIG) REVISION=compact SIGNOFF_NAME=$(COMPACT_NAME) \
 	EARLY_OUT=$(BUILD)/ci/compact_early FLOOR_TARGETS="--max-utilization 70" \
 	LAYOUT_IMAGE=runs/compact_layout.png NETLIST=$(COMPACT_DIR)/final.v CHECKS_BUILD=$(COMPACT_DIR)/checks
 
@@ -20,11 +20,12 @@ compact-ci: $(B1_RTL_DIR)/.done
 	$(COMPACT_MAKE) flow flow-check flow-check-bad flow-equiv flow-early
 .PHONY: compact-ci
 
-# Sign-off of the derivative from its routed database, then the project's own checks on it
+# Sign-off of the derivative from its routed database with the winning set's rule, then the
+# project's own checks on it
 compact-signoff: $(B1_RTL_DIR)/.done
-	$(COMPACT_MAKE) gds
+	$(MAKE) --no-print-directory win-compact
 	$(SIGNOFF) run $(COMPACT_CONFIG)
-	$(COMPACT_MAKE) signoff-own
+	$(WIN_compact_MAKE) own-checks
 .PHONY: compact-signoff
 
 # A0, B1 and the derivative must rebuild exactly as released: routed DEF by SHA-256, GDS by a

@@ -1,7 +1,7 @@
 # Layout flow
 
 FLOW_DIR := $(BUILD)/flow
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= designs/base/chinaberry_acq.json
 
 # A derivative level reads its own settings after the block's, from flow/settings/LEVEL, for each
 # level that it follows in turn

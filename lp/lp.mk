@@ -24,7 +24,7 @@ lp-rtl: $(LP_RTL_DIR)/.done
 # The layout runs at a thread count of its own, so that it repeats
 LP_THREADS := 4
 LP_MAKE = $(MAKE) --no-print-directory FLOW_LEVEL="compact lp" FLOW_DIR=$(LP_DIR) FINISH_FROM=10_power_recovery THREADS=$(LP_THREADS) \
-	DESIGN_JSON=designs/$(LP_NAME).json SIGNOFF_CONFIG=$(LP_CONFIG) REVISION=lp SIGNOFF_NAME=$(LP_NAME) \
+	DESIGN_JSON=designs/base/$(LP_NAME).json SIGNOFF_CONFIG=$(LP_CONFIG) REVISION=lp SIGNOFF_NAME=$(LP_NAME) \
 	EARLY_OUT=$(BUILD)/ci/lp_early FLOOR_TARGETS="--max-utilization 70" \
 	LAYOUT_IMAGE=runs/lp_layout.png NETLIST=$(LP_DIR)/final.v CHECKS_BUILD=$(LP_DIR)/checks
 
@@ -40,20 +40,20 @@ lp-ci: $(LP_RTL_DIR)/.done
 	$(MAKE) --no-print-directory lp-b1-equiv lp-b1-equiv-units lp-b1-equiv-bad lp-sim lp-sim-bad
 .PHONY: lp-ci
 
-# Sign-off of this level from its routed database, then the project's own checks on it, the
-# read-select check and the proof against B1
+# Sign-off of this level from its routed database with the winning set's rule, then the project's
+# own checks on that database, the read-select check and the proof against B1
 lp-signoff: $(LP_RTL_DIR)/.done
-	$(LP_MAKE) gds
+	$(MAKE) --no-print-directory win-lp
 	$(SIGNOFF) run $(LP_CONFIG)
-	$(LP_MAKE) signoff-own
+	$(WIN_lp_MAKE) own-checks
 	$(MAKE) --no-print-directory lp-sim lp-sim-bad lp-b1-equiv-units lp-b1-equiv-bad
 	$(MAKE) --no-print-directory lp-b1-equiv LP_B1_STAGE=11_finish
 .PHONY: lp-signoff
 
 # Top testbench on the patched RTL with every run of A0's, and the read-select check bound into it
-LP_TB_TOP_FILES = $(patsubst rtl/%,$(LP_RTL_DIR)/%,$(TB_RTL)) tb/lp/read_select_check.sv tb/chinaberry_acq_tb.sv
+LP_TB_TOP_FILES = $(patsubst $(WIN_BUILD)/a0/rtl/%,$(WIN_BUILD)/lp/rtl/%,$(TB_RTL)) tb/lp/read_select_check.sv tb/chinaberry_acq_tb.sv
 LP_TESTS ?= $(TB_TESTS)
-lp-sim: $(LP_RTL_DIR)/.done
+lp-sim: $(WIN_BUILD)/lp/rtl/.done
 	@mkdir -p $(LP_DIR)/tb/top
 	$(call tb_run_all,$(LP_DIR)/tb/top,$(LP_TESTS),$(call sim_run,$(LP_DIR)/tb/top/cache,chinaberry_acq_tb,$(TB_THREADS)) $(LP_TB_TOP_FILES) +test=$$run +period_ns=$(TB_PERIOD_NS))
 
@@ -65,7 +65,7 @@ lp-sim-bad: $(LP_RTL_DIR)/.done
 	sed -i -e 's/^      valid_d2 <= valid_d1;$$/      valid_d2 <= op_valid;/' $(LP_BAD_READ_DIR)/rtl/acq_bank_slice.sv
 	! cmp -s $(LP_RTL_DIR)/acq_bank_slice.sv $(LP_BAD_READ_DIR)/rtl/acq_bank_slice.sv
 	@if $(call sim_run,$(LP_BAD_READ_DIR)/cache,chinaberry_acq_tb,$(TB_THREADS)) \
-	    $(patsubst rtl/%,$(LP_BAD_READ_DIR)/rtl/%,$(TB_RTL)) tb/lp/read_select_check.sv tb/chinaberry_acq_tb.sv \
+	    $(patsubst rtl/%,$(LP_BAD_READ_DIR)/rtl/%,$(TB_BASE_RTL)) tb/lp/read_select_check.sv tb/chinaberry_acq_tb.sv \
 	    +test=workload +period_ns=$(TB_PERIOD_NS) > $(LP_BAD_READ_DIR)/run.log 2>&1; then \
 	  echo "lp: the workload passed with a slice that reads one cycle early"; exit 1; fi
 	grep -m 1 "read_select_check: macro .* read data used without a read select" $(LP_BAD_READ_DIR)/run.log

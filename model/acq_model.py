@@ -219,6 +219,15 @@ def peak_list(nc):
     return peaks
 
 
+def winning_set(windows, peak0, peak1):
+    """Set 1 wins when its first peak, weighed by set 0's window count, is strictly larger.
+
+    Set 0 holds ceil(N / 2) windows and set 1 floor(N / 2), so each first peak is
+    multiplied by the other set's count, which compares the sets per window.
+    """
+    return 1 if peak1 * ((windows + 1) // 2) > peak0 * (windows // 2) else 0
+
+
 def combine(cfg, ri, rq):
     """Coherent windows, noncoherent sums, peaks and the winning set."""
     lanes = ri.shape[1]
@@ -247,7 +256,7 @@ def combine(cfg, ri, rq):
         coherent.append((ai, aq))
         powers.append(power)
 
-    winner = 1 if peaks[1][0][0] > peaks[0][0][0] else 0
+    winner = winning_set(cfg.windows, peaks[0][0][0], peaks[1][0][0])
     return winner, peaks[winner], {
         "coherent": coherent, "powers": powers, "nc": nc, "peaks": peaks,
     }

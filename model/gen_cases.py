@@ -75,6 +75,7 @@ class Signal:
     chip_offset: float = 0.0
     seed: int = 1
     phase: float = None
+    alternate_bits: bool = False
 
 
 def synthesize(cfg, signal, ms, lanes=acq.LANES):
@@ -103,6 +104,8 @@ def synthesize(cfg, signal, ms, lanes=acq.LANES):
     bit_index = np.floor((n / acq.MS_SAMPLES - signal.bit_edge_ms) / 20).astype(np.int64)
     bits = rng.choice([-1.0, 1.0], size=bit_index.max() - bit_index.min() + 2)
     bits[1] = -bits[0]
+    if signal.alternate_bits:
+        bits = bits[0] * (-1.0) ** np.arange(len(bits))
     data = bits[bit_index - bit_index.min()]
 
     amplitude = signal.amplitude
@@ -297,6 +300,16 @@ def case_saturate():
     stream.config(cfg)
     stream.samples(cfg.tag, synthesize(cfg, signal, cfg.search_ms), sizes=(768,))
     return Case("saturate", stream), (cfg, signal)
+
+
+def case_saturate_max():
+    cfg = make_config(4, 1, 255, 0, 8, 0x92, doppler_hz=-1200.0, start_chip=512)
+    signal = Signal(prn=4, lane=60, bin=2, noise=0.3, amplitude=1.0, threshold=0.5, seed=92)
+    stream = Stream()
+    stream.align()
+    stream.config(cfg)
+    stream.samples(cfg.tag, synthesize(cfg, signal, cfg.search_ms), sizes=(1024,))
+    return Case("saturate_max", stream), (cfg, signal)
 
 
 def case_headers():
@@ -656,6 +669,21 @@ def case_late_gaps():
     return Case("late_gaps", stream, FLAG_IN_GAPS)
 
 
+def case_bit_edges():
+    cfg = replace(make_config(21, 10, 3, 8, 13, 0xAC, doppler_hz=-1850.0, start_chip=260,
+                              start_frac=0x6B6B6B6B),
+                  code_rate=acq.NOMINAL_CODE_RATE)
+
+    # Put the carrier midway between bins 3 and 4, with data edges at 5 and 25 ms
+    signal = Signal(prn=21, lane=52, bin=3.5, amplitude=0.5, noise=1.0, bit_edge_ms=5.0,
+                    alternate_bits=True, seed=261)
+    stream = Stream()
+    stream.align()
+    stream.config(cfg)
+    stream.samples(cfg.tag, synthesize(cfg, signal, cfg.search_ms), sizes=(1024,))
+    return Case("bit_edges", stream), (cfg, signal)
+
+
 def lane_of_peak(power):
     return int(np.argmax(power.max(axis=1)))
 
@@ -672,6 +700,66 @@ def check_code_doppler(made):
     moved = [lane_of_peak(power) for power in drifted["powers"]]
     assert moved[-1] != signal.lane, moved
     return f"peak in lane {signal.lane} in all {cfg.windows} windows, at the nominal rate in lanes {moved}"
+
+
+def check_bit_edges(made):
+    """No sum saturates, set 1 wins in bin 3 or 4, and the old rule gives set 0 in bin 2 or 5."""
+    case, (cfg, signal) = made
+    words = synthesize(cfg, signal, cfg.search_ms)
+    winner, peaks, steps = acq.run_search(cfg, words, detail=True)
+
+    # Check that every sum stays inside its limits
+    for name in ("ri", "rq"):
+        assert -32768 < steps[name].min() and steps[name].max() < 32767, name
+    for w, (ai, aq) in enumerate(steps["coherent"]):
+        assert -32768 < min(ai.min(), aq.min()) and max(ai.max(), aq.max()) < 32767, f"window {w}"
+    assert max(power.max() for power in steps["powers"]) < 65535, "power"
+    assert steps["nc"].max() < 65535, "noncoherent sum"
+
+    # Check that the data bit flips at 5 and 25 ms only, inside windows 0 and 2
+    ms_sums = steps["si"][:, signal.lane] + 1j * steps["sq"][:, signal.lane]
+    flips = [t for t in range(1, len(ms_sums)) if (ms_sums[t] * np.conj(ms_sums[t - 1])).real < 0]
+    assert flips == [5, 25], flips
+
+    # Compare the two rules on the same first peaks
+    firsts = [steps["peaks"][s][0] for s in (0, 1)]
+    old_winner = 1 if firsts[1][0] > firsts[0][0] else 0
+    assert winner == 1 and peaks[0][2] in (3, 4), (winner, firsts)
+    assert old_winner == 0 and firsts[0][2] in (2, 5), (old_winner, firsts)
+    assert peaks[0][1] == signal.lane, firsts
+    return (f"set 0 first peak {firsts[0]}, set 1 first peak {firsts[1]} (power, lane, bin); "
+            f"set {winner} wins, set {old_winner} under the old rule")
+
+
+def check_saturate_max(made):
+    """Every noncoherent sum saturates within each set's second window, and set 1 wins the tie."""
+    case, (cfg, signal) = made
+    words = synthesize(cfg, signal, cfg.search_ms)
+    winner, peaks, steps = acq.run_search(cfg, words, detail=True)
+    assert (cfg.window_ms, cfg.windows) == (1, 255), (cfg.window_ms, cfg.windows)
+
+    # Find the window in which each set's sums are all at the limit
+    sums = [np.zeros_like(steps["powers"][0]), np.zeros_like(steps["powers"][0])]
+    saturated = [None, None]
+    for w, power in enumerate(steps["powers"]):
+        s = w % 2
+        sums[s] = np.minimum(sums[s] + power, 65535)
+        if saturated[s] is None and (sums[s] == 65535).all():
+            saturated[s] = w
+    assert None not in saturated and max(saturated) <= 3, saturated
+    assert (steps["nc"] == 65535).all(), "noncoherent sum"
+
+    # Compare the rule with the old one, and with set 0's count wrapped to 7 bits
+    firsts = [steps["peaks"][s][0][0] for s in (0, 1)]
+    old_winner = 1 if firsts[1] > firsts[0] else 0
+    wrapped_count = ((cfg.windows + 1) // 2) % 128
+    wrapped_winner = 1 if firsts[1] * wrapped_count > firsts[0] * (cfg.windows // 2) else 0
+    assert firsts == [65535, 65535], firsts
+    assert winner == 1 and peaks[0][0] == 65535, (winner, peaks)
+    assert old_winner == 0 and wrapped_winner == 0, (old_winner, wrapped_winner)
+    return (f"every noncoherent sum at 65535 from window {saturated[0]} (set 0) and "
+            f"{saturated[1]} (set 1); first peaks {firsts[0]} and {firsts[1]}, set {winner} wins, "
+            f"set {old_winner} under the old rule, set {wrapped_winner} with a 7-bit count of set 0")
 
 
 def faulty_limit(total, sign, kind):
@@ -699,7 +787,7 @@ def result_with_fault(cfg, ri, rq, component, sign, kind):
         nc[s] = power if w < 2 else np.minimum(nc[s] + power, 65535)
         if w >= cfg.windows - 2:
             peaks[s] = acq.peak_list(nc[s])
-    winner = 1 if peaks[1][0][0] > peaks[0][0][0] else 0
+    winner = acq.winning_set(cfg.windows, peaks[0][0][0], peaks[1][0][0])
     return winner, peaks[winner]
 
 
@@ -726,6 +814,8 @@ def check_coherent_limits(made):
 CASE_CHECKS = {
     case_code_doppler: check_code_doppler,
     case_coherent_limits: check_coherent_limits,
+    case_bit_edges: check_bit_edges,
+    case_saturate_max: check_saturate_max,
 }
 
 
@@ -734,7 +824,7 @@ CASES = (
     case_config_first, case_stream_stop, case_short_windows, case_saturate, case_headers,
     case_doppler, case_b2b, case_prns, case_interrupts, case_wait_result, case_held_result,
     case_held_abort, case_abort_queue, case_reset_payload, case_reset_pulse, case_code_doppler,
-    case_coherent_limits, case_late_windows, case_late_gaps,
+    case_coherent_limits, case_late_windows, case_late_gaps, case_bit_edges, case_saturate_max,
 )
 
 

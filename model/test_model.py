@@ -2,6 +2,7 @@
 
 import sys
 import time
+from dataclasses import replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -151,15 +152,75 @@ def test_peak_order():
     assert acq.peak_list(nc) == [(1, 3, 3), (0, 0, 0), (0, 0, 0), (0, 0, 0)]
 
 
-def test_winning_set_needs_a_strictly_larger_peak():
-    for windows, powers, expected in ((2, (50, 50), 0), (2, (50, 51), 1), (1, (50, 0), 0),
-                                      (3, (10, 30), 0)):
+# First peaks of set 0 and set 1, and the set that must win, by window count
+WINNER_CASES = (
+    (1, 50, 0, 0),
+    (1, 0, 0, 0),
+    (2, 50, 50, 0),
+    (2, 50, 51, 1),
+    (2, 51, 50, 0),
+    (3, 100, 51, 1),
+    (3, 100, 50, 0),
+    (3, 100, 49, 0),
+    (5, 300, 201, 1),
+    (5, 300, 200, 0),
+    (5, 300, 199, 0),
+    (254, 65535, 65535, 0),
+    (255, 65535, 65535, 1),
+)
+
+
+def winner_misses(rule):
+    """Where a rule differs from the table of hand-made peak pairs."""
+    misses = []
+    for windows, peak0, peak1, expected in WINNER_CASES:
+        found = rule(windows, peak0, peak1)
+        if found != expected:
+            misses.append(f"N = {windows}, peaks {peak0} and {peak1}: set {found}, expected {expected}")
+    return misses
+
+
+def old_rule(windows, peak0, peak1):
+    return 1 if peak1 > peak0 else 0
+
+
+def swapped_weights(windows, peak0, peak1):
+    return 1 if peak1 * (windows // 2) > peak0 * ((windows + 1) // 2) else 0
+
+
+def ties_to_set1(windows, peak0, peak1):
+    return 1 if peak1 * ((windows + 1) // 2) >= peak0 * (windows // 2) else 0
+
+
+def test_winning_set_weighs_peaks_by_window_count():
+    misses = winner_misses(acq.winning_set)
+    for miss in misses:
+        print(miss)
+    assert not misses
+    print(f"{len(WINNER_CASES)} hand-made peak pairs match")
+
+
+@pytest.mark.parametrize("rule", (old_rule, swapped_weights, ties_to_set1), ids=lambda r: r.__name__)
+def test_winner_check_fails_on_bad_rule(rule):
+    misses = winner_misses(rule)
+    print(f"{rule.__name__}: {len(misses)} misses, first: {misses[0] if misses else None}")
+    assert misses
+
+
+def test_combine_applies_the_winner_rule():
+    # Each window's rotated sum of I in one cell, and the set that must win
+    for windows, sums, expected in ((1, (50,), 0), (2, (50, 50), 0), (2, (50, 51), 1),
+                                    (3, (10, 30, 40), 1), (3, (10, 20, 40), 0),
+                                    (3, (7, 7, 7), 0), (5, (10, 10, 10, 10, 10), 0),
+                                    (5, (10, 11, 10, 10, 10), 1)):
         cfg = small_config(window_ms=1, windows=windows)
         ri = np.zeros((windows, 1, acq.BINS), dtype=np.int64)
-        for w in range(windows):
-            ri[w, 0, 0] = powers[w % 2] if w < 2 else 40
+        ri[:, 0, 0] = sums
         winner, peaks, steps = acq.combine(cfg, ri, np.zeros_like(ri))
-        assert winner == expected, (windows, powers)
+        firsts = [steps["peaks"][s][0][0] for s in (0, 1)]
+        print(f"N = {windows}, first peaks {firsts}: set {winner}")
+        assert winner == expected, (windows, sums)
+        assert peaks == steps["peaks"][winner]
 
 
 # Stream parsing
@@ -229,6 +290,66 @@ def test_saturate_case_saturates():
     assert (ai == 32767).any() and (ai == -32768).any()
     assert any((power == 65535).any() for power in steps["powers"])
     assert (steps["nc"][0] == 65535).sum() > (steps["powers"][0] == 65535).sum()
+
+
+def test_bit_edges_case_checks_both_rules():
+    made = gen_cases.case_bit_edges()
+    print(gen_cases.check_bit_edges(made))
+
+
+# Bad inputs of the bit_edges check, each with the start of the message it must fail with
+BIT_EDGES_BAD = {
+    "old_rule": r"^\(0, \[",
+    "edge_in_set1": r"^\[15\]$",
+    "saturating": r"^window 0$",
+}
+
+
+@pytest.mark.parametrize("bad", sorted(BIT_EDGES_BAD))
+def test_bit_edges_check_fails_on_bad_case(bad, monkeypatch):
+    case, (cfg, signal) = gen_cases.case_bit_edges()
+    if bad == "old_rule":
+        monkeypatch.setattr(acq, "winning_set", old_rule)
+    elif bad == "edge_in_set1":
+        # Move the edges into set 1's window, and leave room for set 0's two clean windows
+        signal = replace(signal, bit_edge_ms=15.0)
+        cfg = replace(cfg, nc_shift=14)
+    else:
+        cfg = replace(cfg, coh_shift=6)
+    with pytest.raises(AssertionError, match=BIT_EDGES_BAD[bad]) as caught:
+        gen_cases.check_bit_edges((case, (cfg, signal)))
+    print(f"{bad}: {caught.value!r}")
+
+
+def test_saturate_max_case_checks_the_tie():
+    made = gen_cases.case_saturate_max()
+    print(gen_cases.check_saturate_max(made))
+
+
+def seven_bit_count(windows, peak0, peak1):
+    return 1 if peak1 * (((windows + 1) // 2) % 128) > peak0 * (windows // 2) else 0
+
+
+# Bad inputs of the saturate_max check, each with the start of the message it must fail with
+SATURATE_MAX_BAD = {
+    "old_rule": r"^\(0, \[\(65535, 0, 0\)",
+    "seven_bit_count": r"^\(0, \[\(65535, 0, 0\)",
+    "slow_saturation": r"^\[\d+, \d+\]$",
+}
+
+
+@pytest.mark.parametrize("bad", sorted(SATURATE_MAX_BAD))
+def test_saturate_max_check_fails_on_bad_case(bad, monkeypatch):
+    case, (cfg, signal) = gen_cases.case_saturate_max()
+    if bad == "old_rule":
+        monkeypatch.setattr(acq, "winning_set", old_rule)
+    elif bad == "seven_bit_count":
+        monkeypatch.setattr(acq, "winning_set", seven_bit_count)
+    else:
+        cfg = replace(cfg, nc_shift=15)
+    with pytest.raises(AssertionError, match=SATURATE_MAX_BAD[bad]) as caught:
+        gen_cases.check_saturate_max((case, (cfg, signal)))
+    print(f"{bad}: {caught.value!r}")
 
 
 # Scheduler

@@ -4,9 +4,9 @@ name = "chinaberry_acq-b1"
 design = "designs/chinaberry_acq-b1.json"
 
 [files]
-synth = "build/b1/synth/chinaberry_acq.v"
-def = "build/b1/final.def"
-gds = "build/b1/final.gds"
+synth = "build/win/b1/1_synth.v"
+def = "build/win/b1/final.def"
+gds = "build/win/b1/final.gds"
 
 # The kit's density rules as well
 [decks]
@@ -14,7 +14,7 @@ density = true
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/win/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -215,12 +215,13 @@ sources.VPWR = [
     ["met5", 2603.52, 1846.88],
 ]
 
-# The ECO keeps every A0 cell in place; its count flops join existing clock leaves
+# The ECOs keep every A0 cell in place but the winning set's old compare; the count flops join
+# existing clock leaves
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "placement"]
 except = ["u_bank_sched.lost*"]
-reason = "the three count flops of the B1 rule are new sinks of existing clock leaves beside the scheduler"
+reason = "the three count flops of the B1 rule are new sinks of existing clock leaves beside the scheduler, and the winning set's ECO removes the gates of the old compare, which no longer drive a load"
 
 [[goal]]
 figure = "cells_moved"

@@ -16,7 +16,7 @@ density = true
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fast/func.sdc"]
+sdc = ["constraints/fast/func.sdc", "constraints/win/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -221,6 +221,6 @@ sources.VPWR = [
 # ports, pins, outline and clock tree kept, and met5 and via4 untouched; the spare flops that the
 # revision uses were sinks of the tree already
 [frozen]
-start = "build/fast/final.def"
+start = "build/win/fast/final.def"
 keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
 layers = ["met5", "via4"]

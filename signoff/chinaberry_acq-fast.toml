@@ -4,9 +4,9 @@ name = "chinaberry_acq-fast"
 design = "designs/chinaberry_acq-fast.json"
 
 [files]
-synth = "build/fast/1_synth.v"
-def = "build/fast/final.def"
-gds = "build/fast/final.gds"
+synth = "build/win/fast/1_synth.v"
+def = "build/win/fast/final.def"
+gds = "build/win/fast/final.gds"
 
 # The kit's density rules as well
 [decks]
@@ -14,7 +14,7 @@ density = true
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fast/func.sdc"]
+sdc = ["constraints/fast/func.sdc", "constraints/win/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -214,3 +214,15 @@ sources.VPWR = [
     ["met5", 11.12, 1846.88],
     ["met5", 2603.52, 1846.88],
 ]
+
+# The winning set's ECO keeps every cell of the routed base in place but the gates of the old
+# compare, which no longer drive a load
+[frozen]
+start = "build/fast/final.def"
+keep = ["ports", "pins", "outline", "clock_tree", "placement"]
+except = []
+reason = "the ECO adds the new compare beside the dump unit and removes the gates of the old one"
+
+[[goal]]
+figure = "cells_moved"
+max = 200

@@ -4,9 +4,9 @@ name = "chinaberry_acq-lp"
 design = "designs/chinaberry_acq-lp.json"
 
 [files]
-synth = "build/lp/1_synth.v"
-def = "build/lp/final.def"
-gds = "build/lp/final.gds"
+synth = "build/win/lp/1_synth.v"
+def = "build/win/lp/final.def"
+gds = "build/win/lp/final.gds"
 
 # The kit's density rules as well
 [decks]
@@ -14,7 +14,7 @@ density = true
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/win/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -198,3 +198,15 @@ sources.VPWR = [
     ["met5", 11.12, 1602.08],
     ["met5", 2271.4, 1602.08],
 ]
+
+# The winning set's ECO keeps every cell of the routed base in place but the gates of the old
+# compare, which no longer drive a load
+[frozen]
+start = "build/lp/final.def"
+keep = ["ports", "pins", "outline", "clock_tree", "placement"]
+except = []
+reason = "the ECO adds the new compare beside the dump unit and removes the gates of the old one"
+
+[[goal]]
+figure = "cells_moved"
+max = 200

@@ -3,9 +3,9 @@ include = "signoff/chinaberry_acq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/win/a0/1_synth.v"
+def = "build/win/a0/final.def"
+gds = "build/win/a0/final.gds"
 
 # The kit's density rules as well
 [decks]
@@ -13,7 +13,7 @@ density = true
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/win/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -213,3 +213,15 @@ sources.VPWR = [
     ["met5", 11.12, 1846.88],
     ["met5", 2603.52, 1846.88],
 ]
+
+# The winning set's ECO keeps every cell of the routed base in place but the gates of the old
+# compare, which no longer drive a load
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "outline", "clock_tree", "placement"]
+except = []
+reason = "the ECO adds the new compare beside the dump unit and removes the gates of the old one"
+
+[[goal]]
+figure = "cells_moved"
+max = 200

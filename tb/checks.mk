@@ -9,7 +9,7 @@ NETLIST ?= $(BUILD)/flow/final.v
 CELL_MODEL_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_LIBERTY ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
-CHECKS_RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.v))
+CHECKS_RTL := $(TB_RTL)
 CHECKS_CELLS := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v \
                 tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 

@@ -7,14 +7,14 @@ M1_TESTS ?= $(TB_TESTS) late_windows late_gaps
 # Top testbench on M1's RTL, with status 0 bits 29:24 checked by the late field rule
 m1-sim: $(M1_RTL_DIR)/.done
 	@mkdir -p $(M1_TB_TOP)
-	$(call tb_run_all,$(M1_TB_TOP),$(M1_TESTS),$(call sim_run,$(M1_TB_TOP)/cache,chinaberry_acq_tb,$(TB_THREADS)) $(M1_TB_RTL) tb/chinaberry_acq_tb.sv $(TB_ORDER_CHECK) +test=$$run +period_ns=$(FAST_PERIOD_NS) +late_field)
+	$(call tb_run_all,$(M1_TB_TOP),$(M1_TESTS),$(call sim_run,$(M1_TB_TOP)/cache,chinaberry_acq_tb,$(TB_THREADS)) $(M1_TB_RTL) tb/chinaberry_acq_tb.sv $(TB_BOUND_CHECKS) +test=$$run +period_ns=$(FAST_PERIOD_NS) +late_field)
 
 # The same bench in Verilator, built as sign-off builds it
-$(M1_DIR)/tb_verilator/chinaberry_acq_tb: $(M1_RTL_DIR)/.done tb/chinaberry_acq_tb.sv $(TB_ORDER_CHECK)
+$(M1_DIR)/tb_verilator/chinaberry_acq_tb: $(M1_RTL_DIR)/.done tb/chinaberry_acq_tb.sv $(TB_BOUND_CHECKS)
 	@mkdir -p $(M1_DIR)/tb_verilator
 	@echo "m1: building the top testbench in Verilator"
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) --top-module chinaberry_acq_tb -Mdir $(M1_DIR)/tb_verilator \
-	  -o chinaberry_acq_tb $(M1_TB_RTL) tb/chinaberry_acq_tb.sv $(TB_ORDER_CHECK) > $(M1_DIR)/tb_verilator/build.log 2>&1 \
+	  -o chinaberry_acq_tb $(M1_TB_RTL) tb/chinaberry_acq_tb.sv $(TB_BOUND_CHECKS) > $(M1_DIR)/tb_verilator/build.log 2>&1 \
 	  || (tail -n 40 $(M1_DIR)/tb_verilator/build.log; exit 1)
 
 m1-sim-verilator: $(M1_DIR)/tb_verilator/chinaberry_acq_tb
@@ -35,11 +35,11 @@ define m1_bad_run
 	@echo "m1: the bench fails on the bad input $(2), as it must"
 endef
 
-FAST_TB_FILES = $(sort $(wildcard $(FAST_RTL_DIR)/*.sv)) $(sort $(wildcard tb/models/*.v))
+FAST_TB_FILES = $(sort $(wildcard $(M1_BASE_RTL_DIR)/*.sv)) $(sort $(wildcard tb/models/*.v))
 M1_BAD_DIR := $(M1_DIR)/tb_bad
 M1_BAD_ZEROS := result word 5 (packet 0 word 5): got 3f780000, expected 00780000
 M1_BAD_RULE := (packet 0 status 0): late count 0, rule 63 to 63
-m1-sim-bad: $(M1_RTL_DIR)/.done $(FAST_RTL_DIR)/.done
+m1-sim-bad: $(M1_RTL_DIR)/.done $(M1_BASE_RTL_DIR)/.done
 	$(call m1_bad_run,$(M1_BAD_DIR)/m1,without_switch,$(call sim_run,$(M1_BAD_DIR)/m1/cache,chinaberry_acq_tb,$(TB_THREADS)) $(M1_TB_RTL) tb/chinaberry_acq_tb.sv +test=short_windows +period_ns=$(FAST_PERIOD_NS),$(M1_BAD_ZEROS))
 	$(call m1_bad_run,$(M1_BAD_DIR)/fast,with_switch,$(call sim_run,$(M1_BAD_DIR)/fast/cache,chinaberry_acq_tb,$(TB_THREADS)) $(FAST_TB_FILES) tb/chinaberry_acq_tb.sv +test=short_windows +period_ns=$(FAST_PERIOD_NS) +late_field,$(M1_BAD_RULE))
 	@echo "m1: the late field rule fails on both bad inputs, as it must"

@@ -13,7 +13,7 @@ mutant-proofs: mutant-wipe-set mutant-link-ready mutant-link-ready-lp mutant-que
 mutant-proofs-bad: mutant-wipe-set-bad mutant-link-ready-bad mutant-link-ready-lp-bad mutant-queue-gate-bad late-term-proof-bad
 	@echo "mutants: every bad input failed its proof, as it must"
 
-mutant-tests: mutant-sweep-delay mutant-rotator-clean mutant-skid-copy mutant-skid-copy-bad
+mutant-tests: mutant-sweep-delay mutant-win-count mutant-rotator-clean mutant-skid-copy mutant-skid-copy-bad
 	@echo "mutants: every test catches its mutant"
 
 mutant-equiv-run:
@@ -132,6 +132,35 @@ mutant-sweep-delay:
 mutant-sched-run:
 	@mkdir -p $(MUTANT_SWEEP_DIR)/sched
 	$(call tb_run_all,$(MUTANT_SWEEP_DIR)/sched,$(TB_TRACES),$(call sim_run,$(MUTANT_SWEEP_DIR)/sched/cache,acq_bank_sched_tb,$(TB_THREADS)) $(patsubst rtl/acq_bank_sched.sv,$(MUTANT_SWEEP_RTL),$(TB_SCHED_FILES)) +trace=$$run +period_ns=$(TB_PERIOD_NS))
+
+# Mutant win_count: set 0's window count in the winning set's rule cut to 7 bits, so that it wraps
+# from 128 to 0 when N = 255. Case saturate_max ties the first peaks at 65,535, so the mutant must
+# give set 0 in the result's status 0 and nothing else. A run that stops early, misses elsewhere or
+# fails the order check is not taken as caught.
+MUTANT_WIN_COUNT_SED := -e "s/^  logic \[7:0\]  set0_count;$$/  logic [6:0]  set0_count;/"
+MUTANT_WIN_COUNT_DIR := $(MUTANTS_DIR)/win_count
+MUTANT_WIN_COUNT_BASE := $(WIN_BUILD)/a0/rtl/acq_dump.sv
+MUTANT_WIN_COUNT_RTL := $(MUTANT_WIN_COUNT_DIR)/rtl/acq_dump.sv
+MUTANT_WIN_COUNT_MISS := (packet 0 word 5): got 00ff0000, expected 40ff0000
+
+.PHONY: mutant-win-count
+mutant-win-count: $(TB_TOP_FILES)
+	$(call mutant_copy,$(MUTANT_WIN_COUNT_BASE),$(MUTANT_WIN_COUNT_RTL),$(MUTANT_WIN_COUNT_SED))
+	test $$(diff $(MUTANT_WIN_COUNT_BASE) $(MUTANT_WIN_COUNT_RTL) | grep -c '^>') -eq 1
+	@echo "mutants: case saturate_max on mutant win_count"
+	@log=$(MUTANT_WIN_COUNT_DIR)/sim.log; \
+	$(call sim_run,$(MUTANT_WIN_COUNT_DIR)/cache,chinaberry_acq_tb,$(TB_THREADS)) \
+	  $(patsubst $(MUTANT_WIN_COUNT_BASE),$(MUTANT_WIN_COUNT_RTL),$(TB_TOP_FILES)) \
+	  +test=saturate_max +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	grep '^MISS' $$log || true; \
+	if [ $$status -ne 0 ] && grep -q '^cycle [0-9]*: end of run$$' $$log && grep -qx '1 misses' $$log \
+	    && grep -qx 'BENCH FAIL' $$log && ! grep -q '^ORDER FAIL' $$log \
+	    && grep -qF '$(MUTANT_WIN_COUNT_MISS)' $$log; then \
+	  echo "mutants: case saturate_max catches mutant win_count on the winning set"; \
+	else \
+	  tail -n 20 $$log; \
+	  echo "mutants: case saturate_max did not fail on the winning set alone (exit $$status, log $$log)"; exit 1; \
+	fi
 
 # Mutant 102: in the speed grade's rotator, a bank's copy of the spare entry takes the head's
 # state when no product is valid. The rotator testbench compares the speed grade's rotator with
