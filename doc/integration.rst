@@ -25,11 +25,11 @@ Two revisions share one outline, one pin list and one clock tree.
    * - B1
      - ``chinaberry_acq-b1``
      - ``make b1``, an ECO on A0's routed database
-     - the bank scheduler's anti-starvation rule: a dump operation that has
-       lost the shared slot on four consecutive conflicts wins the next one
+     - the bank scheduler's anti-starvation rule: a running dump that has been
+       refused the slot in four consecutive cycles is granted in the next
 
 B1 adds 14 cells to ``u_bank_sched`` (11 gates and the three flops of the
-conflict count, ``lost[0]`` to ``lost[2]``) and moves none. The new flops hang
+refusal count, ``lost[0]`` to ``lost[2]``) and moves none. The new flops hang
 on an existing clock leaf and join scan chain 7. The pins, the outline, the
 power grid and the clock tree are A0's, so a top level built for A0 takes B1
 without change to its floorplan, grid or clock balancing. The rule and its
@@ -505,8 +505,13 @@ Reset and test
 
 ``rst_n`` is asynchronous and active low. In mode ``func`` it is released
 through the block's two-flop synchronizer, and recovery is bounded to 5 ns
-from the pin. With ``test_mode`` high the synchronizer is bypassed, and the
-tester drives every register reset from ``rst_n``, bounded to 15 ns. Tie
+from the pin. ``rst_n`` clears ``in_ready``, ``res_valid`` and ``done`` at once,
+at no fixed time within the cycle. To reset the block alone while the capture
+memory and the tracking block run, hold ``in_valid`` and ``res_ready`` low and
+ignore ``done`` while ``rst_n`` falls, or reset their link registers with the
+block. The interface document (Reset) gives the edge on which ``in_ready``
+rises after the release. With ``test_mode`` high the synchronizer is bypassed,
+and the tester drives every register reset from ``rst_n``, bounded to 15 ns. Tie
 ``scan_en`` and ``test_mode`` low in mission mode.
 
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 720 or 721
@@ -866,9 +871,9 @@ for the previous window's dump, up to 63. The interface document gives its
 definition (North link packets) and its value at full rate (Throughput).
 
 The count tells you how far the dumps have fallen behind the correlator in a
-search. The correlator itself waits only after about a hundred 1 ms windows,
-so until then the wait count in status 1 stays 0 and the link keeps full
-rate, while the late-dump count already rises.
+search. At full rate the correlator itself waits only from the 66th window of
+1 ms (the 68th on A0), so until then the wait count in status 1 stays 0 and
+the link keeps full rate, while the late-dump count already rises.
 
 .. list-table::
    :header-rows: 1

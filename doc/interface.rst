@@ -83,14 +83,21 @@ queue fills.
 Reset
 -----
 
-While ``rst_n`` is low, ``in_ready``, ``res_valid`` and ``done`` are low. The
-release of ``rst_n`` passes through two flops of ``acq_clk``, so ``in_ready``
-rises on the third rising edge after ``rst_n`` rises. A word that you offer from
-the first cycle after the release is taken as soon as ``in_ready`` is high, and
-no word is lost.
+While ``rst_n`` is low, ``in_ready``, ``res_valid`` and ``done`` are low.
+``rst_n`` clears all three at once, at no fixed time within the cycle. Its
+release passes through two flops of ``acq_clk``, and its path to them is
+bounded to 5 ns. ``in_ready`` therefore rises on the third rising edge after
+``rst_n`` rises when ``rst_n`` rises at least 5 ns before an edge, and otherwise
+on the third or the fourth. A word that you offer from the first cycle after
+the release is taken as soon as ``in_ready`` is high, and no word is lost.
 
 A reset of the block alone ends any search without a result packet, and drops
-a result packet that was being sent. After any reset the block discards every
+a result packet that was being sent. To reset the block alone while its
+neighbours run, hold ``in_valid`` and ``res_ready`` low and ignore ``done`` while
+``rst_n`` falls, or reset their link registers with the block. A neighbour that
+samples ``in_ready`` or ``res_valid`` as it falls can otherwise take the word in
+some of its registers and not in others, or go metastable, and nothing resets
+those registers. After any reset the block discards every
 word until it has received the alignment sequence below, in four consecutive
 words. Send the sequence once after each reset, before the first packet. A
 sample word can equal any header, so the block doesn't look for headers before
@@ -182,8 +189,9 @@ Bits not listed are ignored.
 The nominal ``code_rate`` is 1,023 chips in 2,048 samples. To keep the code
 aligned with a satellite whose carrier has a Doppler shift of f\ :sub:`d`,
 scale it by (1 + f\ :sub:`d` / 1,575.42 MHz). A search of 255 windows of 255 ms
-needs the rate within about 2\ :sup:`-27` chip per sample to hold the peak within
-one lane, and 32 fraction bits give a margin of 32.
+has 2,048 × 65,025 samples, about 0.99 × 2\ :sup:`27`. Holding the peak within
+one lane (half a chip) therefore needs the rate within about 2\ :sup:`-28` chip
+per sample, and 32 fraction bits give a margin of 16.
 
 Sample packet
 ~~~~~~~~~~~~~
@@ -221,7 +229,8 @@ words behind it, while either of these holds:
   completely;
 * a result packet (normal or aborted) is waiting or being sent.
 
-``in_ready`` then falls once the queue is full. Otherwise the configuration is
+``in_ready`` then falls once the queue is full. The queue holds 32 words, a
+waiting configuration header among them. Otherwise the configuration is
 taken at once. If a search is still taking samples, it is aborted: operations on
 the memories that are in flight complete, and the search sends an aborted
 result packet. The new search starts when the last payload word of its
@@ -368,8 +377,13 @@ noncoherent sum is compared with the list in order, and it is inserted before
 the first entry whose power is strictly smaller, the last entry dropping out. On
 equal power the earlier cell comes first.
 
-The winning set is set 1 when its first peak is strictly larger than set 0's,
-otherwise set 0. With N = 1, set 1 has no window and set 0 wins.
+Set 0 sums ceil(N / 2) windows and set 1 sums floor(N / 2). The winning set is
+set 1 when its first peak × ceil(N / 2) is strictly larger than set 0's first
+peak × floor(N / 2), and otherwise set 0. With N odd, set 0's noncoherent sums
+hold one window more than set 1's, so comparing the sums directly would favour
+set 0, and a set whose windows straddle data-bit edges could win on its extra
+window. For even N the two weights are equal. With N = 1, set 1 has no window
+and set 0 wins.
 
 North link packets
 ------------------
@@ -465,7 +479,9 @@ until the first search has ended. Note that a configuration that waits at the
 head of the queue while a result packet is sent is accepted once that packet's
 last word has been taken, so ``done`` is then high for only a few cycles (three
 in the design). A header's time at the port says nothing about when it is
-accepted, because the words ahead of it in the queue go first.
+accepted, because the words ahead of it in the queue go first. On an idle
+block with an empty queue, ``done`` is low from the third rising edge after the
+one that takes the header.
 
 Throughput
 ----------
@@ -476,16 +492,23 @@ at full rate takes its sample words at 1,024 cycles a millisecond, counted at
 the west link in steady state from the sample word that starts the search's
 second millisecond to its last sample word, where the queue is full at both
 ends. The first words of a search fill the queue faster than that. The search then
-needs a fixed overhead for its final drain, its last dump and the result packet,
-from its last sample word to its last result word. The plan estimated about
-1,300 cycles. The testbench's ``workload`` run measures 1,210 cycles at 104
-lanes with 10 ms windows (sign-off run make-signoff-1).
+needs an overhead for its final drain, its last dump and the result packet,
+from its last sample word to its last result word. With windows of 2 ms or more
+and the result link ready, the overhead is at most 1,210 cycles, whatever the
+packet sizes and sample rate. It is less when fewer words are queued at the
+last sample word (1,146 cycles with sample packets of one word at full rate).
+The plan estimated about 1,300 cycles. The testbench's ``workload`` run
+measures 1,210 cycles at 104 lanes with 10 ms windows (sign-off run
+make-signoff-1).
 
 With 1 ms windows the dump of each window needs 832 slots of a bank while a
-millisecond leaves 816, so the dumps fall slowly behind. After several tens of
-windows (about a hundred in the test cases) the correlator starts to wait at
-millisecond boundaries, the link sees ``in_ready`` low, and the wait count in
-status 1 rises. Results stay exact.
+millisecond leaves 816, so the dumps fall slowly behind. At full rate the
+correlator starts to wait at millisecond boundaries in the 66th window on B1
+and the levels built on it, and in the 68th on A0. The link then sees
+``in_ready`` low, and the wait count in status 1 rises (on B1, 5 cycles for
+N = 66 and 855 for N = 100). Results stay exact. The search overhead is longer
+with 1 ms windows, about 1,230 to 1,250 cycles for N = 2 and 3, and about
+2,850 cycles once the dumps have fallen behind.
 
 Revision M1's late-dump count shows the dumps falling behind from the start.
 With windows of 2 ms or more it is 0 however the samples arrive, because a
@@ -496,7 +519,7 @@ drain, so the dumps of the first two windows finish before the next window
 ends, and every window from the fourth on is late. A search of N windows of 1 ms
 therefore reports N - 3 (0 for N of 3 or less), which holds at 63 from N = 66
 (reference model, ``make model-test``). Samples that arrive slower than full
-rate can give a lower count.
+rate can give a lower count, never a higher one.
 
 Where requests meet
 -------------------

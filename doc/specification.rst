@@ -9,9 +9,9 @@ carrier, correlates two samples a cycle in 104 lanes (one code phase a lane),
 rotates each lane's 1 ms sums into eight Doppler bins 50 Hz apart, and
 accumulates them into two sets of alternating coherent windows held in SRAM.
 When a window ends, its sums are squared into the set's noncoherent sums. After
-the last window the set with the stronger peak wins, because only one set can
-straddle the 20 ms data-bit edges, and its four strongest cells leave on the
-north link.
+the last window the set whose first peak is stronger per window summed wins,
+because only one set can straddle the 20 ms data-bit edges, and its four
+strongest cells leave on the north link.
 
 What is seen at the ports, the packet formats and the arithmetic are in the
 interface document (``interface.rst``). This document describes how the block is
@@ -283,12 +283,14 @@ requests one bank at a time, so one count serves every bank.
 
 With windows of 2 ms or more none of these rules ever holds the correlator.
 With 1 ms windows each dump needs 832 slots while a millisecond leaves 816, so
-the dumps fall slowly behind, and after about a hundred windows the correlator
-waits at millisecond boundaries. B1 does not shorten these waits, because its rule only
+the dumps fall slowly behind. At full rate the correlator waits at millisecond
+boundaries from the 66th window on B1 and the levels built on it, and from the
+68th on A0. B1 does not shorten these waits, because its rule only
 moves the dump's slots earlier within the same millisecond, and the dumps still
-need more slots than a millisecond leaves. The bench's ``short_windows`` case
-measured 1,036 cycles a millisecond on the B1 RTL (``make sim-b1``) and 1,035
-on A0.
+need more slots than a millisecond leaves. The bench's ``short_windows`` case,
+120 windows of 1 ms, measured 1,036 cycles a millisecond on the B1 RTL
+(``make sim-b1``) and 1,035 on A0. Once the waits start, B1's wait count grows
+by about 25 cycles a window, to about 4,700 cycles for N = 255.
 
 Revision M1 reports this pressure from the first late dump, long before the
 correlator waits. Its dump unit counts each window whose ``landed`` pulse
@@ -370,9 +372,12 @@ byte mask keeps the set's half. The dump unit starts a waiting dump in the
 cycle after ``dump_done``. Because it does so at once, one waiting ``landed``
 is enough. The result packet is
 formed when ``dump_done`` of the search's last window arrives, and a normal
-packet waits while an aborted one is still being sent. ``res_ready`` drives the
-load enable of the north output registers and the set of ``done``, and nothing
-else.
+packet waits while an aborted one is still being sent. As it loads the packet,
+the dump unit multiplies set 1's first peak by set 0's window count,
+ceil(N / 2), and set 0's first peak by set 1's, floor(N / 2). Set 1 wins only
+when its product is strictly larger (interface document, Peaks and the winning
+set). ``res_ready`` drives the load enable of the north output registers and
+the set of ``done``, and nothing else.
 
 In revision M1, ``acq_late_count`` watches the dump unit's pending flag. A
 window is late when its ``landed`` pulse arrives while a dump runs and that
@@ -420,10 +425,12 @@ Start-up and the input queue
 ----------------------------
 
 After ``search_start`` the code replica seeks the start chip and preloads L code
-bits, which takes 66 to about 115 cycles. A sender that streams at full rate
-keeps offering sample words during that time. The queue holds 32 words (128
-cycles of samples at two a cycle), so the link never stalls at the start of a
-search. Because the queue fills while the code replica starts up, the link takes
+bits, which takes 66 to about 115 cycles. The queue holds 32 words (128
+cycles of samples at two a cycle). A sender at the array's rate, one word every
+four cycles, never sees ``in_ready`` low at the start of a search. One that
+holds ``in_valid`` high fills the queue and waits for the start-up, and sees
+``in_ready`` fall after about 40 words, counted from the configuration header.
+Because the queue fills while the code replica starts up, the link takes
 the first words of a search faster than the array does, and the throughput is
 measured at the link in steady state instead. It is counted from the sample word
 that starts the search's second millisecond to the search's last sample word,
@@ -434,8 +441,9 @@ word. The parser pops a sample word every four cycles, as its four pairs enter
 the array, and pops a header while the last pairs of the word before it are
 issued. The measure is therefore the array's rate of 1,024 cycles a millisecond
 (1,024 in the ``test=workload`` run of the top testbench), and it rises only
-when the correlator waits at millisecond boundaries (1,035 in the
-``test=short_windows`` run, with 1 ms windows).
+when the correlator waits at millisecond boundaries (1,035 on A0 in the
+``test=short_windows`` run, with 120 windows of 1 ms, and about 1,043 on B1
+for N = 255).
 
 Lane count and size
 -------------------
