@@ -51,12 +51,12 @@ ifneq ($(FLOW_DIR),$(M1_DIR))
 # The ECO on the base's routed database: each new cell on a free spare, only the changed nets
 # routed. The own checks read the base's floorplan log beside the revision's database.
 M1_ECO_INPUTS = $(M1_BASE_DIR)/11_finish.odb $(M1_ECO_DIR)/cells.tcl eco/m1_eco.tcl flow/common.tcl flow/settings/common.tcl \
-	flow/settings/global_route.tcl flow/settings/detail_route.tcl $(FAST_SDC) $(wildcard constraints/*.sdc) $(FLOW_MACRO_LIB)
+	flow/settings/global_route.tcl flow/settings/detail_route.tcl $(FAST_SDC) $(WIN_SDC) $(wildcard constraints/*.sdc) $(FLOW_MACRO_LIB)
 $(M1_DIR)/11_finish.inputs: $(M1_ECO_DIR)/cells.tcl $(VIEWS_DIR)/.done FORCE
 	@$(PYTHON) flow/stamp.py $@ $(M1_ECO_INPUTS) THREADS=$(M1_THREADS) REACH=$(M1_REACH)
 $(M1_DIR)/11_finish.odb: $(M1_DIR)/11_finish.inputs
 	@echo "m1: ECO on $(M1_BASE_DIR)/11_finish.odb"
-	FLOW_OUT=$(M1_BASE_DIR) FLOW_THREADS=$(M1_THREADS) FLOW_SDC=$(FAST_SDC) FLOW_LEVEL=fast \
+	FLOW_OUT=$(M1_BASE_DIR) FLOW_THREADS=$(M1_THREADS) FLOW_SDC="$(FAST_SDC) $(WIN_SDC)" FLOW_LEVEL=fast \
 	ECO_OUT=$(M1_DIR) ECO_CELLS=$(M1_ECO_DIR)/cells.tcl ECO_REACH=$(M1_REACH) \
 	  $(PNR) -threads $(M1_THREADS) -no_splash -exit eco/m1_eco.tcl > $(M1_DIR)/m1_eco.log 2>&1 \
 	  || { grep "^eco: " $(M1_DIR)/m1_eco.log | tail -5; tail -5 $(M1_DIR)/m1_eco.log; exit 1; }
@@ -95,7 +95,7 @@ m1-eco: $(M1_RTL_DIR)/.done
 # The mapping must stop when no spare of a kind lies within reach
 m1-eco-bad: $(M1_ECO_DIR)/cells.tcl
 	@mkdir -p $(M1_DIR)/bad_reach
-	@if FLOW_OUT=$(M1_BASE_DIR) FLOW_THREADS=$(M1_THREADS) FLOW_SDC=$(FAST_SDC) FLOW_LEVEL=fast \
+	@if FLOW_OUT=$(M1_BASE_DIR) FLOW_THREADS=$(M1_THREADS) FLOW_SDC="$(FAST_SDC) $(WIN_SDC)" FLOW_LEVEL=fast \
 	    ECO_OUT=$(M1_DIR)/bad_reach ECO_CELLS=$(M1_ECO_DIR)/cells.tcl ECO_REACH=5 \
 	    $(PNR) -threads $(M1_THREADS) -no_splash -exit eco/m1_eco.tcl > $(M1_DIR)/bad_reach/eco.log 2>&1; then \
 	  echo "m1: the ECO ran with a reach of 5 um"; exit 1; fi

@@ -220,7 +220,12 @@ sources.VPWR = [
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "placement"]
-except = ["u_bank_sched.lost*"]
+except = [
+    "u_bank_sched.lost*",
+    "_039326_", "_039327_", "_039562_", "_045705_", "_074588_", "_074589_", "_074590_", "_074591_",
+    "_074592_", "_074593_", "_074594_", "_074595_", "_074596_", "_074597_", "_074598_", "_074599_",
+    "_074600_", "_074601_", "_074602_", "rebuffer10637", "rebuffer6108", "remap12607"
+]
 reason = "the three count flops of the B1 rule are new sinks of existing clock leaves beside the scheduler, and the winning set's ECO removes the gates of the old compare, which no longer drive a load"
 
 [[goal]]

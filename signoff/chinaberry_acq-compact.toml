@@ -200,12 +200,18 @@ sources.VPWR = [
 ]
 
 # The winning set's ECO keeps every cell of the routed base in place but the gates of the old
-# compare, which no longer drive a load
+# compare, which no longer drive a load, and the drivers that it sized up for their nets' slew
+# where they had no room in place
 [frozen]
 start = "build/compact/final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO adds the new compare beside the dump unit and removes the gates of the old one"
+except = [
+    "_039271_", "_073901_", "_073902_", "_073903_", "_073904_", "_073905_", "_073906_", "_073907_",
+    "_073908_", "_073909_", "_073910_", "_073911_", "_073912_", "_073913_", "_073914_", "_073915_",
+    "_073916_", "_073917_", "rebuffer6310", "rebuffer8229",
+    "u_dump.peaks\\[0\\]\\[1\\]\\[21\\]$_DFFE_PP_"
+]
+reason = "the ECO adds the new compare beside the dump unit, removes the gates of the old one, and moves a driver that it sized up for its net's slew where the driver had no room in place"
 
 [[goal]]
 figure = "cells_moved"

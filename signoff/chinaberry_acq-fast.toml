@@ -216,12 +216,19 @@ sources.VPWR = [
 ]
 
 # The winning set's ECO keeps every cell of the routed base in place but the gates of the old
-# compare, which no longer drive a load
+# compare, which no longer drive a load, and the drivers that it sized up for their nets' slew
+# where they had no room in place
 [frozen]
 start = "build/fast/final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO adds the new compare beside the dump unit and removes the gates of the old one"
+except = [
+    "_053171_", "_058961_", "_058962_", "_058963_", "_058964_", "_058965_", "_058966_", "_058967_",
+    "_058972_", "_064108_", "rebuffer3480", "rebuffer5865", "rebuffer6004", "rebuffer6460",
+    "rebuffer9054", "remap11627", "remap11628", "remap11683", "remap11684", "remap11822",
+    "remap11899", "remap12078", "remap12079", "remap12139", "remap12140", "remap12147",
+    "remap12148"
+]
+reason = "the ECO adds the new compare beside the dump unit, removes the gates of the old one, and moves a driver that it sized up for its net's slew where the driver had no room in place"
 
 [[goal]]
 figure = "cells_moved"

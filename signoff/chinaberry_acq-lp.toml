@@ -200,12 +200,17 @@ sources.VPWR = [
 ]
 
 # The winning set's ECO keeps every cell of the routed base in place but the gates of the old
-# compare, which no longer drive a load
+# compare, which no longer drive a load, and the drivers that it sized up for their nets' slew
+# where they had no room in place
 [frozen]
 start = "build/lp/final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO adds the new compare beside the dump unit and removes the gates of the old one"
+except = [
+    "_039248_", "_039249_", "_039250_", "_039251_", "_039252_", "_039253_", "_039254_", "_039255_",
+    "_039256_", "_039257_", "_039258_", "_039259_", "_039260_", "_039261_", "_039262_", "_039263_",
+    "_039264_", "_039265_", "_074473_", "rebuffer6089", "rebuffer7851"
+]
+reason = "the ECO adds the new compare beside the dump unit, removes the gates of the old one, and moves a driver that it sized up for its net's slew where the driver had no room in place"
 
 [[goal]]
 figure = "cells_moved"

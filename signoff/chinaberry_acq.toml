@@ -215,12 +215,18 @@ sources.VPWR = [
 ]
 
 # The winning set's ECO keeps every cell of the routed base in place but the gates of the old
-# compare, which no longer drive a load
+# compare, which no longer drive a load, and the drivers that it sized up for their nets' slew
+# where they had no room in place
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO adds the new compare beside the dump unit and removes the gates of the old one"
+except = [
+    "_039326_", "_039327_", "_039562_", "_045705_", "_074588_", "_074589_", "_074590_", "_074591_",
+    "_074592_", "_074593_", "_074594_", "_074595_", "_074596_", "_074597_", "_074598_", "_074599_",
+    "_074600_", "_074601_", "_074602_", "rebuffer10637", "rebuffer6108", "remap12607",
+    "rebuffer7859"
+]
+reason = "the ECO adds the new compare beside the dump unit, removes the gates of the old one, and moves a driver that it sized up for its net's slew where the driver had no room in place"
 
 [[goal]]
 figure = "cells_moved"
