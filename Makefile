@@ -74,10 +74,10 @@ signoff-fast:
 	$(MAKE) -j1 fast-signoff fast-rebuild-check
 	$(MAKE) -j1 m1-signoff m1-rebuild-check
 
-# The own checks on A0's database with the rule, and the proof of its ECO with a bad input
+# The own checks on A0's database with the rule, and the proof of its ECO netlist
 signoff-own: win-a0
 	$(WIN_a0_MAKE) own-checks
-	$(MAKE) -j1 win-a0-equiv-bad
+	$(MAKE) -j1 win-a0-equiv
 
 # The own checks of the flow folder that a make is given
 own-checks: gds
