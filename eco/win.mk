@@ -102,7 +102,12 @@ win-$(1): $(WIN_BUILD)/$(3)/rtl/.done
 # The project's own checks on the level's database with the rule
 win-$(1)-own: win-$(1)
 	$$(WIN_$(1)_MAKE) own-checks
-.PHONY: win-$(1) win-$(1)-own
+
+# Hand-off views of the level with the rule, in build/win/LEVEL/handoff, with the compare's two
+# cycles in the constraints of mode func
+win-$(1)-handoff: win-$(1)
+	$$(WIN_$(1)_MAKE) handoff FLOW_SDC='$$$$(SDC_FUNC) $(WIN_SDC)'
+.PHONY: win-$(1) win-$(1)-own win-$(1)-handoff
 endef
 
 $(eval $(call win_layout,a0,$(BUILD)/flow,a0,$(SDC_FUNC),,$(MAKE) --no-print-directory gds,$(BUILD)/flow))

@@ -89,7 +89,7 @@ fast-study-bad:
 # spare check on the placed design with its bad input, and the
 # proof against B1 module by module: the rotator proved against B1's with its bad inputs, every
 # other module B1's file for file. The whole-level proof gave no answer and runs nowhere.
-fast-ci: $(FAST_RTL_DIR)/.done
+fast-ci: $(FAST_RTL_DIR)/.done $(WIN_BUILD)/fast/rtl/.done
 	$(FAST_MAKE) flow flow-check flow-check-bad flow-equiv flow-early
 	$(MAKE) --no-print-directory fast-spare-check-placed fast-spare-check-bad
 	$(MAKE) --no-print-directory fast-b1-same fast-b1-same-bad fast-b1-equiv-units fast-b1-equiv-bad fast-study-bad

@@ -16,7 +16,7 @@ compact-%: $(B1_RTL_DIR)/.done
 
 # What CI runs for the derivative: the flow through detailed placement, its floorplan check and
 # the check's bad input, equivalence of the placed netlist with the patched RTL, and early sign-off
-compact-ci: $(B1_RTL_DIR)/.done
+compact-ci: $(B1_RTL_DIR)/.done $(WIN_BUILD)/b1/rtl/.done
 	$(COMPACT_MAKE) flow flow-check flow-check-bad flow-equiv flow-early
 .PHONY: compact-ci
 

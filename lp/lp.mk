@@ -35,7 +35,7 @@ lp-%: $(LP_RTL_DIR)/.done
 # What CI runs for this level: the flow through detailed placement, its floorplan check and the
 # check's bad input, equivalence of the placed netlist with the patched RTL, the RTL's proof
 # against B1 with its bad input, and early sign-off
-lp-ci: $(LP_RTL_DIR)/.done
+lp-ci: $(LP_RTL_DIR)/.done $(WIN_BUILD)/lp/rtl/.done
 	$(LP_MAKE) flow flow-check flow-check-bad flow-equiv flow-early
 	$(MAKE) --no-print-directory lp-b1-equiv lp-b1-equiv-units lp-b1-equiv-bad lp-sim lp-sim-bad
 .PHONY: lp-ci
