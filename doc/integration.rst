@@ -35,8 +35,26 @@ power grid and the clock tree are A0's, so a top level built for A0 takes B1
 without change to its floorplan, grid or clock balancing. The rule and its
 patch are described in ``eco/README.rst``.
 
+Every level carries the winning set's rule (interface document, Peaks and the
+winning set) as an ECO on its routed database, ``make win-a0`` for A0 and
+``make win-b1``, ``win-compact``, ``win-lp`` and ``win-fast`` for the others.
+The ECO adds about 600 cells beside the dump unit, removes the 19 to 27 gates
+of the old compare, sizes up at most four existing drivers for their nets'
+slew, and keeps every other cell in place (at most two of those drivers
+move). Pins, outline, grid, clock tree
+and scan chains stay as they are, so a top level built for a level takes the
+level with the rule without change. The compare has two cycles, which the
+level's constraints of mode ``func`` carry (``constraints/win/func.sdc``). The
+ECO is described in ``eco/win.rst``.
+
 Views
 -----
+
+From release 1.5 the views of each level are those of its database with the
+winning set's rule. ``make win-LEVEL-handoff`` writes them into
+``build/win/LEVEL/handoff/``, with the same file names, checks and manifest as
+below, and with the compare's two cycles in the constraints of mode ``func``.
+The commands and figures that follow are those of the levels' routed bases.
 
 Each revision is handed off as a set of views of its own, written by the same
 script from that revision's routed database, one corner a session. Both sets

@@ -439,3 +439,63 @@ fill.
      - 0
      - as release-5 for the released levels; fast and M1 2,377,648
      - ``release_1_4.rst``
+   * - win-1
+     - uncommitted, before ``f489cd6``
+     - A0, winning set's ECO, cone at the middles of its pins
+     - not timed
+     - not timed
+     - not timed
+     - incremental
+     - 9,945
+     - A0's and 499 cells
+     - ``win.rst``
+   * - win-2
+     - as win-1
+     - A0, the cone spread bin by bin, routed
+     - −4.235 (ECO, ss)
+     - −4.235
+     - +0.494 (ss)
+     - incremental
+     - 0
+     - A0's and about 670 cells
+     - ``win.rst``
+   * - win-3
+     - as win-1
+     - A0 and B1, the cone in one compact region, setup repair, one cycle
+     - +0.732 (ECO, ss; B1 +0.594)
+     - 0
+     - +0.117 (ff)
+     - incremental
+     - 0
+     - A0's and 723 cells
+     - ``win.rst``
+   * - win-4
+     - as win-1
+     - speed grade, trial in one cycle
+     - −1.047 (ECO, ss)
+     - −1.047
+     - +0.096 (ff)
+     - incremental
+     - 0
+     - fast-4's and 682 cells
+     - ``win.rst``
+   * - win-5
+     - ``f489cd6``
+     - all five levels with the two-cycle compare; partial sign-off
+     - −1.497 (sign-off, A0, exception unmatched)
+     - −1.497
+     - +0.101 (ff)
+     - incremental
+     - 0
+     - about 600 cells a level
+     - ``win.rst``
+   * - win-6
+     - ``202fda5``
+     - all five levels, existing drivers sized for slew; partial sign-off
+     - +1.152 (ECO, A0), +0.489 (ECO, fast)
+     - 0
+     - +0.087 (ECO, A0, ff)
+     - incremental
+     - 0
+     - 566 to 682 cells a level
+     - ``win.rst``
