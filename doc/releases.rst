@@ -454,3 +454,76 @@ What is open
 * Release 1.3's open items stand. The surviving mutants of every level
   are answered by tests and proofs written after this release's commit
   (``runs/release_1_4.rst``).
+
+Release 1.5
+-----------
+
+Release 1.5 carries the winning set's rule into every level: the dump unit
+weighs each set's first peak by the other set's window count, so that with an
+odd number of windows the set whose windows straddle the data-bit edges no
+longer wins on its extra window (interface document, Peaks and the winning
+set). A0's routed database is frozen and the other levels keep theirs, so the
+rule reaches each level as an ECO on its routed database, one scripted stage
+for all five (``eco/win.rst``). Revision M1's metal-only ECO is built again on
+the speed grade with the rule. Every base rebuilds to its released routed DEF,
+byte for byte, and each level's database with the rule lies in
+``build/win/LEVEL`` (M1's in ``build/fast_m1``).
+
+Release 1.5 is not yet signed off at every level. Run release-8, from commit
+``0883325``, signed A0 and the speed grade off on every check but ``record``
+(the recorded exception count predated the rule's multicycle path) and then
+stopped. After the figures were recorded, a whole run of A0 passed; B1 failed
+``record`` alone on a wire length 2.04 % above the recorded one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off name
+     - Layout
+     - Verdict
+   * - A0
+     - ``chinaberry_acq``
+     - route-5 with the winning set's ECO (win-6)
+     - ``SIGNOFF PASS``, 31 checks (working tree of ``797a8de``)
+   * - B1
+     - ``chinaberry_acq-b1``
+     - b1-2 with the ECO
+     - 30 checks passed, ``record`` failed (wire length)
+   * - Compact derivative
+     - ``chinaberry_acq-compact``
+     - compact-2 with the ECO
+     - partial sign-off only
+   * - Low-power revision
+     - ``chinaberry_acq-lp``
+     - lp-8 with the ECO
+     - partial sign-off only
+   * - Speed grade
+     - ``chinaberry_acq-fast``
+     - fast-4 with the ECO
+     - every check but ``record`` in release-8
+   * - Revision M1
+     - ``chinaberry_acq-fast-m1``
+     - the speed grade with the ECO, and M1's metal-only ECO on it
+     - not judged with the rule
+
+You build a level with the rule with ``make win-LEVEL`` (``a0``, ``b1``,
+``compact``, ``lp``, ``fast``) and M1 with ``make m1-eco`` as before, and write
+its views with ``make win-LEVEL-handoff`` into ``build/win/LEVEL/handoff/``
+(M1's with ``make fast-m1-handoff``). Pins, outline, grid, clock tree and scan
+chains are the level's own, so a top level built for a level takes it with the
+rule as it is. The constraints of mode ``func`` gain one multicycle path of two
+cycles, from the first peaks and the window count to ``packet_win``, in
+``constraints/win/func.sdc``.
+
+What is open
+~~~~~~~~~~~~
+
+* The bad input of the project's own proof of A0's ECO netlist ends with no
+  answer, not a counterexample. Sign-off's ``equiv`` proves every level's
+  netlist equal to its RTL with the rule.
+* The compare's two cycles rest on the win check in the project's top-bench
+  runs and on the reasoning in ``eco/win.rst``, not on a proof.
+* The figures for 1 ms windows that the documents now give were not measured
+  by a run of this project.
+* Release 1.4's open items stand.

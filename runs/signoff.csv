@@ -4,10 +4,11 @@ chinaberry_acq,bench_search_overhead_cycles,1210
 chinaberry_acq,cell_area_um2,650624
 chinaberry_acq,core_area_um2,4.80651e+06
 chinaberry_acq,die_area_um2,4.90091e+06
-chinaberry_acq,excepted_endpoints,816
-chinaberry_acq,exceptions,6
+chinaberry_acq,excepted_endpoints,818
+chinaberry_acq,exceptions,8
 chinaberry_acq,hold_slack_ns,0.104923
 chinaberry_acq,max_delays_ns,20
+chinaberry_acq,multicycles,3
 chinaberry_acq,period_ns,12.218
 chinaberry_acq,power_mw,110.714
 chinaberry_acq,setup_slack_ns,1.21882
@@ -19,10 +20,11 @@ chinaberry_acq-b1,bench_search_overhead_cycles,1210
 chinaberry_acq-b1,cell_area_um2,650779
 chinaberry_acq-b1,core_area_um2,4.80651e+06
 chinaberry_acq-b1,die_area_um2,4.90091e+06
-chinaberry_acq-b1,excepted_endpoints,822
-chinaberry_acq-b1,exceptions,6
+chinaberry_acq-b1,excepted_endpoints,824
+chinaberry_acq-b1,exceptions,8
 chinaberry_acq-b1,hold_slack_ns,0.104923
 chinaberry_acq-b1,max_delays_ns,20
+chinaberry_acq-b1,multicycles,3
 chinaberry_acq-b1,period_ns,12.218
 chinaberry_acq-b1,power_mw,110.736
 chinaberry_acq-b1,setup_slack_ns,1.21882
@@ -35,10 +37,11 @@ chinaberry_acq-compact,cell_area_um2,647148
 chinaberry_acq-compact,core_area_um2,3.64281e+06
 chinaberry_acq-compact,die_area_um2,3.72507e+06
 chinaberry_acq-compact,die_aspect,1.3986
-chinaberry_acq-compact,excepted_endpoints,822
-chinaberry_acq-compact,exceptions,6
+chinaberry_acq-compact,excepted_endpoints,824
+chinaberry_acq-compact,exceptions,8
 chinaberry_acq-compact,hold_slack_ns,0.091029
 chinaberry_acq-compact,max_delays_ns,20
+chinaberry_acq-compact,multicycles,3
 chinaberry_acq-compact,period_ns,12.218
 chinaberry_acq-compact,power_mw,109.689
 chinaberry_acq-compact,setup_slack_ns,0.717657
@@ -51,10 +54,11 @@ chinaberry_acq-fast,cell_area_um2,670417
 chinaberry_acq-fast,core_area_um2,4.80651e+06
 chinaberry_acq-fast,die_area_um2,4.90091e+06
 chinaberry_acq-fast,die_aspect,1.3954
-chinaberry_acq-fast,excepted_endpoints,838
-chinaberry_acq-fast,exceptions,6
+chinaberry_acq-fast,excepted_endpoints,840
+chinaberry_acq-fast,exceptions,8
 chinaberry_acq-fast,hold_slack_ns,0.099652
 chinaberry_acq-fast,max_delays_ns,20
+chinaberry_acq-fast,multicycles,3
 chinaberry_acq-fast,period_ns,10.182
 chinaberry_acq-fast,power_mw,131.109
 chinaberry_acq-fast,setup_slack_ns,0.779273
@@ -67,10 +71,11 @@ chinaberry_acq-fast-m1,cell_area_um2,670417
 chinaberry_acq-fast-m1,core_area_um2,4.80651e+06
 chinaberry_acq-fast-m1,die_area_um2,4.90091e+06
 chinaberry_acq-fast-m1,die_aspect,1.3954
-chinaberry_acq-fast-m1,excepted_endpoints,852
-chinaberry_acq-fast-m1,exceptions,6
+chinaberry_acq-fast-m1,excepted_endpoints,854
+chinaberry_acq-fast-m1,exceptions,8
 chinaberry_acq-fast-m1,hold_slack_ns,0.099652
 chinaberry_acq-fast-m1,max_delays_ns,20
+chinaberry_acq-fast-m1,multicycles,3
 chinaberry_acq-fast-m1,period_ns,10.182
 chinaberry_acq-fast-m1,power_mw,131.113
 chinaberry_acq-fast-m1,setup_slack_ns,0.59383
@@ -83,10 +88,11 @@ chinaberry_acq-lp,cell_area_um2,642601
 chinaberry_acq-lp,core_area_um2,3.64281e+06
 chinaberry_acq-lp,die_area_um2,3.72507e+06
 chinaberry_acq-lp,die_aspect,1.3986
-chinaberry_acq-lp,excepted_endpoints,822
-chinaberry_acq-lp,exceptions,6
+chinaberry_acq-lp,excepted_endpoints,824
+chinaberry_acq-lp,exceptions,8
 chinaberry_acq-lp,hold_slack_ns,0.100428
 chinaberry_acq-lp,max_delays_ns,20
+chinaberry_acq-lp,multicycles,3
 chinaberry_acq-lp,period_ns,12.218
 chinaberry_acq-lp,power_mw,78.4751
 chinaberry_acq-lp,setup_slack_ns,1.59405
