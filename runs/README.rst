@@ -499,3 +499,16 @@ fill.
      - 0
      - 566 to 682 cells a level
      - ``win.rst``
+   * - release-8
+     - ``0883325``
+     - ``make signoff`` from a clean clone: every base rebuilt byte for byte,
+       A0 and the speed grade with the winning set's rule to their recorded
+       DEF; both passed every check but ``record`` (exception count), and the
+       run stopped there (exit 2)
+     - +1.219 (fast +0.779)
+     - 0
+     - +0.095 (fast +0.100)
+     - incremental
+     - 0
+     - cell area 655,510 (fast 675,670)
+     - ``win.rst``
