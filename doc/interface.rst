@@ -494,7 +494,7 @@ second millisecond to its last sample word, where the queue is full at both
 ends. The first words of a search fill the queue faster than that. The search then
 needs an overhead for its final drain, its last dump and the result packet,
 from its last sample word to its last result word. With windows of 2 ms or more
-and the result link ready, the overhead is at most 1,210 cycles, whatever the
+and the result link ready, the overhead is at most 1,211 cycles, whatever the
 packet sizes and sample rate. It is less when fewer words are queued at the
 last sample word (1,146 cycles with sample packets of one word at full rate).
 The plan estimated about 1,300 cycles. The testbench's ``workload`` run
@@ -506,9 +506,9 @@ millisecond leaves 816, so the dumps fall slowly behind. At full rate the
 correlator starts to wait at millisecond boundaries in the 66th window on B1
 and the levels built on it, and in the 68th on A0. The link then sees
 ``in_ready`` low, and the wait count in status 1 rises (on B1, 5 cycles for
-N = 66 and 855 for N = 100). Results stay exact. The search overhead is longer
-with 1 ms windows, about 1,230 to 1,250 cycles for N = 2 and 3, and about
-2,850 cycles once the dumps have fallen behind.
+N = 66 and 855 for N = 100). Results stay exact. With 1 ms windows the overhead
+grows by about 25 cycles a window, from about 1,230 cycles at N = 2 to about
+2,850 once the correlator waits (about 2,900 on A0), and stays there.
 
 Revision M1's late-dump count shows the dumps falling behind from the start.
 With windows of 2 ms or more it is 0 however the samples arrive, because a
