@@ -22,6 +22,7 @@ include lp/lp.mk
 include fast/fast.mk
 include eco/m1.mk
 include eco/win.mk
+include eco/win_proof.mk
 include tb/m1.mk
 include tb/mutants.mk
 include tb/proofs/late_term.mk
@@ -55,7 +56,7 @@ ci-function: $(WIN_BUILD)/a0/rtl/.done
 signoff: gds
 	$(MAKE) rebuild-check rebuild-check-bad
 	$(MAKE) -j2 --output-sync=line signoff-a0-b1 signoff-derivatives
-	$(MAKE) win-rebuild-check
+	$(MAKE) win-rebuild-check win-cone-proofs win-cone-proof-bad
 
 # Each lane runs its own targets one after another: with the two jobs handed down, a sub-make ran a
 # bad input of a check before the report that it copies was written

@@ -105,7 +105,19 @@ given (``FLOW_GIVEN=11_finish``).
      - proves A0's ECO netlist equal to A0's RTL with the rule
    * - ``win-a0-equiv-bad``
      - the same proof on a copy of the ECO netlist with one cone gate changed
-       to a twin of other function, which must end in a counterexample
+       to a twin of other function, which must end in a counterexample; it
+       ends with no answer, and stays listed as open
+   * - ``win-cone-proof``, ``win-cone-proofs``
+     - cuts the cone of ``u_dump.packet_win``'s D pin from a level's routed
+       netlist at its 41 register bits (both first peaks' powers, the window
+       count and ``search_abort``) and proves it equal to the rule's
+       expressions for every input, with Yosys's miter and ABC's SAT sweep
+       and BDDs in 16 cases by the window count's high bits
+       (``eco/win_proof.mk``); ``win-cone-proofs`` runs it on A0, B1, the
+       compact derivative, the low-power revision, the speed grade and M1
+   * - ``win-cone-proof-bad``
+     - the cone proof on A0's netlist with one cone gate changed to a twin,
+       which must end in a counterexample that the cut cone is seen to give
    * - ``win-same``
      - the RTL check above
    * - ``win-rebuild-check``
