@@ -229,7 +229,7 @@ m1-ci:
 
 # Hand-off views of M1 from its database
 fast-m1-handoff: m1-eco
-	$(M1_MAKE) handoff
+	$(M1_MAKE) handoff FLOW_SDC='$$(SDC_FUNC) $(WIN_SDC)'
 .PHONY: fast-m1-handoff
 
 # M1 must rebuild exactly as recorded: routed DEF by SHA-256, GDS by a digest without its dates
