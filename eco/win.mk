@@ -56,8 +56,11 @@ win-same: $(foreach level,a0 b1 lp fast,$(WIN_BUILD)/$(level)/rtl/.done)
 WIN_GIVEN = FLOW_DIR=$(WIN_BUILD)/$(1) NETLIST=$(WIN_BUILD)/$(1)/final.v CHECKS_BUILD=$(WIN_BUILD)/$(1)/checks \
 	EARLY_OUT=$(BUILD)/ci/win_$(1)_early FLOW_GIVEN=11_finish
 WIN_a0_MAKE = $(MAKE) --no-print-directory $(call WIN_GIVEN,a0) DESIGN_JSON=design.json
+# B1's own ECO put its three new flops on scan chain 7 of A0's balanced chains (721 flops), since an
+# ECO's new flops join existing chains, so B1's chains may spread by 2 + 3 flops
 WIN_b1_MAKE = $(MAKE) --no-print-directory $(call WIN_GIVEN,b1) DESIGN_JSON=designs/$(B1_NAME).json \
-	SIGNOFF_CONFIG=$(B1_SIGNOFF_CONFIG) REVISION=b1 SIGNOFF_NAME=$(B1_NAME) LAYOUT_IMAGE=$(WIN_BUILD)/b1/layout.png
+	SIGNOFF_CONFIG=$(B1_SIGNOFF_CONFIG) REVISION=b1 SIGNOFF_NAME=$(B1_NAME) LAYOUT_IMAGE=$(WIN_BUILD)/b1/layout.png \
+	FLOOR_TARGETS="--start-utilization 46 --aspect 1.4 --max-utilization 60 --chain-spread 5"
 WIN_compact_MAKE = $(COMPACT_MAKE) $(call WIN_GIVEN,compact) DESIGN_JSON=designs/$(COMPACT_NAME).json
 WIN_lp_MAKE = $(LP_MAKE) $(call WIN_GIVEN,lp) DESIGN_JSON=designs/$(LP_NAME).json
 WIN_fast_MAKE = $(FAST_MAKE) $(call WIN_GIVEN,fast) DESIGN_JSON=designs/$(FAST_NAME).json

@@ -125,6 +125,8 @@ def main():
     parser.add_argument("--start-utilization", type=float, help="the outline's starting utilization, per cent")
     parser.add_argument("--aspect", type=float, help="the core's width over height")
     parser.add_argument("--max-utilization", type=float, required=True, help="most placed utilization, per cent")
+    parser.add_argument("--chain-spread", type=int, default=2,
+                        help="most flops between the longest and the shortest scan chain")
     parser.add_argument("--routed", action="store_true",
                         help="a routed DEF: no blockages are written, and fill is left out of the utilization")
     args = parser.parse_args()
@@ -362,7 +364,8 @@ def main():
         ends.append(last)
     check.expect(len(chained) == len(flops), f"{len(chained)} of {len(flops)} scan flops in the chains")
     if lengths:
-        check.expect(max(lengths) - min(lengths) <= 2, f"chain lengths {min(lengths)} to {max(lengths)}")
+        check.expect(max(lengths) - min(lengths) <= args.chain_spread,
+                     f"chain lengths {min(lengths)} to {max(lengths)} (spread at most {args.chain_spread})")
 
     # No chain ends on a synchronizer's first stage: reset from the raw reset, data from no such flop
     reset_nets = tree("rst_n")
