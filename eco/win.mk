@@ -120,7 +120,7 @@ $(eval $(call win_layout,lp,$(LP_DIR),lp,$(SDC_FUNC),compact lp,$$(LP_MAKE) gds,
 $(eval $(call win_layout,fast,$(FAST_DIR),fast,$(FAST_SDC),fast,$$(FAST_MAKE) gds,$(FAST_DIR)))
 
 # Equivalence of a level's ECO netlist with its RTL with the rule, as sign-off's equiv does it
-WIN_a0_RTL_FILES = $(patsubst rtl/%,$(WIN_BUILD)/a0/rtl/%,$(RTL_FILES))
+WIN_a0_RTL_FILES := $(patsubst rtl/%,$(WIN_BUILD)/a0/rtl/%,$(RTL_FILES))
 win-a0-equiv: $(WIN_BUILD)/a0/11_finish.odb
 	@start=$$(date +%s); \
 	$(call equiv_run,$(WIN_BUILD)/a0/final.v,$(WIN_BUILD)/a0/equiv,$(WIN_BUILD)/a0/synth/stages); \
