@@ -469,11 +469,10 @@ the speed grade with the rule. Every base rebuilds to its released routed DEF,
 byte for byte, and each level's database with the rule lies in
 ``build/win/LEVEL`` (M1's in ``build/fast_m1``).
 
-Release 1.5 is not yet signed off at every level. Run release-8, from commit
-``0883325``, signed A0 and the speed grade off on every check but ``record``
-(the recorded exception count predated the rule's multicycle path) and then
-stopped. After the figures were recorded, a whole run of A0 passed; B1 failed
-``record`` alone on a wire length 2.04 % above the recorded one.
+Release 1.5 is signed off at every level in run release-9, a ``make
+signoff`` from a clean clone of commit ``1d6c2be`` whose last lane was
+finished in the same clone at ``e6985df`` after two mends to the project's
+own checks (``runs/release_1_5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -484,28 +483,28 @@ stopped. After the figures were recorded, a whole run of A0 passed; B1 failed
      - Verdict
    * - A0
      - ``chinaberry_acq``
-     - route-5 with the winning set's ECO (win-6)
-     - ``SIGNOFF PASS``, 31 checks (working tree of ``797a8de``)
+     - route-5 with the winning set's ECO
+     - ``SIGNOFF PASS``, 31 checks
    * - B1
      - ``chinaberry_acq-b1``
      - b1-2 with the ECO
-     - 30 checks passed, ``record`` failed (wire length)
+     - ``SIGNOFF PASS``, 31 checks
    * - Compact derivative
      - ``chinaberry_acq-compact``
      - compact-2 with the ECO
-     - partial sign-off only
+     - ``SIGNOFF PASS``, 31 checks
    * - Low-power revision
      - ``chinaberry_acq-lp``
      - lp-8 with the ECO
-     - partial sign-off only
+     - ``SIGNOFF PASS``, 31 checks
    * - Speed grade
      - ``chinaberry_acq-fast``
      - fast-4 with the ECO
-     - every check but ``record`` in release-8
+     - ``SIGNOFF PASS``, 31 checks
    * - Revision M1
      - ``chinaberry_acq-fast-m1``
      - the speed grade with the ECO, and M1's metal-only ECO on it
-     - not judged with the rule
+     - ``SIGNOFF PASS``, 31 checks
 
 You build a level with the rule with ``make win-LEVEL`` (``a0``, ``b1``,
 ``compact``, ``lp``, ``fast``) and M1 with ``make m1-eco`` as before, and write
@@ -521,9 +520,14 @@ What is open
 
 * The bad input of the project's own proof of A0's ECO netlist ends with no
   answer, not a counterexample. Sign-off's ``equiv`` proves every level's
-  netlist equal to its RTL with the rule.
+  netlist equal to its RTL with the rule, and the cone proof, whose bad input
+  ends in a counterexample, proves the new cone in every level.
 * The compare's two cycles rest on the win check in the project's top-bench
   runs and on the reasoning in ``eco/win.rst``, not on a proof.
-* The figures for 1 ms windows that the documents now give were not measured
-  by a run of this project.
+* Some throughput figures that the documents give (for 1 ms windows, and the
+  overhead's bound of 1,211 cycles with longer windows) were not measured by
+  a run of this project.
+* Release-9's B1 and A0 own checks, the low-power revision and the cone
+  proofs ran in the release clone after two mends, not in one unbroken
+  ``make signoff``.
 * Release 1.4's open items stand.

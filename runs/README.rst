@@ -512,3 +512,32 @@ fill.
      - 0
      - cell area 655,510 (fast 675,670)
      - ``win.rst``
+   * - win-7
+     - ``5c14477``
+     - every level with the rule rebuilt to its recorded DEF on a new machine;
+       whole sign-off runs of B1, the compact derivative, the low-power
+       revision, the speed grade and M1 with ``--record``, each
+       ``SIGNOFF PASS`` (30 checks), then B1 again (31 checks)
+     - +0.578 (M1) to +1.594 (lp)
+     - 0
+     - +0.091 (compact) to +0.103 (B1)
+     - incremental
+     - 0
+     - cell area 647,240 (lp) to 675,666 (fast, M1)
+     - ``win.rst``
+   * - release-9
+     - ``1d6c2be``, finished at ``e6985df``
+     - ``make signoff`` from a clean clone next to the locked limits: every
+       base rebuilt byte for byte, every level with the rule to its recorded
+       DEF and GDS; A0, B1, the compact derivative, the speed grade and M1
+       ``SIGNOFF PASS`` (31 checks); stopped in B1's own floorplan check
+       (chain spread), finished in the same clone after two mends: B1's and A0's own checks and
+       proofs, the low-power revision ``SIGNOFF PASS`` (31 checks), every
+       level's DEF and GDS against its checksum, and the cone proofs
+     - +0.578 (M1) to +1.594 (lp)
+     - 0
+     - +0.091 (compact) to +0.103 (B1)
+     - incremental
+     - 0
+     - cell area 647,240 (lp) to 675,666 (fast, M1)
+     - ``release_1_5.rst``

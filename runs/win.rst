@@ -1,4 +1,4 @@
-Winning set's ECO (win-1 to win-6)
+Winning set's ECO (win-1 to win-7)
 ==================================
 
 The dump unit chose the winning set by comparing the two first peaks directly.
@@ -130,6 +130,110 @@ rule and ended with 0 slew, load and fanout misses and +0.481 ns of setup in
 its own timing. The whole sign-off of every level is the release run
 (``release_1_5.rst``).
 
+Whole runs with the new figures recorded (win-7)
+------------------------------------------------
+
+Release-8 stopped on ``record``: the stored figures predated the ECO's cells
+and its multicycle path. On a new machine, every level with the rule was
+built again from ``5c14477`` to the recorded DEF and GDS (``make
+win-rebuild-check``), and each level had one whole sign-off run with
+``--record``, two at a time at 7 cores each. Each ended in ``SIGNOFF PASS``
+with 30 checks, ``record`` writing its figures instead of comparing them
+(``runs/signoff.csv``, commit ``1d6c2be``); B1's first run failed only because
+its pending row for the old wire length then matched nothing, and with the row
+removed its next whole run gave ``SIGNOFF PASS`` with 31 checks. Each run took
+23 to 31 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup ss (ns)
+     - Hold ff (ns)
+     - Power (mW)
+     - Wire length (um), recorded before
+     - Drop (VPWR)
+   * - B1
+     - +1.219
+     - +0.103
+     - 110.8
+     - 2,595,509 (2,543,650)
+     - 0.38 %
+   * - Compact derivative
+     - +0.718
+     - +0.091
+     - 109.7
+     - 2,601,563 (2,558,880)
+     - 0.35 %
+   * - Low-power revision
+     - +1.594
+     - +0.100
+     - 78.5
+     - 2,627,907 (2,592,220)
+     - 0.30 %
+   * - Speed grade
+     - +0.779
+     - +0.100
+     - 131.1
+     - 2,647,488 (2,613,020)
+     - 0.43 %
+   * - Revision M1
+     - +0.578
+     - +0.100
+     - 131.1
+     - 2,653,542 (2,619,030)
+     - 0.43 %
+
+Sign-off's mutants left the same survivors as at release 1.4, none of them in
+the dump unit's new logic, and each answered as ``release_1_4.rst`` lists.
+
+Cone proof
+----------
+
+The whole-design proof's bad input ends with no answer, so a wrong cone could
+not be told from a hard one. ``make win-cone-proofs`` cuts the cone of
+``u_dump.packet_win``'s D pin from each routed netlist at its 41 register
+bits and proves it equal to the rule's expressions by a miter, split into 16
+cases by the window count's high bits (a short SAT sweep, then BDDs in an
+interleaved order of the peak bits). On the builds of ``5c14477``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cone cells
+     - Time at 2 threads
+     - Result
+   * - A0
+     - 618
+     - 227 s
+     - proved
+   * - B1
+     - 621
+     - 191 s
+     - proved
+   * - Compact derivative
+     - 603
+     - 190 s
+     - proved
+   * - Low-power revision
+     - 564
+     - 173 s
+     - proved
+   * - Speed grade
+     - 682
+     - 291 s
+     - proved
+   * - Revision M1
+     - 682
+     - 355 s
+     - proved
+
+Its bad input, the same twin gate as the whole-design proof's, ends in a
+counterexample in under a second, which the cut cone is seen to give
+(first peaks 50,478 and 49,000 with N = 224: the rule gives set 0, the changed
+netlist set 1).
+
 What failed or was not checked
 ------------------------------
 
@@ -138,7 +242,9 @@ What failed or was not checked
   tries of 745 to 1,324 s, with and without a reset and with registers chosen
   after reset. The checker named the changed gate as a suspect, but the
   difference reaches a port only after a completed search. The target fails
-  on that result, as it must, and is not part of ``make signoff``.
+  on that result, as it must, and is not part of ``make signoff``. The cone
+  proof's bad input does end in a counterexample, but that proof covers the
+  register's D input alone.
 * The two-cycle compare rests on the win check in the project's top-bench
   runs of every level (not in sign-off's bench) and on the reasoning above; it
   is not proved.
