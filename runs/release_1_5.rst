@@ -138,6 +138,9 @@ timing view in a session of its own, read each back against its routed DEF
 and netlist, and wrote their manifests (exit 0). M1's views had first been
 written without the compare, which ``86ec444`` mended.
 
+CI (``.ci/run`` with an empty home) passed from a clean clone of
+``e6985df`` in 1,305 s.
+
 An earlier start of release-9, from a clone outside the locked limits'
 folder, gave ``SIGNOFF PASS`` for A0 and the speed grade with ``lock`` not
 applicable, and was stopped so that the recorded run compares the lock.
