@@ -513,7 +513,7 @@ fill.
      - cell area 655,510 (fast 675,670)
      - ``win.rst``
    * - win-7
-     - ``5c14477``
+     - ``c99194c``
      - every level with the rule rebuilt to its recorded DEF on a new machine;
        whole sign-off runs of B1, the compact derivative, the low-power
        revision, the speed grade and M1 with ``--record``, each

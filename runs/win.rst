@@ -135,7 +135,7 @@ Whole runs with the new figures recorded (win-7)
 
 Release-8 stopped on ``record``: the stored figures predated the ECO's cells
 and its multicycle path. On a new machine, every level with the rule was
-built again from ``5c14477`` to the recorded DEF and GDS (``make
+built again from ``c99194c`` to the recorded DEF and GDS (``make
 win-rebuild-check``), and each level had one whole sign-off run with
 ``--record``, two at a time at 7 cores each. Each ended in ``SIGNOFF PASS``
 with 30 checks, ``record`` writing its figures instead of comparing them
@@ -195,7 +195,7 @@ not be told from a hard one. ``make win-cone-proofs`` cuts the cone of
 ``u_dump.packet_win``'s D pin from each routed netlist at its 41 register
 bits and proves it equal to the rule's expressions by a miter, split into 16
 cases by the window count's high bits (a short SAT sweep, then BDDs in an
-interleaved order of the peak bits). On the builds of ``5c14477``:
+interleaved order of the peak bits). On the builds of ``c99194c``:
 
 .. list-table::
    :header-rows: 1
